@@ -36,9 +36,11 @@ read_rtl -top comber_afc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Supply pads and scan_in pads drive nothing before the layout, and an instantiated clock gate
-# that is always enabled is kept only under dont_touch.
+# that is always enabled is kept only under dont_touch. The reset bypass muxes stay as drawn so
+# that the raw reset reaches each domain only through its synchronizer.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*}]
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
+set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_mux2_1}]
 
 # BUILD
 synthesize -stages $out_dir/stages
