@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // Bypass in test mode so that scan data never drives an asynchronous reset
-  assign rst_n_out = test_mode ? arst_n : stage2;
+  // Bypass in test mode so that scan data never drives an asynchronous reset. The bypass is a
+  // fixed cell because synthesis otherwise folds arst_n into the released path, and the raw reset
+  // then reaches every register of the domain without the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (arst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
