@@ -22,8 +22,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # CLOCK CROSSINGS
 # The five clocks are asynchronous to each other. Every crossing is a two-flop synchronizer, or
 # held data taken one cycle after its synchronized toggle, or a reset released through a reset
@@ -42,41 +40,37 @@ foreach {launch capture} $crossings {
 }
 
 # CODEC AND LINK TDM
+# Every port is a pad, so each budget counts from its clock's edge at the clock pad.
 # Frame syncs and data change after a rising edge of their bit clock and are sampled on the next
 # rising edge, a full bit period later.
-set codec [at_mean_arrival codec_bclk]
-set_input_delay {*}$codec -max 110 [get_ports {codec_fsync codec_sdin}]
-set_input_delay {*}$codec -min 0 [get_ports {codec_fsync codec_sdin}]
+set_input_delay -clock codec_bclk -max 110 [get_ports {codec_fsync codec_sdin}]
+set_input_delay -clock codec_bclk -min 0 [get_ports {codec_fsync codec_sdin}]
 
-set link [at_mean_arrival link_bclk]
-set_input_delay {*}$link -max 122 [get_ports {link_fsync link_sdin}]
-set_input_delay {*}$link -min 0 [get_ports {link_fsync link_sdin}]
+set_input_delay -clock link_bclk -max 122 [get_ports {link_fsync link_sdin}]
+set_input_delay -clock link_bclk -min 0 [get_ports {link_fsync link_sdin}]
 
 # HOST TDM
 # host_sdout and host_mic_sdout leave on the rising edge before the one on which the host
 # samples them.
-set host [at_mean_arrival host_bclk]
-set_input_delay {*}$host -max 98 [get_ports {host_fsync host_sdin}]
-set_input_delay {*}$host -min 0 [get_ports {host_fsync host_sdin}]
-set_output_delay {*}$host -max 98 [get_ports {host_sdout host_mic_sdout}]
-set_output_delay {*}$host -min 0 [get_ports {host_sdout host_mic_sdout}]
+set_input_delay -clock host_bclk -max 98 [get_ports {host_fsync host_sdin}]
+set_input_delay -clock host_bclk -min 0 [get_ports {host_fsync host_sdin}]
+set_output_delay -clock host_bclk -max 98 [get_ports {host_sdout host_mic_sdout}]
+set_output_delay -clock host_bclk -min 0 [get_ports {host_sdout host_mic_sdout}]
 
 # SPI TARGET
 # The controller launches spi_mosi and spi_cs_n on the falling edge of spi_sck, and they are
 # sampled on the next rising edge. spi_miso leaves a rising edge ahead of the one on which the
 # controller samples it.
-set spi [at_mean_arrival spi_sck]
-set_input_delay {*}$spi -clock_fall -max 20 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi -clock_fall -min 0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$spi -max 25 [get_ports spi_miso]
-set_output_delay {*}$spi -min 0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -clock_fall -max 20 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -clock_fall -min 0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sck -max 25 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0 [get_ports spi_miso]
 
 # ASYNCHRONOUS AND STATIC PORTS
-set core [at_mean_arrival clk]
 set static_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set static_outputs [get_ports {irq scan_out[*]}]
-set_input_delay {*}$core 0 $static_inputs
-set_output_delay {*}$core 0 $static_outputs
+set_input_delay -clock clk 0 $static_inputs
+set_output_delay -clock clk 0 $static_outputs
 
 # rst_n asserts asynchronously and is released through a reset synchronizer in each domain.
 # scan_en and scan_in hold still in functional operation. Each is bounded to one core period.

@@ -27,20 +27,18 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # SCAN PORTS
-set tester [at_mean_arrival clk]
-set_input_delay {*}$tester -max 16 [get_ports {scan_in[*]}]
-set_input_delay {*}$tester -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$tester -max 16 [get_ports {scan_out[*]}]
-set_output_delay {*}$tester -min 0 [get_ports {scan_out[*]}]
+# Budgets count from the clk edge at its pad.
+set_input_delay -clock clk -max 16 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 16 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
 set static_inputs [get_ports {codec_fsync codec_sdin link_fsync link_sdin host_fsync host_sdin spi_cs_n spi_mosi}]
 set static_outputs [get_ports {host_sdout host_mic_sdout spi_miso irq}]
-set_input_delay {*}$tester 0 $static_inputs
-set_output_delay {*}$tester 0 $static_outputs
+set_input_delay -clock clk 0 $static_inputs
+set_output_delay -clock clk 0 $static_outputs
 
 # The tester holds the functional inputs still while the chains shift. Each is bounded to one
 # core period.

@@ -1,6 +1,6 @@
 # Opens the database of a stage with the views of every repair corner and the constraints of
 # both modes, one scene for each pair. Once the clock tree stands, the constraints are read with
-# clock_tree_built set, so that the port budgets count from the tree's mean arrival.
+# clocks propagated.
 proc open_corners {name {clocks propagated}} {
     foreach corner $::repair_corners {
         foreach file [dict get $::corner_liberty $corner] {
