@@ -87,4 +87,24 @@ place_bondpad -bond $bond_pad -offset {5.0 -70.0} $pad_cells
 place_io_terminals IO_BOND_*/pad
 remove_io_rows
 
+# PORT PINS
+# A bond pad carries its net on Metal2 to TopMetal2. Each signal port's pin is moved from
+# TopMetal2 to Metal5 of the same bond pad, since no signal may stand above Metal5.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $moved $metal5 {*}$box
+        }
+        $moved setPlacementStatus $status
+    }
+}
+
 save_stage floorplan
