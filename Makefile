@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/scan.mk
 
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
@@ -220,3 +221,21 @@ check-hold-buffers: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	@grep 'hold buffers' $(<D)/hold_buffers.log
 
 check-layout: check-clock-tree check-hold-buffers
+
+# SRAM TABLE
+# Clock arrival and worst setup and hold slack at each SRAM, one session a corner, from the SPEF
+# files that check-clock-tree leaves beside the database of CHECK_STAGE.
+SRAM_TABLE := $(BUILD)/sram_table
+
+.PHONY: sram-table
+
+sram-table: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	@mkdir -p $(SRAM_TABLE)
+	for corner in slow typical fast; do \
+		CHECK_CORNER=$$corner CHECK_DB=$< TABLE_FOLDER=$(SRAM_TABLE) \
+			$(call lay_out,scripts/sram_table.tcl,$(SRAM_TABLE)/sram_table_$$corner.log) \
+			|| { grep -E '^(FAIL|Error|\[ERROR)' $(SRAM_TABLE)/sram_table_$$corner.log || tail -5 $(SRAM_TABLE)/sram_table_$$corner.log; exit 1; }; \
+	done
+	{ echo 'SRAM clock arrival and slack'; echo '============================'; echo; \
+		cat $(foreach corner,slow typical fast,$(SRAM_TABLE)/sram_table_$(corner).rst); } > $(SRAM_TABLE)/sram_table.rst
+	@cat $(SRAM_TABLE)/sram_table.rst
