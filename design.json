@@ -93,7 +93,8 @@
       "+test=weights",
       "+test=overrun",
       "+test=framing",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=frozen"
     ],
     "timescale": "1ns/1ps"
   },
@@ -102,7 +103,13 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "sg13g2_IOPadIn",
+    "sg13g2_IOPadOut16mA",
+    "sg13g2_IOPadVdd",
+    "sg13g2_IOPadVss",
+    "sg13g2_IOPadIOVdd",
+    "sg13g2_IOPadIOVss"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
