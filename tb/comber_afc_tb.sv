@@ -949,12 +949,15 @@ module comber_afc_tb;
       "overrun": run_overrun();
       "framing": run_framing();
       "test_mode": run_test_mode();
+      "frozen": run_frozen();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
   end
 
   function automatic real watchdog_ns(string name);
+    if (name == "frozen")
+      return 5.0e6;
     return (name == "workload") ? 4.0e6 : 3.0e6;
   endfunction
 
@@ -1131,6 +1134,147 @@ module comber_afc_tb;
     end
     note($sformatf("LATENCY %0d, BLOCK_CYCLES %0d core cycles", latency, block_cycles));
     check_output_slips(last + 17, "after the last bank");
+    final_output_check();
+  endtask
+
+  // FROZEN MODELS
+  // This case is built here, because with every weight 0 and the models still at the zeros of
+  // the memory clear the beamformed output is 0 and each cancelled microphone equals its
+  // microphone. The models stay at zero while blocks 0 to 3 adapt on a silent reference, with
+  // DELTA = 0 for a zero step denominator, and while blocks 4 to 23 run with ADAPT = 0. Block 24
+  // is the first to adapt on a live reference, so block 25 is the first whose output moves.
+  localparam int SILENT_BLOCKS = 4;
+  localparam int FROZEN_LAST = 23;
+  localparam int FROZEN_BLOCKS = FROZEN_LAST + 3;
+
+  function automatic logic [15:0] test_sample(int index, int signal);
+    logic [31:0] mix;
+    mix = 32'(index) * 32'h9E3779B1 + 32'(signal) * 32'h85EBCA77;
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'h2C1B3C6D;
+    mix = mix ^ (mix >> 12);
+    return {{3{mix[12]}}, mix[12:0]};
+  endfunction
+
+  // Blocks 0 to 2 carry extremes for the predictor fit, which cannot reach the outputs while the
+  // reference is silent: a front block whose squares add up to 2^20 - 1 beside a silent rear,
+  // full-scale alternation, then full-scale negative samples.
+  function automatic logic [15:0] frozen_mic(int index, int signal);
+    logic [15:0] spike [5] = '{16'd1023, 16'd45, 16'd4, 16'd2, 16'd1};
+    int position;
+    position = index % BLOCK_SAMPLES;
+    case (index / BLOCK_SAMPLES)
+      0: return (signal == 0 && position < 5) ? spike[position] : 16'h0000;
+      1: return (position % 2 == 1) ? 16'h7FFF : 16'h8000;
+      2: return 16'h8000;
+      default: return test_sample(index, signal);
+    endcase
+  endfunction
+
+  task automatic make_frozen_case(input int slot);
+    case_name[slot] = "frozen";
+    case_blocks[slot] = FROZEN_BLOCKS;
+    case_has_alternative[slot] = 0;
+    case_commits[slot] = 0;
+    for (int i = 0; i < FROZEN_BLOCKS * BLOCK_SAMPLES; i++) begin
+      case_mic[slot][i] = {frozen_mic(i, 0), frozen_mic(i, 1)};
+      case_link[slot][i] = {test_sample(i, 2), test_sample(i, 3)};
+      case_ref[slot][i] = (i < SILENT_BLOCKS * BLOCK_SAMPLES) ? 16'h0000 : test_sample(i, 4);
+      case_expected[slot][i] = {16'h0000, case_mic[slot][i]};
+      case_alternative[slot][i] = case_expected[slot][i];
+    end
+    case_config[slot][0] = 32'(CTRL_RESET);
+    case_config[slot][1] = 32'(MU_RESET);
+    case_config[slot][2] = 32'(MU_RESET);
+    case_config[slot][3] = 32'h0000;
+    for (int w = 0; w < WEIGHTS; w++)
+      case_config[slot][4 + w] = '0;
+  endtask
+
+  task automatic run_frozen();
+    bit ok;
+    longint period;
+    longint codec_start;
+    longint ready;
+    logic [15:0] value;
+    logic [15:0] latency;
+    logic [15:0] block_cycles;
+    logic [15:0] frozen_cycles;
+    logic [47:0] got;
+    int first;
+    int changed;
+    make_frozen_case(0);
+    power_up();
+    period = bit_period(61035);
+    reg_write(ADDR_IRQ_ENABLE, 16'h000F);
+
+    // STREAMS AND PLAN
+    ready = now_ps() + config_ps(0, 0) + 10000000;
+    codec_start = now_ps() + 5 * 128 * period;
+    if (codec_start + (4 + 15 * 128 + 31) * period < ready)
+      codec_start = ready - (4 + 15 * 128 + 31) * period;
+    codec_start += 371;
+    core_released(0);
+    find_phases(0, FROZEN_BLOCKS, codec_start, period, period, period, 1, ok);
+    if (!ok)
+      return;
+    u_codec.stop_after(pair_frame[FROZEN_BLOCKS * BLOCK_SAMPLES - 1], 32);
+    reset_checker();
+    for (int n = 0; n < FROZEN_BLOCKS - 1; n++)
+      add_bank(0, n, 1);
+    first = frame_of_event(FROZEN_BLOCKS - 1);
+    check_until_ps = u_host.bit_ps(first, -1) - 1;
+    checker_running = 1;
+    configure(0);
+    if (now_ps() > event_ps[0] - cycles(200))
+      fail("bench: the weights were not committed before block 0");
+
+    // ADAPT CLEARED AFTER THE SILENT BLOCKS
+    wait_until(event_ps[SILENT_BLOCKS - 2] + cycles(BLOCK_BOUND - 2000));
+    report_timing(latency, block_cycles);
+    u_spi.write_at(event_ps[SILENT_BLOCKS - 1] + cycles(100), ADDR_CTRL, 16'h0000);
+    reg_write(ADDR_DELTA, DELTA_RESET);
+
+    // ADAPT SET WHILE BLOCK 23 IS BUSY
+    wait_until(event_ps[FROZEN_LAST - 1] + cycles(BLOCK_BOUND - 2000));
+    report_timing(latency, frozen_cycles);
+    u_spi.write_at(event_ps[FROZEN_LAST] + cycles(100), ADDR_CTRL, CTRL_RESET);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("bench: STATUS is 0x%04h after CTRL was written in block %0d, so the write missed BUSY",
+                     value, FROZEN_LAST));
+
+    // BLOCK 24 UPDATES
+    wait_until(event_ps[FROZEN_LAST + 1] + cycles(BLOCK_BOUND - 2000));
+    report_timing(latency, block_cycles);
+    note($sformatf("BLOCK_CYCLES %0d with ADAPT = 0, %0d with ADAPT = 1", frozen_cycles, block_cycles));
+    if (block_cycles <= frozen_cycles)
+      fail($sformatf("BLOCK_CYCLES is %0d for block %0d, which runs its update and predictor fit, and %0d for block %0d, which does not",
+                     block_cycles, FROZEN_LAST + 1, frozen_cycles, FROZEN_LAST - 1));
+
+    // BLOCK 25 MOVES
+    wait_frames(first + BLOCK_SAMPLES - 1);
+    changed = 0;
+    for (int i = 0; i < BLOCK_SAMPLES; i++) begin
+      got = {u_host.beam[first + i], u_host.front[first + i], u_host.rear[first + i]};
+      if (u_host.stray[first + i] || $isunknown(got) || got[47:32] !== 16'h0000)
+        fail($sformatf("host frame %0d: %s, expected a beamformed output of 0 from weights of 0 and no other slot set",
+                       first + i, show(got)));
+      if (got[31:0] !== case_mic[0][(FROZEN_BLOCKS - 1) * BLOCK_SAMPLES + i])
+        changed++;
+    end
+    note($sformatf("block %0d: %0d of 16 cancelled pairs differ from the microphones", FROZEN_BLOCKS - 1, changed));
+    if (changed == 0)
+      fail($sformatf("block %0d: every cancelled pair equals its microphones, so the update of block %0d changed no model",
+                     FROZEN_BLOCKS - 1, FROZEN_LAST + 1));
+
+    // COUNTERS
+    expect_reg(ADDR_CTRL, CTRL_RESET, 16'hFFFF, "CTRL");
+    expect_reg(ADDR_BLOCK_COUNT, 16'(FROZEN_BLOCKS), 16'hFFFF, "BLOCK_COUNT");
+    expect_reg(ADDR_SLIP_LINK, 16'h0000, 16'hFFFF, "SLIP_LINK");
+    expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF");
+    expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT");
+    expect_reg(ADDR_IRQ_STATUS, 16'h0001, 16'h000B, "IRQ_STATUS");   // SLIP may be set by repeats of the last bank
     final_output_check();
   endtask
 
