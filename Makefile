@@ -108,7 +108,7 @@ SIGNOFF_CONFIG := signoff/comber_afc.toml
 SIGNOFF_CORES ?= 8
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 signoff-early: $(BUILD)/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place/detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
