@@ -443,8 +443,9 @@ part must fit Q2.14. The imaginary parts of bins 0 and 16 are 0 for a real FIR.
 
 As an example, take a one-sample delay of the cancelled front microphone, with the other three inputs
 off. Here ``h_0[1] = 1`` and every other tap is 0, so ``W_0[k] = cos(pi k / 16) + i sin(pi
-k / 16)`` and ``W_1 = W_2 = W_3 = 0``. Then ``z[t] = e_f[t - 1]``, and output sample 0 of
-block ``n`` is cancelled front sample 15 of block ``n - 1``. Rounded to Q2.14 (round half
+k / 16)`` and ``W_1 = W_2 = W_3 = 0``. Then ``z[t]`` is ``e_f[t - 1]`` to within the
+rounding of the transforms (the model differs by up to 10 LSB), and output sample 0 of block
+``n`` is close to cancelled front sample 15 of block ``n - 1``. Rounded to Q2.14 (round half
 up) the weights at indexes 0 to 16 are:
 
 ===  =======  =======  ===  =======  =======  ===  =======  =======
