@@ -92,6 +92,11 @@ doc/figures/placed.png: $(BUILD)/detail_place/detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/detail_place/detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/readme.log 2>&1
 
+# The small picture of the routed design, committed with this rule.
+doc/figures/routed.png: $(BUILD)/final/comber_afc.gds flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/comber_afc.def PICTURE_PNG=$@ PICTURE_RESOLUTION=6 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/readme_routed.log 2>&1
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -155,15 +160,16 @@ $(eval $(call stage,eco,$(BUILD)/detail_route/detail_route.odb $(FUNC_SDC) $(SHI
 $(eval $(call stage,fill,$(BUILD)/eco/eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 
 # GDS
-# The layout of every cell is merged under the final DEF, and the kit's scripts add the seal ring
-# and the metal fill. Activ and poly fill are left out: on this die the kit's script had taken
-# 21 GB and not ended after 12 minutes. The seal ring script passes its width to the ring's
-# extent along y and its height along x, so the die's height goes in as the width.
+# The layout of every cell is merged under the final DEF, the kit's scripts add the seal ring and
+# the TopMetal fill, and our own tiled fill adds Activ, GatPoly and Metal1 to Metal5. The kit's
+# Activ and poly fill had taken 21 GB on this die and not ended after 12 minutes. The seal ring
+# script passes its width to the ring's extent along y and its height along x, so the die's
+# height goes in as the width.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 KIT_KLAYOUT_ENV := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2
 
-$(eval $(call stamp,gds,flow/gds.tcl flow/merge_gds.py flow/settings.tcl tools/tools.mk $(BUILD)/fill/fill.odb,$(LAYOUT_COMMAND)))
+$(eval $(call stamp,gds,flow/gds.tcl flow/merge_gds.py flow/fill_gds.py flow/settings.tcl tools/tools.mk $(BUILD)/fill/fill.odb,$(LAYOUT_COMMAND)))
 
 $(BUILD)/final/comber_afc.gds: $(BUILD)/stamps/gds.sha
 	@mkdir -p $(@D)
@@ -173,10 +179,12 @@ $(BUILD)/final/comber_afc.gds: $(BUILD)/stamps/gds.sha
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 		-rd width=$$(python3 -c "$$die; print(d['height'])") -rd height=$$(python3 -c "$$die; print(d['width'])") \
 		-rd input=$(@D)/merged.gds -rd output=$(@D)/sealed.gds > $(@D)/sealring.log 2>&1
-	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/filled.gds -rd no_activ \
-		$(@D)/sealed.gds > $(@D)/filler.log 2>&1
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/topmetal.gds -rd no_activ \
+		-rd no_metal $(@D)/sealed.gds > $(@D)/filler.log 2>&1
+	klayout -zz -r flow/fill_gds.py -rd input=$(@D)/topmetal.gds -rd output=$(@D)/filled.gds -rd threads=$(THREADS) \
+		> $(@D)/fill.log 2>&1
 	mv $(@D)/filled.gds $@
-	rm -f $(@D)/merged.gds $(@D)/sealed.gds
+	rm -f $(@D)/merged.gds $(@D)/sealed.gds $(@D)/topmetal.gds
 
 # HAND-OFF VIEWS
 # Timing models are written from constraints without the board's driving cell, which would
