@@ -28,7 +28,7 @@ missing = [
     if cell.is_empty() and cell.cell_index() != top.cell_index() and not cell.name.startswith(tuple(given["empty"]))
 ]
 if missing:
-    raise SystemExit(f"{len(missing)} cells have no layout, such as {', '.join(missing[:5])}")
+    raise RuntimeError(f"{len(missing)} cells have no layout, such as {', '.join(missing[:5])}")
 
 layout.write(output)
 print(f"wrote {output}: top cell {top.name}, {layout.cells()} cells")
