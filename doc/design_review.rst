@@ -8,13 +8,14 @@ fixed as the table says. Rows R1 to R11 come from the first review and S1 to S6 
 second.
 
 A result stays open until the run that covers it has been seen to pass. Testbench runs are
-named by their ``test=`` argument. Layout runs are named by what they check. All ten
-testbench runs passed on the RTL in one sign-off run of the lock, design and bench checks,
-with 17 of 17 bench items, which read ``LATENCY`` = 750 and ``BLOCK_CYCLES`` = 6,859. The
-checks of the case generator (``model/gen_cases.py --check-only``) passed when run alone.
-The four-state reset check in ``tests/xcheck`` passed on the RTL of this revision and on a
-netlist synthesized from an earlier state of the reset change. The testbench has not yet
-run on a netlist, and nothing after placement has been built.
+named by their ``test=`` argument. Layout runs are named by what they check. The results
+below come from route-6 (``runs/route-6.rst``), the frozen RTL of f00576d through the
+committed flow, and its whole sign-off run, which gave SIGNOFF PASS. In that run all eleven
+testbench runs passed on the RTL (18 of 18 bench items, ``LATENCY`` = 750 and
+``BLOCK_CYCLES`` = 6,859) and on the synthesized and final netlists from three random starts
+and from all ones (gatesim, 22 of 22 items). The checks of the case generator
+(``model/gen_cases.py --check-only``) pass in CI. The four-state reset check in
+``tests/xcheck`` passes in CI on the RTL and the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,8 @@ run on a netlist, and nothing after placement has been built.
        synchronizers, ``spi_cs_n`` sets nothing in the SPI target, and ``rst_n`` is held
        high in shift.
      - ``test=test_mode``, which processes a block in capture with the ports held in soft
-       reset, and the scan shift simulation through every chain
-     - ``test=test_mode`` passed, scan shift open
+       reset, and the scan shift simulation through every chain (``make scan-shift``)
+     - passed; the four chains of route-6 shift without a wrong bit
    * - R8
      - Gate-level runs start from random memory. The sliding autocorrelation never forgets
        a wrong start, and a core reset during an update left the slot index inconsistent
@@ -101,9 +102,9 @@ run on a netlist, and nothing after placement has been built.
      - high
      - The sequencer clears all eight memories (512 cycles) after ``rst_n`` and after a
        core reset, and the predictor fit floors the prediction error power.
-     - gate-level runs from random memory, ``test=core_reset`` with a core reset during an
-       update
-     - ``test=core_reset`` passed, gate level open
+     - gate-level runs from random memory (sign-off's gatesim), ``test=core_reset`` with a
+       core reset during an update
+     - passed (route-6)
    * - R9
      - A register read of a weight has only a few tens of core cycles, while the
        beamformer reads the weight memory for 34 cycles in a row.
@@ -121,7 +122,8 @@ run on a netlist, and nothing after placement has been built.
        period later, with hold delay at the input pads.
      - timing of the link inputs at the slow corner: placed (place-12), and sign-off's
        slack check on the routed and extracted route-2, all 36 items
-     - passed on route-2; not yet in a whole sign-off run
+     - passed in the whole sign-off run of route-6, with the budgets counted from the
+       ``link_bclk`` pad
    * - R11
      - The plan took the depth-dependent part of the macros' clock-to-output time as their
        clock delay. Seven clock pins would have sat 0.67 to 1.87 ns from the flip-flops
@@ -131,8 +133,10 @@ run on a netlist, and nothing after placement has been built.
        (0.85, 0.52 and 0.34 ns at slow, typical and fast), the same for all eight. The
        macro branch of the tree clocks them ahead by that.
      - the clock tree check (``make check-clock-tree``) at every corner on the filled
-       route-2 database: skew 0.24, 0.15 and 0.10 ns with the macros' delay counted
-     - passed on route-2; sign-off's own skew figure (0.677 ns) not yet traced
+       route-6 database: skew 0.195, 0.114 and 0.086 ns with the macros' delay counted
+     - passed; sign-off's own skew figure (0.635 ns on route-6) spreads over the bit-clock
+       flops and lockup latches that take ``clk`` in shift, and reads 0.221 ns over the
+       functional ``clk`` flops
    * - S1
      - The beamformer takes the conjugate of each weight, so weights written by the plain
        FIR rule alias. A one-sample delay became a one-sample advance, and the newest
@@ -231,7 +235,7 @@ could name ourselves.
      - Bit-exact outputs against the model in the processing-core harness (three cases at
        four times the bit rate, one at the nominal rate) and in ``test=sustained`` and
        ``test=workload``. Timing after the clock tree and routing.
-     - function passed, timing open (-0.022 ns placed)
+     - passed; sign-off's setup slack on route-6 is +0.232 ns
    * - The active weights live in the lanes' coefficient banks, and the commit copies the
        shadow set there at a block start.
      - A block uses a half-copied set, the copy meets an update or the memory clear on a
@@ -256,8 +260,9 @@ could name ourselves.
        repair (57% after placement), a clock tree from the off-centre pad that misses the
        insertion delay or skew, congestion beside the SRAM stacks, or setup left unmet.
      - place-11 and the floorplan check of the placed design, then the clock tree, the skew
-       script, routing and static IR drop, none of which is built.
-     - open
+       script, routing and static IR drop of route-6
+     - passed: insertion 2.444 ns and skew 0.195 ns at slow, no router marker, global-route
+       overflow of 6,632 tracks that detailed routing cleared, IR drop 0.12%
    * - Each domain's reset is the AND of a synchronizer on ``rst_n`` alone and one on its
        soft resets. The SPI target's transfer state is cleared by ``rst_n`` alone and
        restarts on a flag set while ``spi_cs_n`` is high. The prediction-error unit, the

@@ -763,3 +763,23 @@ each lane and a prediction-error unit of four multipliers. Moving the storage in
 dropping the single-sample load path of the transform buffer and taking the forward geometry
 for the inverse transform removed about 5,200 more. ``u_pem`` went from 11,851 to 6,125
 cells.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f00576d, whose last change built the reset synchronizer's test
+bypass from a fixed mux cell after sign-off's crossing check found the raw reset folded into
+the functional reset path. The outline that the 53% starting utilization gave (synth-8) is
+frozen with it:
+
+=====================  ===========================
+item                   value
+=====================  ===========================
+core                   2,050.56 x 1,576.26 um
+die                    2,776.32 x 2,302.02 um
+core margin            362.88 um on each side
+=====================  ===========================
+
+From here on an RTL change needs a reason from a report, a review or a failing test, written
+in its commit and in ``runs/``. Coverage of the bench runs is part of CI from the freeze on.

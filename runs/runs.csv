@@ -30,3 +30,4 @@ route-2,route-1 with fitted wire values and both modes from the tree on and an E
 route-3,committed flow on the RTL of 2718d7d without the ECO step for the last markers,GDS,0.087,0.00,0.132,7184,3,1895659,64488
 route-4,route-3 with the ECO step that moves cells and routes again around the last markers,GDS,0.087,0.00,0.132,7184,0,1895659,64488
 route-5,route-4 with the constant nets rebuilt after placement and a second ECO round,GDS,0.375,0.00,0.123,6627,0,1897842,65085
+route-6,frozen RTL of f00576d through the committed flow with our own fill and a whole sign-off run (PASS),sign-off,0.232,0.00,0.152,6632,0,1904749,65537
