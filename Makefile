@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
+include tools/unit.mk
 
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)

@@ -11,7 +11,7 @@ SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.
 CASES = ("basic", "multitap", "zero")
 SKIP = re.compile(r"^(comber_afc|pad_.*)\.sv$")
 
-# Behaviour of the three library cells that the wrappers instantiate.
+# Behaviour of the four library cells that the wrappers instantiate.
 CELLS = """
 module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
   reg enable_latch;
@@ -19,6 +19,9 @@ module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
   assign GCLK = CLK & enable_latch;
 endmodule
 module sg13g2_mux2_2 (output X, input A0, input A1, input S);
+  assign X = S ? A1 : A0;
+endmodule
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
   assign X = S ? A1 : A0;
 endmodule
 module sg13g2_sdfbbp_1 (output reg Q, output Q_N, input CLK, input D, input RESET_B, input SCD, input SCE,
