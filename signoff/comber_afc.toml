@@ -106,6 +106,34 @@ name = ["u_pad_host_sdout/u_cell/pad", "u_pad_host_mic_sdout/u_cell/pad", "u_pad
         "u_pad_scan_out0/u_cell/pad", "u_pad_scan_out1/u_cell/pad", "u_pad_scan_out2/u_cell/pad", "u_pad_scan_out3/u_cell/pad"]
 reason = "the specification's 10 pF board load on every output pad, within the range of the pad's timing tables"
 
+# SHIFT-MODE BIT CLOCKS
+# The shift constraints define the bit clocks and spi_sck as in operation, although the clock
+# muxes pass clk in their place. They carry the specification's uncertainty in shift too.
+[[timing.clock]]
+name = "codec_bclk"
+modes = ["shift"]
+period_ns = 244.14
+uncertainty_ns = [0.05, 0.25]
+optional = true
+[[timing.clock]]
+name = "link_bclk"
+modes = ["shift"]
+period_ns = 244.14
+uncertainty_ns = [0.05, 0.25]
+optional = true
+[[timing.clock]]
+name = "host_bclk"
+modes = ["shift"]
+period_ns = 244.14
+uncertainty_ns = [0.05, 0.25]
+optional = true
+[[timing.clock]]
+name = "spi_sck"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+optional = true
+
 # CLOCK-DOMAIN CROSSINGS
 # The SPI target has no reset synchronizer, because spi_sck runs only inside a transfer. rst_n
 # clears it asynchronously, and a transfer that is running at the release is ignored to its end.
