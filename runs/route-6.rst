@@ -120,3 +120,10 @@ capture or ATPG. The kit's SRAM layouts carry Metal1 pin vertices off the 5 nm g
 each 512x64 and 256x64 macro, 512 in each 512x32), which the kit's main deck reports as
 ``metal1_pin_Offgrid`` when run on the whole GDS, and which sign-off does not count inside
 black boxes.
+
+After the run, the early sign-off run of ``make ci`` on a clean clone failed its sdc item
+``uncertainty/shift`` for the four bit clocks that the shift constraints define, since the
+locked limits name only ``clk`` in shift. The configuration now gives them the
+specification's uncertainty in shift (commit 7836e02). The sdc, exceptions, constrained and
+clocks checks were run again on route-6 with it and passed (26, 3, 19 and 19 items), and the
+early run passed.
