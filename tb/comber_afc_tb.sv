@@ -2286,10 +2286,122 @@ module comber_afc_tb;
     return first_rise + ((t - first_rise + clk_ps - 1) / clk_ps) * clk_ps;
   endfunction
 
+  // SPI TARGET ON CLK
+  // spi_miso is taken 5/8 of a clk period after each rising edge in test mode, which is where a
+  // controller on clk would sample it at the next edge. This keeps it clear of the test_mode
+  // and rst_n changes at 3/4 of a period and of spi_cs_n and spi_mosi at the falling edge.
+  localparam int TEST_EDGES = 128;
+  int                    test_edges = 0;  // rising edges of clk since test_mode rose
+  logic [TEST_EDGES-1:0] test_miso;       // spi_miso after each of them
+
+  always @(posedge clk) begin
+    int index;
+    if (test_mode) begin
+      test_edges++;
+      index = test_edges;
+      #((5 * clk_ps) / 8000.0);
+      if (index <= TEST_EDGES)
+        test_miso[index - 1] = spi_miso;
+    end
+  end
+
+  // Enters test mode 3/4 of a period after a rising edge of clk, so that the SPI clock changes
+  // over to clk while both are low.
+  task automatic enter_test_mode();
+    wait_until(clk_rise_after(now_ps()) + (3 * clk_ps) / 4);
+    test_edges = 0;
+    test_miso = '0;
+    test_mode = 1;
+  endtask
+
+  // Falling edge of clk after rising edge n of test mode.
+  task automatic wait_test_edge(input int n);
+    wait (test_edges >= n);
+    @(negedge clk);
+  endtask
+
+  // Test mode starts a read of ID with spi_mosi low. Data bit i is launched on edge 31 - i,
+  // and spi_miso is low after every other edge from first to last. An idle target keeps it low
+  // throughout.
+  task automatic expect_test_miso(input int first, input int last, input bit reading, input string what);
+    logic        expected;
+    logic [15:0] data;
+    int          wrong;
+    int          first_wrong;
+    if (test_edges < last) begin
+      fail($sformatf("bench: %s: test mode lasted %0d clk edges, not %0d", what, test_edges, last));
+      return;
+    end
+    data = '0;
+    wrong = 0;
+    for (int n = first; n <= last; n++) begin
+      expected = (reading && n >= 16 && n <= 31) ? ID_VALUE[31 - n] : 1'b0;
+      if (n >= 16 && n <= 31)
+        data[31 - n] = test_miso[n - 1];
+      if (test_miso[n - 1] !== expected) begin
+        if (wrong == 0)
+          first_wrong = n;
+        wrong++;
+      end
+    end
+    if (wrong > 0 && reading && first <= 16 && last >= 31)
+      fail($sformatf("%s: spi_miso is wrong after %0d of clk edges %0d to %0d, first after edge %0d (%b); after edges 16 to 31 it gives 0x%04h, ID is 0x%04h",
+                     what, wrong, first, last, first_wrong, test_miso[first_wrong - 1], data, ID_VALUE));
+    else if (wrong > 0)
+      fail($sformatf("%s: spi_miso is wrong after %0d of clk edges %0d to %0d, first after edge %0d (%b, expected %b)",
+                     what, wrong, first, last, first_wrong, test_miso[first_wrong - 1], ~test_miso[first_wrong - 1]));
+  endtask
+
+  // Writes offered with spi_cs_n low to a target that must ignore them, one bit a clk period
+  // from a falling edge, or one bit an spi_sck period driven here.
+  task automatic offer_write_on_clk(input logic [6:0] address, input logic [15:0] data);
+    logic [23:0] bits;
+    bits = {1'b1, address, data};
+    u_spi.cs_n = 0;
+    for (int k = 23; k >= 0; k--) begin
+      u_spi.mosi = bits[k];
+      @(negedge clk);
+    end
+    u_spi.mosi = 0;
+  endtask
+
+  task automatic offer_write_on_sck(input logic [6:0] address, input logic [15:0] data, input string what);
+    logic [23:0] bits;
+    bits = {1'b1, address, data};
+    u_spi.cs_n = 0;
+    for (int k = 23; k >= 0; k--) begin
+      u_spi.mosi = bits[k];
+      #(u_spi.half_ps / 1000.0);
+      if (spi_miso !== 1'b0)
+        fail($sformatf("%s: spi_miso is %b before rising edge %0d of spi_sck, expected 0", what, spi_miso, 24 - k));
+      u_spi.sck = 1;
+      #(u_spi.half_ps / 1000.0);
+      u_spi.sck = 0;
+    end
+    u_spi.mosi = 0;
+  endtask
+
+  // Registers that a read of ID must leave as they are
+  logic [6:0]  setting_address [9] = '{ADDR_CTRL, ADDR_SOFT_RESET, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE,
+                                       ADDR_MU_FRONT, ADDR_MU_REAR, ADDR_DELTA, ADDR_WEIGHT_ADDR,
+                                       ADDR_COMMIT};
+  logic [15:0] setting_value [9];
+
+  task automatic store_settings();
+    foreach (setting_address[i])
+      reg_read(setting_address[i], setting_value[i]);
+  endtask
+
+  task automatic expect_settings(input string what);
+    foreach (setting_address[i])
+      expect_reg(setting_address[i], setting_value[i], 16'hFFFF, what);
+  endtask
+
   task automatic run_test_mode();
     bit ok;
     longint codec_start;
     longint entered;
+    longint last_edge;
     load_case(0, "basic", ok);
     if (!ok)
       return;
@@ -2300,8 +2412,7 @@ module comber_afc_tb;
     expect_reg(ADDR_STATUS, 16'h0017, 16'hFFFF, "STATUS with the ports held in soft reset and a commit pending");
 
     // ENTER TEST MODE WITH CLK LOW
-    wait_until(clk_rise_after(now_ps()) + (3 * clk_ps) / 4);
-    test_mode = 1;
+    enter_test_mode();
     entered = now_ps();
 
     // STREAMS ON CLK
@@ -2333,6 +2444,7 @@ module comber_afc_tb;
     wait_until(clk_rise_after(now_ps() + cycles(200)) + (3 * clk_ps) / 4);
     test_mode = 0;
     u_codec.stop(now_ps());
+    expect_test_miso(1, 64, 1, "read of ID started by test mode with a block");
     wait_status(16'h0020, 16'h0000, 200000000, "end of the block processed in test mode");
     expect_reg(ADDR_STATUS, 16'h0007, 16'hFFFF, "STATUS after test mode, ports held in soft reset");
     expect_reg(ADDR_BLOCK_COUNT, 16'd1, 16'hFFFF, "BLOCK_COUNT after a block in test mode");
@@ -2347,8 +2459,8 @@ module comber_afc_tb;
     // send zeros and count no slip.
     reg_write(ADDR_SOFT_RESET, 16'h0000);
     expect_reg(ADDR_STATUS, 16'h0007, 16'hFFFF, "STATUS with the soft resets cleared and the bit clocks stopped");
-    wait_until(clk_rise_after(now_ps()) + (3 * clk_ps) / 4);
-    test_mode = 1;
+    store_settings();
+    enter_test_mode();
     u_host.start(clk_rise_after(now_ps() + cycles(20)) - 500, clk_ps);
     reset_checker();
     wait_frames(23);
@@ -2357,6 +2469,76 @@ module comber_afc_tb;
     test_mode = 0;
     expect_reg(ADDR_SLIP_OUT, 16'h0000, 16'hFFFF, "SLIP_OUT after 24 host frames in test mode with no bank");
     expect_reg(ADDR_BLOCK_COUNT, 16'd1, 16'hFFFF, "BLOCK_COUNT after the second time in test mode");
+    expect_test_miso(1, 64, 1, "read of ID started by test mode with the ports released");
+    expect_settings("settings after a read of ID in test mode");
+
+    // SPI_CS_N IN TEST MODE
+    // spi_cs_n falls and rises during the read of ID, and a write of MU_FRONT is offered after
+    // the read. Neither may have an effect.
+    store_settings();
+    enter_test_mode();
+    wait_test_edge(4);
+    u_spi.cs_n = 0;
+    wait_test_edge(12);
+    u_spi.cs_n = 1;
+    wait_test_edge(20);
+    u_spi.cs_n = 0;
+    wait_test_edge(28);
+    u_spi.cs_n = 1;
+    wait_test_edge(34);
+    offer_write_on_clk(ADDR_MU_FRONT, ~known_mu_front);
+    u_spi.cs_n = 1;
+    u_spi.released_ps = now_ps();
+    wait (test_edges >= 80);
+    last_edge = now_ps();
+    wait_until(last_edge + (3 * clk_ps) / 4);
+    test_mode = 0;
+
+    // FIRST WRITE AFTER TEST MODE
+    // spi_cs_n falls half an SPI period after the last rising edge of clk in test mode.
+    u_spi.write_at(last_edge + u_spi.half_ps + u_spi.edge_offset_ps(24), ADDR_MU_FRONT, 16'h1357);
+    known_mu_front = 16'h1357;
+    foreach (setting_address[i])
+      if (setting_address[i] == ADDR_MU_FRONT)
+        setting_value[i] = known_mu_front;
+    expect_test_miso(1, 80, 1, "read of ID with spi_cs_n toggling and a write offered on clk");
+    expect_settings("settings after test mode and a write of MU_FRONT");
+
+    // RST_N IN TEST MODE
+    // rst_n falls during the read of ID. Two writes are then offered on clk, with spi_cs_n high
+    // for 16 clk periods (more than 100 ns) between them, and one on spi_sck after test mode
+    // while spi_cs_n is still low. The target must ignore all three.
+    enter_test_mode();
+    wait_test_edge(20);
+    #(clk_ps / 4000.0);
+    rst_n = 0;
+    wait_test_edge(24);
+    #(clk_ps / 4000.0);
+    rst_n = 1;
+    forget_settings();
+    wait_test_edge(26);
+    offer_write_on_clk(ADDR_MU_FRONT, 16'h2468);
+    u_spi.cs_n = 1;
+    wait_test_edge(66);
+    offer_write_on_clk(ADDR_MU_REAR, 16'h1357);
+    wait (test_edges >= 100);
+    wait_until(now_ps() + (3 * clk_ps) / 4);
+    test_mode = 0;
+    offer_write_on_sck(ADDR_DELTA, 16'h0123, "write offered after test mode with spi_cs_n low");
+    #(u_spi.half_ps / 1000.0);
+    u_spi.cs_n = 1;
+    u_spi.released_ps = now_ps();
+    expect_test_miso(1, 20, 1, "read of ID before rst_n in test mode");
+    expect_test_miso(21, 100, 0, "idle target after rst_n in test mode");
+
+    // FIRST WRITE ONCE SPI_CS_N HAS BEEN HIGH
+    reg_write(ADDR_CTRL, 16'h0000);
+    known_ctrl = 16'h0000;
+    expect_reg(ADDR_CTRL, 16'h0000, 16'hFFFF, "CTRL written first after rst_n in test mode");
+    expect_reg(ADDR_MU_FRONT, MU_RESET, 16'hFFFF, "MU_FRONT after a write offered on clk after rst_n");
+    expect_reg(ADDR_MU_REAR, MU_RESET, 16'hFFFF, "MU_REAR after a write offered on clk after rst_n");
+    expect_reg(ADDR_DELTA, DELTA_RESET, 16'hFFFF, "DELTA after a write offered with spi_cs_n low since test mode");
+    expect_reg(ADDR_ID, ID_VALUE, 16'hFFFF, "ID after rst_n in test mode");
   endtask
 
 endmodule
