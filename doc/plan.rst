@@ -504,6 +504,21 @@ to the end of the pad row at the south-east corner. A pitch of 125 um would have
 scan output pad outside the row. The die is core-limited, not pad-limited: the 18 south pads
 span 1,865 um of the row's 2,136 um.
 
+A bond pad carries its net on every metal from Metal2 to TopMetal2. Each signal port's pin is
+drawn on its Metal5, the top signal layer, and the supply pins on TopMetal2. The numbered pad
+list with every bond pad's centre is in ``pad_list.rst``.
+
+Fill
+~~~~
+
+The kit's seal ring script draws the ring, and its fill script adds TopMetal1 and TopMetal2
+fill. Our own tiled fill (``flow/fill_gds.py``) adds the rest, because the kit's front-end fill
+had not ended on this die. Activ and GatPoly squares stand in 4.0 x 7.8 um tiles at least
+1.1 um from every cell outline. On Metal1 to Metal5 the free space is cut on a 5 um grid, and
+every piece at least 1 um wide is kept, so that fill also reaches between routed wires. On
+route-6 this gave Activ 37.8% (at least 35%), GatPoly 17.3% (at least 15%) and 44 to 52% on
+Metal1 to Metal5, with every 800 um window within the kit's limits.
+
 
 Clocking
 --------
