@@ -2320,14 +2320,17 @@ module comber_afc_tb;
     @(negedge clk);
   endtask
 
-  // Test mode starts a read of ID with spi_mosi low. Data bit i is launched on edge 31 - i,
-  // and spi_miso is low after every other edge from first to last. An idle target keeps it low
-  // throughout.
-  task automatic expect_test_miso(input int first, input int last, input bit reading, input string what);
+  // Test mode starts a read of ID with spi_mosi low. Data bit i is launched on edge 31 - i of
+  // the transfer, and spi_miso is low after every other edge from first to last. An idle target
+  // keeps it low throughout. A transfer that had already had skipped edges on spi_sck counts
+  // clk edge n as its edge n + skipped.
+  task automatic expect_test_miso(input int first, input int last, input bit reading, input string what,
+                                  input int skipped = 0, input logic [15:0] value = ID_VALUE);
     logic        expected;
     logic [15:0] data;
     int          wrong;
     int          first_wrong;
+    int          edge_index;
     if (test_edges < last) begin
       fail($sformatf("bench: %s: test mode lasted %0d clk edges, not %0d", what, test_edges, last));
       return;
@@ -2335,18 +2338,19 @@ module comber_afc_tb;
     data = '0;
     wrong = 0;
     for (int n = first; n <= last; n++) begin
-      expected = (reading && n >= 16 && n <= 31) ? ID_VALUE[31 - n] : 1'b0;
-      if (n >= 16 && n <= 31)
-        data[31 - n] = test_miso[n - 1];
+      edge_index = n + skipped;
+      expected = (reading && edge_index >= 16 && edge_index <= 31) ? value[31 - edge_index] : 1'b0;
+      if (edge_index >= 16 && edge_index <= 31)
+        data[31 - edge_index] = test_miso[n - 1];
       if (test_miso[n - 1] !== expected) begin
         if (wrong == 0)
           first_wrong = n;
         wrong++;
       end
     end
-    if (wrong > 0 && reading && first <= 16 && last >= 31)
-      fail($sformatf("%s: spi_miso is wrong after %0d of clk edges %0d to %0d, first after edge %0d (%b); after edges 16 to 31 it gives 0x%04h, ID is 0x%04h",
-                     what, wrong, first, last, first_wrong, test_miso[first_wrong - 1], data, ID_VALUE));
+    if (wrong > 0 && reading && first + skipped <= 16 && last + skipped >= 31)
+      fail($sformatf("%s: spi_miso is wrong after %0d of clk edges %0d to %0d, first after edge %0d (%b); after transfer edges 16 to 31 it gives 0x%04h, expected 0x%04h",
+                     what, wrong, first, last, first_wrong, test_miso[first_wrong - 1], data, value));
     else if (wrong > 0)
       fail($sformatf("%s: spi_miso is wrong after %0d of clk edges %0d to %0d, first after edge %0d (%b, expected %b)",
                      what, wrong, first, last, first_wrong, test_miso[first_wrong - 1], ~test_miso[first_wrong - 1]));
@@ -2381,6 +2385,32 @@ module comber_afc_tb;
     u_spi.mosi = 0;
   endtask
 
+  // A transfer started on spi_sck and stopped after rising edge count, with spi_sck low and
+  // the next bit on spi_mosi. finish_on_clk then sends the rest, one bit after each falling
+  // edge of clk, once test mode has been entered.
+  task automatic begin_on_sck(input logic [23:0] bits, input int count, input string what);
+    wait_until(u_spi.ready_ps());
+    u_spi.cs_n = 0;
+    for (int k = 1; k <= count; k++) begin
+      u_spi.mosi = bits[24 - k];
+      #(u_spi.half_ps / 1000.0);
+      if (spi_miso !== 1'b0)
+        fail($sformatf("%s: spi_miso is %b before rising edge %0d of spi_sck, expected 0", what, spi_miso, k));
+      u_spi.sck = 1;
+      #(u_spi.half_ps / 1000.0);
+      u_spi.sck = 0;
+    end
+    u_spi.mosi = bits[23 - count];
+  endtask
+
+  task automatic finish_on_clk(input logic [23:0] bits, input int count);
+    for (int k = count + 1; k <= 24; k++) begin
+      u_spi.mosi = bits[24 - k];
+      wait_test_edge(k - count);
+    end
+    u_spi.mosi = 0;
+  endtask
+
   // Registers that a read of ID must leave as they are
   logic [6:0]  setting_address [9] = '{ADDR_CTRL, ADDR_SOFT_RESET, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE,
                                        ADDR_MU_FRONT, ADDR_MU_REAR, ADDR_DELTA, ADDR_WEIGHT_ADDR,
@@ -2397,11 +2427,18 @@ module comber_afc_tb;
       expect_reg(setting_address[i], setting_value[i], 16'hFFFF, what);
   endtask
 
+  function automatic void change_setting(input logic [6:0] address, input logic [15:0] value);
+    foreach (setting_address[i])
+      if (setting_address[i] == address)
+        setting_value[i] = value;
+  endfunction
+
   task automatic run_test_mode();
     bit ok;
     longint codec_start;
     longint entered;
     longint last_edge;
+    logic [23:0] running_bits;
     load_case(0, "basic", ok);
     if (!ok)
       return;
@@ -2539,6 +2576,64 @@ module comber_afc_tb;
     expect_reg(ADDR_MU_REAR, MU_RESET, 16'hFFFF, "MU_REAR after a write offered on clk after rst_n");
     expect_reg(ADDR_DELTA, DELTA_RESET, 16'hFFFF, "DELTA after a write offered with spi_cs_n low since test mode");
     expect_reg(ADDR_ID, ID_VALUE, 16'hFFFF, "ID after rst_n in test mode");
+
+    // WRITE RUNNING WHEN TEST MODE IS ENTERED
+    // The command and data bits 15 to 10 go out on spi_sck, and the first rising edge of clk in
+    // test mode is taken as edge 15. spi_cs_n stays low until test mode has ended, so only clk
+    // can end the transfer.
+    store_settings();
+    running_bits = {1'b1, ADDR_MU_FRONT, 16'h6A5C};
+    begin_on_sck(running_bits, 14, "write of MU_FRONT before test mode");
+    enter_test_mode();
+    finish_on_clk(running_bits, 14);
+    wait (test_edges >= 40);
+    wait_until(now_ps() + (3 * clk_ps) / 4);
+    test_mode = 0;
+    #(u_spi.half_ps / 1000.0);
+    u_spi.cs_n = 1;
+    u_spi.released_ps = now_ps();
+    expect_test_miso(1, 40, 0, "write of MU_FRONT finished on clk");
+
+    // NEXT ACCESS AFTER THE WRITE
+    reg_write(ADDR_MU_REAR, 16'h3C96);
+    known_mu_front = 16'h6A5C;
+    known_mu_rear = 16'h3C96;
+    change_setting(ADDR_MU_FRONT, known_mu_front);
+    change_setting(ADDR_MU_REAR, known_mu_rear);
+    expect_settings("settings after a write finished on clk and a write of MU_REAR");
+
+    // READ RUNNING WHEN TEST MODE IS ENTERED
+    // A read of WEIGHT_IM runs to edge 12 on spi_sck. Test mode is entered no earlier than 400 ns
+    // after edge 8, so that the registers have at least the time of a read at 20 MHz before the
+    // data is taken at edge 16. The read must send the weight and move WEIGHT_ADDR on by one.
+    wait_status(16'h0018, 16'h0000, 20000000, "memory clear after rst_n in test mode");
+    reg_write(ADDR_WEIGHT_ADDR, 16'd5);
+    reg_write(ADDR_WEIGHT_RE, 16'h2B6D);
+    reg_write(ADDR_WEIGHT_IM, 16'hD4A7);
+    reg_write(ADDR_WEIGHT_ADDR, 16'd5);
+    shadow[5] = 32'h2B6D_D4A7;
+    store_settings();
+    running_bits = {1'b0, ADDR_WEIGHT_IM, 16'h0000};
+    begin_on_sck(running_bits, 12, "read of WEIGHT_IM before test mode");
+    wait_until(now_ps() + 400000 - 4 * u_spi.period_ps());
+    enter_test_mode();
+    finish_on_clk(running_bits, 12);
+    wait (test_edges >= 40);
+    wait_until(now_ps() + (3 * clk_ps) / 4);
+    test_mode = 0;
+    #(u_spi.half_ps / 1000.0);
+    u_spi.cs_n = 1;
+    u_spi.released_ps = now_ps();
+    expect_test_miso(1, 40, 1, "read of WEIGHT_IM finished on clk", 12, 16'hD4A7);
+
+    // NEXT ACCESS AFTER THE READ
+    reg_write(ADDR_DELTA, 16'h0077);
+    known_delta = 16'h0077;
+    weight_address = 6;
+    change_setting(ADDR_DELTA, known_delta);
+    change_setting(ADDR_WEIGHT_ADDR, 16'd6);
+    expect_settings("settings after a read of WEIGHT_IM finished on clk and a write of DELTA");
+    expect_weight(5, shadow[5], "weight 5 after a read of WEIGHT_IM finished on clk");
   endtask
 
 endmodule
