@@ -128,6 +128,6 @@ specification's uncertainty in shift (commit 7836e02). The sdc, exceptions, cons
 clocks checks were run again on route-6 with it and passed (26, 3, 19 and 19 items), and the
 early run passed.
 
-The test-mode SPI checks of commits efd8654 and the one after it came after the whole run.
+The test-mode SPI checks of commits efd8654 and 98ad0bc came after the whole run.
 Sign-off's gatesim check was run again with each on the synthesized and final netlists of
 route-6 and passed 22 of 22 items, and the bench, mutant and coverage checks pass in CI.
