@@ -131,3 +131,10 @@ early run passed.
 The test-mode SPI checks of commits efd8654 and 98ad0bc came after the whole run.
 Sign-off's gatesim check was run again with each on the synthesized and final netlists of
 route-6 and passed 22 of 22 items, and the bench, mutant and coverage checks pass in CI.
+
+Beside sign-off, the kit's deck was run by hand on the whole route-6 GDS (``run_drc.py
+--mp=6 --no_density``, density having passed on its own). Its main rules found only two kinds
+of marker, both inside the kit's black boxes: 6,656 ``metal1_pin_Offgrid`` in the SRAM layouts
+and 658 ``Pad.fR`` where a bond pad meets its I/O cell. Its extra rules (the
+``sg13g2_maximal`` runset) had run for 1.5 hours on one core without a result when this record
+was written, so they remain unchecked.
