@@ -123,3 +123,10 @@ max = 1024
 [[goal]]
 figure = "bench_block_cycles"
 max = 14400
+
+# OUTLINE
+# Fixed at RTL freeze: core 2,050.56 x 1,576.26 um at 53% starting utilization and 1.3:1, and
+# 362.88 um on each side for the pad ring and seal ring.
+[[goal]]
+figure = "die_area_um2"
+max = 6391200
