@@ -157,6 +157,11 @@ set rc_scale [dict create slow 1.12 typical 1.0 fast 0.88]
 # with the corner as the macros' own delay does. Skew and insertion are judged on the flip-flops
 # and on the SRAM pins plus this delay, at every corner.
 set sram_clock_delay [dict create slow 0.85 typical 0.52 fast 0.34]
+# The views give the same input timing for both depths, so one delay stands for both, and the
+# skew that it gives is an estimate. The difference of the smallest clock-to-data times of the
+# 512-word and 256-word views (6.42 against 5.15 ns at the slow corner) bounds how far the two
+# depths' internal clock delays can differ.
+set sram_access_difference [dict create slow 1.27 typical 0.76 fast 0.47]
 set clock_skew_limit 0.6
 set clock_insertion_limit 3.5
 # The library's fanout limit of 8 holds for clock nets too.

@@ -72,6 +72,32 @@ puts "earliest $earliest_pin, latest $latest_pin"
 check [expr {$insertion <= $clock_insertion_limit}] [format "insertion %.3f ns at most %.2f" $insertion $clock_insertion_limit]
 check [expr {$latest - $earliest <= $clock_skew_limit}] [format "skew %.3f ns at most %.2f" [expr {$latest - $earliest}] $clock_skew_limit]
 
+# DEPTH OF THE SRAMS
+# Moves the 256-word SRAM earlier, or the 512-word ones later, by a depth difference in their
+# internal clock delay, and reports the largest difference that keeps the skew within the limit
+# and the skew at the bound from the access times. Both are estimates and are not judged.
+proc skew_with {flops macros macro_delay shift} {
+    set times [lmap flop $flops { lindex $flop 0 }]
+    foreach macro $macros {
+        lassign $macro time name
+        set deep [string match *512x* [get_property [get_cells [file dirname $name]] ref_name]]
+        lappend times [expr {$time + $macro_delay + ($deep ? max($shift, 0.0) : min($shift, 0.0))}]
+    }
+    expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+set bound [dict get $sram_access_difference $corner]
+set tolerated {}
+foreach direction {-1 1} {
+    set difference 0.0
+    while {$difference < $bound && [skew_with $flops $macros $macro_delay [expr {$direction * ($difference + 0.001)}]] <= $clock_skew_limit} {
+        set difference [expr {$difference + 0.001}]
+    }
+    lappend tolerated $difference
+}
+set at_bound [tcl::mathfunc::max [skew_with $flops $macros $macro_delay -$bound] [skew_with $flops $macros $macro_delay $bound]]
+puts [format "depth estimate: skew within %.2f ns for a depth difference up to %.3f ns of the %.2f ns\
+    bound from the access times, %.3f ns at the bound" $clock_skew_limit [tcl::mathfunc::min {*}$tolerated] $bound $at_bound]
+
 # SMALL TREES
 foreach clock {codec_bclk link_bclk host_bclk spi_sck} {
     set times [lsort -real [lmap pin [get_pins -hierarchical */CLK] {

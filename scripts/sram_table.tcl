@@ -6,11 +6,16 @@ proc fail {message} {
 }
 
 # INPUTS
-# One session a corner, as sign-off times them. The clock tree check extracts the database at
-# each corner and leaves the nominal SPEF file beside it.
+# One session a corner, as sign-off times them. The hand-off table reads the SPEF file that
+# sign-off extracted for the corner, unscaled. The flow's own nominal extraction, which the
+# clock tree check leaves beside the database, can be read instead with the flow's scale factor.
 set corner $::env(CHECK_CORNER)
 set database $::env(CHECK_DB)
-set spef [file rootname $database]_clock_$corner.spef
+set spef $::env(TABLE_SPEF)
+set spef_scale $::env(TABLE_SCALE)
+if {$spef_scale eq "flow"} {
+    set spef_scale [dict get $rc_scale $corner]
+}
 set liberty [dict get $corner_liberty $corner]
 foreach file [concat $liberty [list $database $spef]] {
     if {![file isfile $file]} {
@@ -32,7 +37,7 @@ set_propagated_clock [all_clocks]
 set folder $::env(TABLE_FOLDER)
 file mkdir $folder
 set scaled $folder/sram_table_$corner.spef
-exec python3 flow/scale_spef.py $spef [dict get $rc_scale $corner] $scaled
+exec python3 flow/scale_spef.py $spef $spef_scale $scaled
 read_spef $scaled
 file delete $scaled
 
@@ -167,9 +172,10 @@ proc table_line {widths cells} {
 set title "[string totitle $corner] corner"
 set text [list $title [string repeat - [string length $title]] ""]
 lappend text "Parasitics are read from [file tail $spef] with capacitance scaled by\
-    [dict get $rc_scale $corner]. The clock arrival at A_CLK counts from the edge at the clk\
-    pad without derates, and the internal clock delay of the SRAM is taken as $macro_delay ns.\
-    Slacks are the worst over the input pins (in) and over paths launched at A_CLK (out), with\
+    $spef_scale. The clock arrival at A_CLK counts from the edge at the clk\
+    pad without derates. The column with the internal clock delay is an estimate: the Liberty\
+    views give no clock latency, so the delay is taken as the address hold time, $macro_delay ns,\
+    for both depths. Slacks are the worst over the input pins (in) and over paths launched at A_CLK (out), with\
     the derates of the functional constraints." ""
 lappend text $rule [table_line $widths $header] $rule
 foreach line [lrange $lines 1 end] {
