@@ -172,7 +172,7 @@ proc table_line {widths cells} {
 set title "[string totitle $corner] corner"
 set text [list $title [string repeat - [string length $title]] ""]
 lappend text "Parasitics are read from [file tail $spef] with capacitance scaled by\
-    $spef_scale. The clock arrival at A_CLK counts from the edge at the clk\
+    $spef_scale, and cells are timed with the kit's Liberty. The clock arrival at A_CLK counts from the edge at the clk\
     pad without derates. The column with the internal clock delay is an estimate: the Liberty\
     views give no clock latency, so the delay is taken as the address hold time, $macro_delay ns,\
     for both depths. Slacks are the worst over the input pins (in) and over paths launched at A_CLK (out), with\
