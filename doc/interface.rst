@@ -234,22 +234,25 @@ and counts one slip. The first block after the buffer's crossing leaves reset, a
 block after such a gap, takes the 16 newest frames without counting a slip. Link slips are
 counted in ``SLIP_LINK`` and reference slips in ``SLIP_REF``.
 
-Frames read as 0. A link or reference sample is read from the buffer only while its frame is
-one of the last 32 written and was written after the core end of the port's crossing last
-left reset. Every other sample of a block reads as 0, even where the buffer still holds an
-older frame. The link crossing is reset by ``SOFT_RESET.LINK``, the reference crossing by
-``SOFT_RESET.HOST``, and both by ``SOFT_RESET.CORE`` and ``rst_n``. ``STATUS.LINK_RST`` and
-``STATUS.HOST_RST`` are 1 while their crossing is in reset. This has two consequences:
+Frames read as 0. A link or reference sample is read from the buffer only while its frame is,
+at the block event, one of the last 32 written and written after the core end of the port's
+crossing last left reset. Every other sample of a block reads as 0, even where the buffer
+still holds an older frame. The link crossing is reset by ``SOFT_RESET.LINK``, the reference
+crossing by ``SOFT_RESET.HOST``, and both by ``SOFT_RESET.CORE`` and ``rst_n``.
+``STATUS.LINK_RST`` and ``STATUS.HOST_RST`` are 1 while their crossing is in reset. This has
+two consequences:
 
 * a block whose event comes while the crossing is in reset takes 16 zeros from that port,
   and counts no slip,
 * the first block after the release takes the 16 newest positions, and when only ``k``
   frames have crossed since the release, its samples 0 to ``15 - k`` are 0.
 
-The rule is applied when the block reads the buffer, which starts about 9 core cycles after
-the block event and takes at least 15 cycles. After a core reset the crossings leave reset
-long before the memory clear ends, and frames that cross during the clear are kept for
-block 0.
+The rule is applied at the block event. The block reads the buffer later (from about 9 core
+cycles after the event, for at least 15 cycles), but which of its frames are read and which
+are 0 is fixed at the event for all three signals. A crossing reset that comes after the
+event therefore leaves that block whole, and the contralateral front and rear always come
+from the same frames or are both 0. After a core reset the crossings leave reset long before
+the memory clear ends, and frames that cross during the clear are kept for block 0.
 
 Output. The core writes the 16 triples of a block into one of two banks and then publishes
 the bank to the host port. A new bank never waits, because a wait of one frame would always
@@ -351,9 +354,13 @@ Unused bits read 0 and ignore writes.
 
 ``CTRL.ADAPT``
    With 1 the coefficient update and the predictor fit run every block. With 0 the models
-   are frozen and the filter, subtraction and beamformer still run. The raw receiver
-   spectrum is stored in both cases, so the filter's delay line stays consistent. The bit
-   is taken when a block starts.
+   and predictors are frozen and the filter, subtraction and beamformer still run. The raw
+   receiver spectrum is stored in both cases, so the filter's delay line stays consistent.
+   The prediction-error unit also moves both error windows and their autocorrelations in
+   every block, and only Levinson-Durbin and the store of the predictors follow the bit, so
+   the autocorrelation is always that of the last 512 samples. A block with ``ADAPT`` = 0
+   therefore keeps ``STATUS.BUSY`` at 1 until the autocorrelations are done, and
+   ``BLOCK_CYCLES`` reads about 3,650 for it. The bit is taken when a block starts.
 
 ``SOFT_RESET``
    A 1 holds its domain in reset until the bit is written 0. The effect of each bit is given
@@ -398,7 +405,25 @@ Unused bits read 0 and ignore writes.
    Core cycles from the block event of the last processed block to the publication of its
    output bank to the host port, including any wait for the block before. This leaves out
    the codec crossing before it and the host crossing after it, which are given in
-   `Block timing and latency`_.
+   `Block timing and latency`_. For a block that did not wait it reads 750 to 755 in
+   operation, at any bit rate up to four times nominal.
+
+   The range comes from the two groups of auxiliary memory reads on the output path, which
+   have no slack: the reference and contralateral front words after the take (10 reads) and
+   the codec pairs before the subtraction (16 reads), about 510 cycles apart. Each cycle
+   that another request takes from them moves the publication by one cycle. Only two kinds
+   of request go ahead of these reads:
+
+   * a register weight access, at most one per SPI transfer, and two transfers issue theirs
+     at least 500 ns (57 core cycles) apart, so at most one falls into each group,
+   * the input buffers' own frame writes, one cycle for a reference frame and two for a link
+     frame. Frames of one port come at least 900 core cycles apart, so each port's write
+     falls into at most one of the two groups. The block's last codec pair is written
+     before the first group and the next one comes after the second.
+
+   Output triples are written only at the end of the block's output path, and the
+   transmitter's reads wait for the block's reads. With none of these requests
+   ``LATENCY`` is 750, and with all of them 750 + 2 + 1 + 2 = 755.
 
 ``BLOCK_CYCLES``
    Core cycles for which the last processed block kept ``STATUS.BUSY`` at 1, from its start
@@ -508,11 +533,13 @@ already waiting is dropped and counts one overrun. Both set ``IRQ_STATUS.OVERRUN
 increment ``OVERRUN_COUNT``. The filter of a block never starts before the update of the
 previous block has finished. A block that waited can miss the latency bound, and a dropped
 block publishes no bank, so the transmitter repeats the last triple and counts output
-slips. Overrun never happens at the specified rates, and two outcomes of it are not
+slips. Overrun never happens at the specified rates, and three outcomes of it are not
 specified:
 
 * the outputs of a block that waited more than one block period, because the pairs of the
   next block overwrite its first pairs in the 32-pair codec buffer,
+* the link or reference samples of a block that waited while 15 or more frames of that port
+  crossed, because these can replace the block's oldest frames in the 32-frame buffer,
 * the host frames sent while two banks are published less than one host frame apart,
   because the core can refill the bank that is being sent.
 
@@ -527,18 +554,18 @@ banks. It serves one request a cycle, in this order:
 
 #. the memory clear, in its first 256 cycles,
 #. register weight accesses,
-#. the host port (output triples written by the core, and the next triple for the
-   transmitter),
+#. output triples written by the core into the host port's banks,
 #. the input buffers (frame writes ahead of block reads),
+#. the next triple for the host transmitter,
 #. the commit copy,
 #. the prediction-error unit.
 
 A register weight access is answered two core cycles after the registers issue it, in every
 state (during the memory clear with 0, or refused), well within the dummy byte of an SPI
 read. The other users wait, the prediction-error unit longest, and the ports do not show it.
-No frame, triple or weight is lost and the output frames are the same. Only
-``BLOCK_CYCLES`` can move by a few cycles. Where two requests can meet on one address or
-resource, the outcome is as follows.
+No frame, triple or weight is lost and the output frames are the same. ``BLOCK_CYCLES`` can
+move by a few cycles, and ``LATENCY`` within the range given for it under `Registers`_.
+Where two requests can meet on one address or resource, the outcome is as follows.
 
 ==============================================  =================================================
 requests                                        outcome

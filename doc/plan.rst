@@ -179,6 +179,13 @@ fit about 6,317 cycles after it (1,375 and 6,277 in its own unit test without me
 contention). The predictor fit decides the block length, which leaves 7,540 cycles of the
 block period of 14,400 with four-times serial clocks.
 
+With ``ADAPT`` at 0 ``u_pem`` still copies both error blocks into their rings and updates both
+autocorrelations, and skips only Levinson-Durbin and the predictor store. The sliding sum
+adds the 16 newest products of each lag and takes away those of the block 32 blocks before,
+so it is the autocorrelation of the 512-sample window only if every block passes through
+it. Such a block ends about 3,100 cycles after the start of ``u_pem`` (3,097 in its unit
+test), and ``BLOCK_CYCLES`` reads 3,655 in the testbench.
+
 ``u_pem`` has one 16 x 16 multiply-accumulate lane, so its time is counted in products. One
 quiet block in its unit test takes these phases (both error signals together):
 
@@ -208,28 +215,33 @@ Latency budget
 The bound is 1,024 core cycles from the capture of a block's last microphone bit to its
 first output sample in the host transmit register. It is shared as follows.
 
-==================================  =========  ===========  ==========  ===========  ==========================
-step                                budget,    budget,      simulated,  simulated,   derivation
-                                    4.096 MHz  four times   4.096 MHz   four times
-==================================  =========  ===========  ==========  ===========  ==========================
-codec bit to block event            4          4            4           4            two synchronizer flops,
-                                                                                     detection, capture
-block event to ``blk_avail``        1          1            1           1            register
-``blk_avail`` to publication        880        880          750         750          ``LATENCY``
-publication to transmit register    85.4       22.1         85.4        22.1         toggle flop, then at most
-                                                                                     3 bit periods
-total                               970.4      907.1        840.4       777.1
-==================================  =========  ===========  ==========  ===========  ==========================
+==================================  =========  ===========  ==============  ==============  ==========================
+step                                budget,    budget,      simulated,      simulated,      derivation
+                                    4.096 MHz  four times   4.096 MHz       four times
+==================================  =========  ===========  ==============  ==============  ==========================
+codec bit to block event            4          4            4               4               two synchronizer flops,
+                                                                                            detection, capture
+block event to ``blk_avail``        1          1            1               1               register
+``blk_avail`` to publication        880        880          750 to 755      750 to 755      ``LATENCY``
+publication to transmit register    85.4       22.1         85.4            22.1            toggle flop, then at most
+                                                                                            3 bit periods
+total                               970.4      907.1        840.4 to 845.4  777.1 to 782.1
+==================================  =========  ===========  ==============  ==============  ==========================
 
 The host crossing is the largest step after the processing. The publish pulse flips a
 toggle one core cycle later. The toggle passes two synchronizer flops in ``host_bclk``, and
 the transmitter switches to the new bank on the next edge if that edge starts a frame. A
 toggle that flips just after a bit clock edge therefore waits at most 3 bit periods, 84.4
 core cycles at the nominal rate. The target of 880 for ``LATENCY`` leaves 53 core cycles of
-the bound at the nominal rate, and the simulated 750 leaves 183. ``LATENCY`` counts from
-the cycle after the block event, so a block that waited in an overrun shows its wait there.
-The cancelled microphones now pass through the window memory before their transform, which
-added 13 cycles to the 737 of the in-place writes.
+the bound at the nominal rate, and the largest simulated figure of 755 leaves 178.
+
+``LATENCY`` is 750 without contention at ``u_aux_ram`` and at most 755. The output path's
+reads there have no slack, so the transmitter's reads of the next triple wait for them, and
+only register weight accesses and the input buffers' own frame writes can still take up to
+five cycles from them. The interface derives the range. ``LATENCY`` counts from the cycle
+after the block event, so a block that waited in an overrun shows its wait there. The
+cancelled microphones now pass through the window memory before their transform, which added
+13 cycles to the 737 of the in-place writes.
 
 The processing-core harness drives the serial ports and confirms the budget. The publication
 comes 756 to 757 cycles after the capture of the block's last microphone bit, and the host
@@ -264,8 +276,8 @@ that cross during the rest of the clear.
 The input buffers and the output banks were first built of flip-flops. Their 4,096 bits and
 read multiplexers made up most of the 19,000 cells of ``u_inbuf`` and ``u_host_port``, which
 now take about 3,100. They sit in free words of ``u_aux_ram``, which ``u_seq`` shares out one
-request a cycle in this order: the clear, register weight accesses, the host port, the input
-buffers, the commit copy, then ``u_pem``.
+request a cycle in this order: the clear, register weight accesses, output triples, the input
+buffers, the transmitter's reads, the commit copy, then ``u_pem``.
 
 * A refused output triple waits in one register in ``u_host_port``. The weight port never
   refuses two cycles in a row, so no triple is lost.
@@ -273,9 +285,10 @@ buffers, the commit copy, then ``u_pem``.
   900 cycles between frames at four times the rate. Frame writes go ahead of block reads, so
   a block never finds a counted frame missing from the memory.
 * The transmitter asks for the next triple one bit period after each frame start and gets it
-  about 13 core cycles and three host edges later, well within the frame. Sample 0 of each
-  bank is also kept in a register, so that the transmitter can switch to a new bank in the
-  first frame after it sees the publication.
+  about 13 core cycles and three host edges later. Behind a block's reads it waits at most
+  about 20 cycles more, still well within the frame. Sample 0 of each bank is also kept in a
+  register, so that the transmitter can switch to a new bank in the first frame after it
+  sees the publication.
 
 The maps below are those of the RTL (``comber_pkg``, ``u_seq`` and ``u_pem``). Local bin
 ``b`` of lane ``l`` is bin ``6 l + b``. Lane 2 has local bins 0 to 4 only, and its local

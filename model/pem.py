@@ -70,6 +70,11 @@ def slide(state, index, block):
     state.windows[index] = extended[BLOCK:]
 
 
+# Lags 0 to 20 of the whole 512-sample window, summed afresh
+def direct_autocorrelation(window):
+    return [sum(window[t] * window[t - lag] for t in range(lag, WINDOW)) for lag in range(ORDER + 1)]
+
+
 def normalise(autocorrelation):
     shift = NORM_TOP - autocorrelation[0].bit_length()
     return [saturate(round_shift(value << shift, NORM_DROP)) for value in autocorrelation]
@@ -109,7 +114,8 @@ def levinson(autocorrelation):
 
 # BLOCK
 
-# Prewhitens one block with the present predictors, then fits new ones when adapt is set.
+# Prewhitens one block with the present predictors, slides both windows, then fits new
+# predictors when adapt is set.
 def pem_block(state, u, ef, er, adapt):
     assert len(u) == len(ef) == len(er) == BLOCK
     front, rear = state.predictors
@@ -121,9 +127,12 @@ def pem_block(state, u, ef, er, adapt):
     for index, block in enumerate((u, ef, er)):
         state.history[index] = (state.history[index] + block)[-ORDER:]
 
-    if adapt:
-        for index, block in enumerate((ef, er)):
-            slide(state, index, block)
+    # The window moves in every block, so that the sliding sum always covers the last 512 samples.
+    # Only the fit follows adapt.
+    for index, block in enumerate((ef, er)):
+        slide(state, index, block)
+        assert state.autocorrelation[index] == direct_autocorrelation(state.windows[index])
+        if adapt:
             state.predictors[index] = levinson(state.autocorrelation[index])
 
     return uwf, uwr, ewf, ewr

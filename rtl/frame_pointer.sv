@@ -8,15 +8,17 @@ module frame_pointer (
   input  logic       block_store,     // the event becomes the waiting block
   input  logic       take,            // the waiting block becomes the taken block
   output logic [5:0] write_position,
-  output logic [5:0] filled,          // frames written since the crossing left reset, at most 32
   output logic [5:0] taken_base,
+  output logic [5:0] taken_position,  // write position at the taken block's event
+  output logic [5:0] taken_filled,    // readable frames at that event, 0 in reset
   output logic       slip_pulse
 );
 
   // WRITE SIDE
   // Positions count frames modulo 64. A position is readable while it is one of the last
   // 32 written and was written since the crossing left reset.
-  logic written;                      // a frame arrived since the last block event
+  logic       written;                // a frame arrived since the last block event
+  logic [5:0] filled;                 // frames written since the crossing left reset, at most 32
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,6 +46,8 @@ module frame_pointer (
   logic       stopped;
   logic [5:0] base;
   logic [5:0] waiting_base;
+  logic [5:0] waiting_position;
+  logic [5:0] waiting_filled;
 
   assign fill      = write_position - read_position;
   assign fill_low  = fill[5] | (fill < 6'd16);
@@ -66,12 +70,16 @@ module frame_pointer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fresh         <= 1'b1;
-      written       <= 1'b0;
-      read_position <= 6'd0;
-      waiting_base  <= 6'd0;
-      taken_base    <= 6'd0;
-      slip_pulse    <= 1'b0;
+      fresh            <= 1'b1;
+      written          <= 1'b0;
+      read_position    <= 6'd0;
+      waiting_base     <= 6'd0;
+      waiting_position <= 6'd0;
+      waiting_filled   <= 6'd0;
+      taken_base       <= 6'd0;
+      taken_position   <= 6'd0;
+      taken_filled     <= 6'd0;
+      slip_pulse       <= 1'b0;
     end else begin
       slip_pulse <= block_event & ~fresh & ready & (stopped | fill_low | fill_high);
       if (!ready) begin
@@ -85,11 +93,17 @@ module frame_pointer (
       end else if (valid && ready) begin
         written <= 1'b1;
       end
+      // The readable frames are fixed at the event, so that a reset of the crossing during the
+      // block's reads can't give it real frames for one signal and zeros for the other.
       if (block_store) begin
-        waiting_base <= base;
+        waiting_base     <= base;
+        waiting_position <= write_position;
+        waiting_filled   <= ready ? filled : 6'd0;
       end
       if (take) begin
-        taken_base <= waiting_base;
+        taken_base     <= waiting_base;
+        taken_position <= waiting_position;
+        taken_filled   <= waiting_filled;
       end
     end
   end

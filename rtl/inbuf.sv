@@ -105,11 +105,13 @@ module inbuf
   logic       link_write;
   logic       ref_write;
   logic [5:0] link_position;
-  logic [5:0] link_filled;
   logic [5:0] link_base;
+  logic [5:0] link_taken_position;
+  logic [5:0] link_taken_filled;
   logic [5:0] ref_position;
-  logic [5:0] ref_filled;
   logic [5:0] ref_base;
+  logic [5:0] ref_taken_position;
+  logic [5:0] ref_taken_filled;
 
   assign link_write = link_ready & link_valid;
   assign ref_write  = ref_ready & ref_valid;
@@ -123,8 +125,9 @@ module inbuf
     .block_store    (block_store),
     .take           (blk_take),
     .write_position (link_position),
-    .filled         (link_filled),
     .taken_base     (link_base),
+    .taken_position (link_taken_position),
+    .taken_filled   (link_taken_filled),
     .slip_pulse     (slip_link_pulse)
   );
 
@@ -137,8 +140,9 @@ module inbuf
     .block_store    (block_store),
     .take           (blk_take),
     .write_position (ref_position),
-    .filled         (ref_filled),
     .taken_base     (ref_base),
+    .taken_position (ref_taken_position),
+    .taken_filled   (ref_taken_filled),
     .slip_pulse     (slip_ref_pulse)
   );
 
@@ -248,7 +252,8 @@ module inbuf
   assign ref_word   = ref_base[5:2] + read_word;
   assign link_word  = link_base[5:2] + read_word;
 
-  // Lanes of positions among the last 32 written since the crossing left reset
+  // Lanes of positions among the last 32 written since the crossing left reset, as counted at
+  // the block event
   function automatic logic [3:0] written_lanes(input logic [5:0] position, input logic [5:0] filled,
                                                input logic [3:0] word);
     logic [5:0] distance;
@@ -264,15 +269,15 @@ module inbuf
     case (read_signal)
       BUF_REF: begin
         read_addr  = AUX_REF_BASE + {5'd0, ref_word[2:0]};
-        read_lanes = written_lanes(ref_position, ref_filled, ref_word);
+        read_lanes = written_lanes(ref_taken_position, ref_taken_filled, ref_word);
       end
       BUF_LINK_FRONT: begin
         read_addr  = AUX_LINK_FRONT_BASE + {5'd0, link_word[2:0]};
-        read_lanes = written_lanes(link_position, link_filled, link_word);
+        read_lanes = written_lanes(link_taken_position, link_taken_filled, link_word);
       end
       BUF_LINK_REAR: begin
         read_addr  = AUX_LINK_REAR_BASE + {5'd0, link_word[2:0]};
-        read_lanes = written_lanes(link_position, link_filled, link_word);
+        read_lanes = written_lanes(link_taken_position, link_taken_filled, link_word);
       end
       default: begin
         read_addr  = AUX_MIC_BASE + {3'd0, taken_half, read_word};

@@ -970,9 +970,17 @@ module pem
     case (phase)
       IDLE:      if (start) next_phase = PREWHITEN;
       PREWHITEN: if (quiet) next_phase = CARRY;
-      CARRY:     if (quiet) next_phase = adapt_block ? COPY : IDLE;
+      CARRY:     if (quiet) next_phase = COPY;
       COPY:      if (quiet) next_phase = CORRELATE;
-      CORRELATE: if (quiet) next_phase = INIT;
+      CORRELATE: begin
+        if (quiet) begin
+          if (adapt_block) begin
+            next_phase = INIT;
+          end else begin
+            next_phase = rear ? IDLE : COPY;
+          end
+        end
+      end
       INIT:      if (quiet) next_phase = NUMERATOR;
       NUMERATOR: if (quiet) next_phase = DIVIDE;
       DIVIDE:    if (quiet) next_phase = UPDATE;
@@ -1009,7 +1017,18 @@ module pem
         CARRY: begin
           if (quiet) begin
             pw_done_q <= 1'b1;
-            busy_q    <= adapt_block;
+          end
+        end
+        // With adaptation off the ring and the autocorrelation still move every block, and only
+        // the fit is skipped. A skipped block would splice the window, and the sum would not be
+        // that of the last 512 samples until 32 more blocks had passed.
+        CORRELATE: begin
+          if (quiet && !adapt_block) begin
+            rear <= !rear;
+            if (rear) begin
+              busy_q <= 1'b0;
+              newest <= oldest;
+            end
           end
         end
         INIT: begin

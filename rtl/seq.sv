@@ -497,8 +497,10 @@ module seq
   assign wt_rdata = !weight_valid ? '0 : weight_odd ? aux_rdata[31:0] : aux_rdata[63:32];
 
   // AUXILIARY MEMORY
-  // Order: the clear, the weight port, the host port, the input buffer, the commit copy, then
-  // u_pem. Frames that cross after the clear has passed the auxiliary memory are stored at once.
+  // Order: the clear, the weight port, output triples, the input buffer, the transmitter's
+  // reads, the commit copy, then u_pem. Frames that cross after the clear has passed the
+  // auxiliary memory are stored at once. The transmitter's reads wait for the block's reads,
+  // because they have most of a frame to spare and the block's first reads have none.
   always_comb begin
     aux_ce = 1'b0;
     aux_we = 1'b0;
@@ -531,7 +533,7 @@ module seq
       aux_addr = AUX_SHADOW_BASE + 8'(wt_index[6:1]);
       aux_wdata = {wt_wdata, wt_wdata};
       aux_wmask = wt_index[0] ? {32'd0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
-    end else if (out_aux_req) begin
+    end else if (out_aux_req && out_aux_we) begin
       out_aux_gnt = 1'b1;
       aux_ce = 1'b1;
       aux_we = out_aux_we;
@@ -544,6 +546,10 @@ module seq
       aux_addr = inbuf_aux_addr;
       aux_wdata = inbuf_aux_wdata;
       aux_wmask = inbuf_aux_wmask;
+    end else if (out_aux_req) begin
+      out_aux_gnt = 1'b1;
+      aux_ce = 1'b1;
+      aux_addr = out_aux_addr;
     end else if (copy_issue) begin
       aux_ce = 1'b1;
       aux_addr = AUX_SHADOW_BASE + 8'(copy_word);

@@ -28,10 +28,11 @@ def schedule(seed):
     for _ in range(3):
         blocks.append(([0] * BLOCK, [0] * BLOCK, [0] * BLOCK, 1))
 
-    # coloured signals, long enough for blocks to leave the window, with adapt off for a while
-    for n in range(40):
+    # coloured signals with adapt off for six blocks, then 36 blocks with it on, so that the
+    # frozen blocks enter the window and leave it again
+    for n in range(48):
         part = slice(n * BLOCK, (n + 1) * BLOCK)
-        adapt = 0 if n in (12, 13, 27) else 1
+        adapt = 0 if 6 <= n < 12 else 1
         blocks.append((u[part], ef[part], er[part], adapt))
 
     # full scale and the most negative sample, which saturates the prewhitened output
@@ -47,7 +48,7 @@ def schedule(seed):
 
     # one microphone silent while the other is coloured
     for n in range(3):
-        part = slice((40 + n) * BLOCK, (41 + n) * BLOCK)
+        part = slice((48 + n) * BLOCK, (49 + n) * BLOCK)
         blocks.append((u[part], [0] * BLOCK, er[part], 1))
 
     # a pure tone takes the error power to its floor, and a full-scale alternating signal
@@ -97,7 +98,11 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
+    # The stored autocorrelations and predictors are expected from the last 512 error samples
+    # summed afresh, not from the model's sliding sum, so that a block left out of the slide shows.
     state = pem.PemState()
+    errors = [[], []]
+    predictors = [[0] * pem.ORDER for _ in range(2)]
     inputs = []
     adapts = []
     expected = []
@@ -105,16 +110,23 @@ def main():
     for block, (u, ef, er, adapt) in enumerate(schedule(args.seed)):
         if block == args.reset_block + 1:
             state = pem.PemState()
+            errors = [[], []]
+            predictors = [[0] * pem.ORDER for _ in range(2)]
         uwf, uwr, ewf, ewr = pem.pem_block(state, u, ef, er, adapt)
         for t in range(BLOCK):
             inputs.append(word([u[t], ef[t], er[t]]))
             expected.append(word([uwf[t], uwr[t], ewf[t], ewr[t]]))
         adapts.append(adapt)
-        for index in range(2):
-            for value in state.autocorrelation[index]:
+        for index, samples in enumerate((ef, er)):
+            errors[index] = (errors[index] + list(samples))[-pem.WINDOW:]
+            window = [0] * (pem.WINDOW - len(errors[index])) + errors[index]
+            autocorrelation = pem.direct_autocorrelation(window)
+            if adapt:
+                predictors[index] = pem.levinson(autocorrelation)
+            for value in autocorrelation:
                 memory.append(value & ((1 << 64) - 1))
             for w in range(5):
-                memory.append(word(state.predictors[index][4 * w:4 * w + 4]))
+                memory.append(word(predictors[index][4 * w:4 * w + 4]))
 
     def dump(name, values, digits):
         with open(os.path.join(args.out, name), "w") as handle:

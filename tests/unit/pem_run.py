@@ -32,7 +32,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pem", "unit"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--reset-block", type=int, default=88,
+    parser.add_argument("--reset-block", type=int, default=96,
                         help="reset the unit during the fit of this block; by default late, so "
                              "that the error rings wrap twice and the tone takes the error "
                              "power to its floor before it")

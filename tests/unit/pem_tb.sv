@@ -231,6 +231,7 @@ module pem_tb;
   task automatic run_block(input int block);
     int cycles;
     int prewhiten_cycles;
+    int stored_failed;
     bit quiet;
     quiet = (block % 2) == 0;
     refuse_percent = quiet ? 0 : 30;
@@ -301,11 +302,16 @@ module pem_tb;
       end
     end
 
+    stored_failed = failed;
     for (int index = 0; index < STATE_WORDS; index++) begin
       int address;
       address = (index >= 26 ? 32 : 0) + ((index % 26) < 21 ? index % 26 : 24 + index % 26 - 21);
       check("stored word", block, address, aux_memory[address],
             memory_expected[block * STATE_WORDS + index]);
+    end
+    if (failed != stored_failed) begin
+      $display("block %0d adapt %0d: %0d stored words differ", block, adapts[block][0],
+               failed - stored_failed);
     end
   endtask
 

@@ -126,6 +126,10 @@ module ports_inbuf;
     int codec_position;           // buffer position of that pair
     int link_base;                // position of the first link frame
     int ref_base;
+    int link_written;             // frames written before the event
+    int link_valid_from;          // first readable position at the event
+    int ref_written;
+    int ref_valid_from;
     realtime event_time;          // the edge that raised blk_avail for this block
   } block_t;
 
@@ -192,10 +196,12 @@ module ports_inbuf;
     return base;
   endfunction
 
-  // The memory is read at a clock edge, before the frames of that edge are counted.
-  function automatic int buffer_read(ref buffer_t buffer, input int position);
-    if (position >= buffer.valid_from && position < buffer.written && position >= buffer.written - 32) begin
-      return buffer.number[position];
+  // Which frames a block may read is decided at its event. The memory is read at a clock edge,
+  // before the frames of that edge are counted, and holds the newest frame of each entry.
+  function automatic int buffer_read(ref buffer_t buffer, input int position, input int written,
+                                     input int valid_from);
+    if (position >= valid_from && position < written && position >= written - 32) begin
+      return buffer.number[position + 32 * ((buffer.written - 1 - position) / 32)];
     end
     return -1;
   endfunction
@@ -226,7 +232,11 @@ module ports_inbuf;
       for (int lane = 0; lane < 4; lane++) begin
         position = floor4(base) + 4 * word + lane;
         if (position >= base && position < base + 16) begin
-          frame = (signal == 0) ? buffer_read(ref_model, position) : buffer_read(link_model, position);
+          if (signal == 0) begin
+            frame = buffer_read(ref_model, position, taken.ref_written, taken.ref_valid_from);
+          end else begin
+            frame = buffer_read(link_model, position, taken.link_written, taken.link_valid_from);
+          end
           case (signal)
             0: expect_word[0][position - base] = (frame < 0) ? 16'd0 : 16'(frame) | 16'h8000;
             1: expect_word[1][position - base] = (frame < 0) ? 16'd0 : 16'(frame);
@@ -316,6 +326,10 @@ module ports_inbuf;
         entry.codec_position = (codec_position + 16) % 32;
         entry.link_base   = buffer_event(link_model, link_ready, slips_link_expected);
         entry.ref_base    = buffer_event(ref_model, ref_ready, slips_ref_expected);
+        entry.link_written    = link_model.written;
+        entry.link_valid_from = link_ready ? link_model.valid_from : link_model.written;
+        entry.ref_written     = ref_model.written;
+        entry.ref_valid_from  = ref_ready ? ref_model.valid_from : ref_model.written;
         entry.event_time  = $realtime;
         codec_number.delete();
         if (blk_busy || waiting_valid || blk_take) begin
@@ -375,6 +389,9 @@ module ports_inbuf;
   logic [15:0] got_word [3][16];
   logic [31:0] got_pair [16];
   int          words_seen;
+  int          link_reset_case;   // set by the sequence: 1 before the block's reads, 2 between them
+  int          directed_case;     // the case applied to the block being read
+  int          directed_done;
 
   task automatic collect(input int count);
     words_seen = 0;
@@ -399,6 +416,9 @@ module ports_inbuf;
     read_inputs  = 1'b0;
     read_mic     = 1'b0;
     blocks_taken = 0;
+    link_reset_case = 0;
+    directed_case   = 0;
+    directed_done   = 0;
     codec_sent   = 0;
     link_sent    = 0;
     ref_sent     = 0;
@@ -409,6 +429,8 @@ module ports_inbuf;
         @(negedge clk);
         blk_take = 1'b0;
         blk_busy = 1'b1;
+        directed_case   = link_reset_case;
+        link_reset_case = 0;
         // the age is 0 in the first cycle of blk_avail and counts one a cycle
         age = int'(($realtime - CLK_PERIOD / 2.0 - taken.event_time) / CLK_PERIOD);
         if (latency_start_age !== 16'(age)) begin
@@ -416,6 +438,9 @@ module ports_inbuf;
           errors++;
         end
         read_inputs = 1'b1;
+        if (directed_case == 1) begin
+          link_ready = 1'b0;
+        end
         @(negedge clk);
         read_inputs = 1'b0;
         collect(12);
@@ -448,10 +473,31 @@ module ports_inbuf;
             end
           end
         end
+        // The event came with the link crossing out of reset, so the block takes its frames for
+        // both link signals.
+        if (directed_case != 0) begin
+          for (int index = 0; index < 16; index++) begin
+            if (expect_word[1][index] === 16'd0 || expect_word[2][index] === 16'd0) begin
+              $error("link reset case %0d: sample %0d is not expected from a frame", directed_case, index);
+              errors++;
+            end
+          end
+          $display("link reset case %0d: block of link frames %0d to %0d read", directed_case,
+                   expect_word[1][0], expect_word[1][15]);
+          directed_done++;
+          directed_case = 0;
+        end
         blocks_taken++;
         repeat (process_cycles) @(negedge clk);
         blk_busy = 1'b0;
       end
+    end
+  end
+
+  // The link crossing goes into reset once the front reads are issued and before the rear ones.
+  always @(negedge clk) begin
+    if (directed_case == 2 && link_ready && u_inbuf.reading && u_inbuf.read_signal == 2'd2) begin
+      link_ready = 1'b0;
     end
   end
 
@@ -511,6 +557,17 @@ module ports_inbuf;
     run_blocks(4);
     check_counts("port resets");
 
+    // link crossing reset between the front and rear reads of a block, then just before its
+    // first read
+    for (int directed = 2; directed >= 1; directed--) begin
+      link_reset_case = directed;
+      wait (!link_ready);
+      repeat (150) @(negedge clk);
+      link_ready = 1'b1;
+      run_blocks(3);
+    end
+    check_counts("link resets during the reads");
+
     // codec port reset in the middle of a block
     repeat (7 * codec_period) @(negedge clk);
     codec_ready = 1'b0;
@@ -546,7 +603,7 @@ module ports_inbuf;
              blocks_events, blocks_taken, blocks_dropped, overwritten);
     $display("after the core reset: slips %0d link %0d reference, %0d overruns",
              slips_link_seen, slips_ref_seen, overruns_seen);
-    if (errors == 0 && blocks_dropped > 2 && blocks_taken > 80) begin
+    if (errors == 0 && blocks_dropped > 2 && blocks_taken > 80 && directed_done == 2) begin
       $display("PASS");
     end else begin
       $error("FAIL with %0d errors", errors);
