@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/unit.mk
+include tools/views.mk
 
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
@@ -206,23 +207,71 @@ $(BUILD)/final/comber_afc.gds: $(BUILD)/stamps/gds.sha
 	rm -f $(@D)/merged.gds $(@D)/sealed.gds $(@D)/topmetal.gds
 
 # HAND-OFF VIEWS
-# Timing models are written from constraints without the board's driving cell, which would
-# otherwise count into every arc of the model.
+# The layout session extracts once and writes the SPEF of every corner, the LEF abstract and the
+# netlist. Each timing model is written in a session of its own from that corner's SPEF and from
+# constraints without the board's driving cell, which would otherwise count into every arc of
+# the model. The mode constraints are handed over as sign-off reads them.
+VIEW_FOLDER := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEWS := $(BUILD)/views/comber_afc.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/comber_afc_$(corner).lib)
+VIEW_MODES := func shift
+LAYOUT_VIEWS := $(VIEW_FOLDER)/comber_afc.lef $(VIEW_FOLDER)/comber_afc.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/comber_afc_$(corner).spef)
+TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/comber_afc_$(corner).lib)
+MODE_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEW_FOLDER)/comber_afc_$(mode).sdc)
 
-views: $(VIEWS) $(BUILD)/final/comber_afc.gds
+views: $(BUILD)/final/comber_afc.gds $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(MODE_VIEWS)
 
-$(BUILD)/views/model.sdc: $(FUNC_SDC) $(BUILD)/final/comber_afc.gds
+$(LAYOUT_VIEWS) &: $(FUNC_SDC) $(BUILD)/final/comber_afc.gds flow/views.tcl $(ROUTE_COMMON)
+	@mkdir -p $(VIEW_FOLDER)
+	VIEW_KIND=layout VIEW_CORNER=slow VIEW_SDC=$(FUNC_SDC) VIEW_FOLDER=$(VIEW_FOLDER) $(call lay_out,flow/views.tcl,$(VIEW_FOLDER)/layout.log)
+
+$(VIEW_FOLDER)/model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/views/comber_afc_%.lib: $(BUILD)/views/model.sdc flow/views.tcl $(ROUTE_COMMON)
-	VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$< $(call lay_out,flow/views.tcl,$(@D)/model_$*.log)
+$(VIEW_FOLDER)/comber_afc_%.lib: $(VIEW_FOLDER)/model.sdc $(VIEW_FOLDER)/comber_afc_%.spef flow/views.tcl $(ROUTE_COMMON)
+	VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$< VIEW_FOLDER=$(VIEW_FOLDER) $(call lay_out,flow/views.tcl,$(@D)/model_$*.log)
 
-$(BUILD)/views/comber_afc.lef: $(FUNC_SDC) $(BUILD)/final/comber_afc.gds flow/views.tcl $(ROUTE_COMMON)
+$(MODE_VIEWS): $(VIEW_FOLDER)/comber_afc_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	VIEW_KIND=layout VIEW_CORNER=slow VIEW_SDC=$< $(call lay_out,flow/views.tcl,$(@D)/layout.log)
+	cp $< $@
+
+# VIEW READ-BACK
+# Each view is read by another tool than the one that wrote it: the abstract and the timing
+# models by OpenROAD with the functional constraints, the GDS by KLayout and the netlist by the
+# equivalence check against the RTL. The port timing of the models is then compared with
+# sign-off's flat timing of the same layout, so sign-off must have run on it.
+READBACK := $(BUILD)/views_readback
+SIGNOFF_OUT ?= build/signoff/comber_afc
+
+.PHONY: views-readback readback-timing readback-compare readback-gds readback-netlist
+
+views-readback: readback-gds readback-timing readback-compare readback-netlist
+
+readback-timing: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(MODE_VIEWS)
+	@mkdir -p $(READBACK)
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_FOLDER=$(VIEW_FOLDER) READBACK_CORNER=$$corner READBACK_OUT=$(READBACK)/func_$$corner \
+			openroad -no_splash -threads 1 -exit scripts/readback_timing.tcl > $(READBACK)/func_$$corner.log 2>&1 \
+			|| { grep -E '^(FAIL|Error)' $(READBACK)/func_$$corner.log || tail -5 $(READBACK)/func_$$corner.log; exit 1; }; \
+		tail -1 $(READBACK)/func_$$corner.log; \
+	done
+
+readback-compare: readback-timing
+	python3 scripts/compare_port_timing.py --readback $(READBACK) --signoff $(SIGNOFF_OUT) \
+		--def $(BUILD)/final/comber_afc.def --limits signoff/comber_afc.limits.toml > $(READBACK)/compare.log 2>&1 \
+		|| { grep -E 'FAIL|DISAGREES' $(READBACK)/compare.log; exit 1; }
+	@tail -1 $(READBACK)/compare.log
+
+readback-gds: $(BUILD)/final/comber_afc.gds
+	@mkdir -p $(READBACK)
+	klayout -zz -r scripts/readback_gds.py -rd gds=$< -rd def=$(BUILD)/final/comber_afc.def -rd top=comber_afc \
+		> $(READBACK)/gds.log 2>&1 || { grep FAIL $(READBACK)/gds.log || tail -5 $(READBACK)/gds.log; exit 1; }
+	@tail -1 $(READBACK)/gds.log
+
+# The checker needs the build folder's real path.
+readback-netlist: $(VIEW_FOLDER)/comber_afc.v
+	$(call prove_view_equal,$(realpath $(BUILD))/views_readback/equiv,$<,$(RTL),$(BUILD)/synth/stages)
 
 # PICTURE OF THE FINAL LAYOUT
 $(BUILD)/pictures/routed.png: $(BUILD)/final/comber_afc.gds flow/picture.tcl
@@ -293,7 +342,11 @@ doc/sram_table.rst: sram-table
 		echo "that the whole sign-off run extracted from the filled database, built from commit $$(git rev-parse --short HEAD)."; \
 		tail -n +3 $(SRAM_TABLE)/sram_table.rst; } > $@
 
-# PAD LIST
-# The pad list and bond pad positions for chip integration, committed with this rule.
-doc/pad_list.rst: $(BUILD)/final/comber_afc.gds scripts/pad_list.py
+# PAD LIST AND BOND DIAGRAM
+# The pad list with the bond pad positions, and the bond diagram it shows, for chip integration.
+# Both are committed with these rules. The final DEF is written with the GDS.
+doc/pad_list.rst: $(BUILD)/final/comber_afc.gds scripts/pad_list.py doc/figures/bond_diagram.png
 	python3 scripts/pad_list.py $(BUILD)/final/comber_afc.def $@
+
+doc/figures/bond_diagram.png: $(BUILD)/final/comber_afc.gds scripts/bond_diagram.py scripts/pad_list.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/bond_diagram.py -rd def=$(BUILD)/final/comber_afc.def -rd output=$@

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 
-set folder $::env(FLOW_BUILD)/views
+set folder $::env(VIEW_FOLDER)
 set corner $::env(VIEW_CORNER)
 foreach file [dict get $corner_liberty $corner] {
     read_liberty $file
@@ -10,18 +10,20 @@ read_db $::env(FLOW_BUILD)/final/comber_afc.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-set spef $folder/comber_afc.spef
-if {$::env(VIEW_KIND) eq "model"} {
-    set spef $folder/model_$corner.spef
+
+if {$::env(VIEW_KIND) eq "layout"} {
+    # PARASITICS
+    # One extraction at the rules' nominal capacitance, scaled into a file for each corner with
+    # the flow's corner margins. Port nets are left out because the pads' Liberty counts their
+    # metal.
+    set nominal $folder/comber_afc_nominal.spef
+    extract_wires $nominal
+    foreach view_corner {slow typical fast} {
+        file rename -force [scaled_wires $nominal $view_corner] $folder/comber_afc_$view_corner.spef
+    }
+    file delete $nominal
 }
-extract_wires $spef
-set scaled [scaled_wires $spef $corner]
-read_spef $scaled
-if {$::env(VIEW_KIND) eq "model"} {
-    file delete $spef $scaled
-} else {
-    file delete $scaled
-}
+read_spef $folder/comber_afc_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -29,10 +31,26 @@ if {$::env(VIEW_KIND) eq "model"} {
     # TIMING MODEL
     # Each corner is written in a session of its own. With several corners loaded, the fast
     # model would take the slow corner's clock-to-output and hide hold misses at the next level.
-    write_timing_model -library_name comber_afc_$corner $folder/comber_afc_$corner.lib
+    set model $folder/comber_afc_$corner.lib
+    write_timing_model -library_name comber_afc_$corner $model
+
+    # The model writer gives IOVDD the core voltage, so it takes the pad library's instead.
+    set file [open [lindex [dict get $corner_liberty $corner] 1]]
+    set found [regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} [read $file] -> io_voltage]
+    close $file
+    set file [open $model]
+    set text [read $file]
+    close $file
+    if {!$found || [regsub {voltage_map\("IOVDD", [0-9.]+\)} $text "voltage_map(\"IOVDD\", $io_voltage)" text] != 1} {
+        error "cannot set the IOVDD voltage of $model"
+    }
+    set file [open $model w]
+    puts -nonewline $file $text
+    close $file
 } else {
     # LAYOUT VIEWS
+    # Bond pads, pad corners, I/O fillers and row fill have no function, so the netlist leaves
+    # them out. Supplies are left out too.
     write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $folder/comber_afc.v
-    write_sdc $folder/comber_afc.sdc
     write_abstract_lef $folder/comber_afc.lef
 }

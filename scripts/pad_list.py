@@ -5,12 +5,17 @@ import sys
 ROW = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+) ;")
 DIE = re.compile(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;")
+BOND_PAD = "bondpad_70x70"
 BOND_SIZE = 70.0
+PAD_COUNT = 48
 SUPPLIES = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
+SIDES = ("south", "east", "north", "west")
 
 
+# Exit with a number, because KLayout, which runs the bond diagram, takes a message as success.
 def fail(message):
-    sys.exit(f"FAIL  {message}")
+    print(f"FAIL  {message}", file=sys.stderr)
+    sys.exit(1)
 
 
 def read_def(path):
@@ -25,7 +30,7 @@ def read_def(path):
             elif line.startswith("COMPONENTS"):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
-                in_components = False
+                break
             elif in_components and (match := ROW.match(line)):
                 name, master, x, y, _ = match.groups()
                 name = name.replace("\\/", "/")
@@ -33,66 +38,110 @@ def read_def(path):
                 places[name] = (int(x), int(y))
     if units is None or die is None:
         fail(f"{path} has no UNITS or DIEAREA line")
+    if not masters:
+        fail(f"{path} has no placed components")
     return units, die, masters, places
+
+
+class Die:
+    """Bond pads of the final DEF, numbered counter-clockwise from the west end of the south side."""
+
+    def __init__(self, path):
+        units, die, masters, places = read_def(path)
+        self.width = (die[2] - die[0]) / units
+        self.height = (die[3] - die[1]) / units
+        self.pad_cells = []
+        for name, master in masters.items():
+            if master.startswith(("sg13g2_IOPad", "sg13g2_Corner")):
+                self.pad_cells.append((master, places[name][0] / units, places[name][1] / units))
+
+        # Bond pads sit over the pad cells of the ring, named after them
+        pads = []
+        for name, master in masters.items():
+            if master != BOND_PAD:
+                continue
+            if not name.startswith("IO_BOND_"):
+                fail(f"bond pad {name} does not name its pad cell")
+            cell = name[len("IO_BOND_"):]
+            if cell not in masters:
+                fail(f"bond pad {name} stands over no pad cell")
+            x = places[name][0] / units + BOND_SIZE / 2
+            y = places[name][1] / units + BOND_SIZE / 2
+            pads.append({"cell": cell, "master": masters[cell], "x": x, "y": y})
+        if len(pads) != PAD_COUNT:
+            fail(f"{len(pads)} bond pads found, {PAD_COUNT} expected")
+
+        along = {"south": lambda pad: pad["x"], "east": lambda pad: pad["y"],
+                 "north": lambda pad: -pad["x"], "west": lambda pad: -pad["y"]}
+        for pad in pads:
+            pad["side"] = self.side(pad["x"], pad["y"])
+        pads.sort(key=lambda pad: (SIDES.index(pad["side"]), along[pad["side"]](pad)))
+        for number, pad in enumerate(pads, start=1):
+            pad["number"] = number
+            pad["signal"] = self.signal(pad["cell"], pad["master"])
+        self.pads = pads
+
+        self.pitches = {}
+        for side in SIDES:
+            axis = "x" if side in ("south", "north") else "y"
+            row = sorted(pad[axis] for pad in pads if pad["side"] == side)
+            if len(row) < 2:
+                fail(f"the {side} side has {len(row)} bond pads, no pitch")
+            self.pitches[side] = min(b - a for a, b in zip(row, row[1:]))
+
+    def side(self, x, y):
+        distances = {"south": y, "east": self.width - x, "north": self.height - y, "west": x}
+        return min(distances, key=distances.get)
+
+    @staticmethod
+    def signal(cell, master):
+        if master in SUPPLIES:
+            return SUPPLIES[master]
+        wrapper = cell.split("/")[0]
+        if not wrapper.startswith("u_pad_"):
+            fail(f"pad cell {cell} is not in a pad wrapper")
+        return re.sub(r"^scan_(in|out)(\d)$", r"scan_\1[\2]", wrapper[len("u_pad_"):])
+
+
+def table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule]
 
 
 def main():
     if len(sys.argv) != 3:
         fail("usage: pad_list.py FINAL_DEF OUTPUT_RST")
-    units, die, masters, places = read_def(sys.argv[1])
-    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    die = Die(sys.argv[1])
 
-    # Bond pads sit over the pad cells of the ring, named after them
-    pads = []
-    for name, master in masters.items():
-        if master != "bondpad_70x70":
-            continue
-        if not name.startswith("IO_BOND_"):
-            fail(f"bond pad {name} does not name its pad cell")
-        cell = name[len("IO_BOND_"):]
-        if cell not in masters:
-            fail(f"bond pad {name} stands over no pad cell")
-        x = places[name][0] / units + BOND_SIZE / 2
-        y = places[name][1] / units + BOND_SIZE / 2
-        pads.append((cell.split("/")[0], masters[cell], x, y))
-    if len(pads) != 48:
-        fail(f"{len(pads)} bond pads found, 48 expected")
+    counts = {side: sum(pad["side"] == side for pad in die.pads) for side in SIDES}
+    pitch_rows = [(side, str(counts[side]), f"{die.pitches[side]:.2f}") for side in SIDES]
+    pad_rows = [(str(pad["number"]), pad["side"], pad["signal"], pad["master"], f"{pad['x']:.2f}", f"{pad['y']:.2f}")
+                for pad in die.pads]
 
-    # Counter-clockwise from the west end of the south side
-    def side(x, y):
-        distances = {"south": y, "east": width - x, "north": height - y, "west": x}
-        return min(distances, key=distances.get)
-
-    order = {"south": 0, "east": 1, "north": 2, "west": 3}
-    keys = {"south": lambda x, y: x, "east": lambda x, y: y, "north": lambda x, y: -x, "west": lambda x, y: -y}
-    pads.sort(key=lambda pad: (order[side(pad[2], pad[3])], keys[side(pad[2], pad[3])](pad[2], pad[3])))
-
-    rows = []
-    for number, (wrapper, master, x, y) in enumerate(pads, start=1):
-        signal = wrapper[len("u_pad_"):]
-        signal = re.sub(r"^scan_(in|out)(\d)$", r"scan_\1[\2]", signal)
-        signal = SUPPLIES.get(master, signal)
-        rows.append((str(number), side(x, y), signal, master, f"{x:.2f}", f"{y:.2f}"))
-
-    header = ("pad", "side", "signal or supply", "cell", "x (um)", "y (um)")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
     lines = [
         "Pad list and bond pads",
         "======================",
         "",
         "Generated by ``make doc/pad_list.rst`` (``scripts/pad_list.py``) from the final DEF. Pads are",
-        "numbered counter-clockwise from the west end of the south side. Each position is the centre",
-        f"of the 70 x 70 um bond pad, from the lower left corner of the {width:.2f} x {height:.2f} um die.",
+        "numbered counter-clockwise from the west end of the south side, seen from above with north",
+        "up, as in the bond diagram below. Each position is the centre of the 70 x 70 um bond pad, from",
+        f"the lower left corner of the {die.width:.2f} x {die.height:.2f} um die, whose outline includes the seal ring.",
         "",
-        rule,
-        "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(),
-        rule,
+        ".. image:: figures/bond_diagram.png",
+        "   :alt: bond diagram: die outline, seal ring, pad ring and the 48 numbered bond pads",
+        "",
+        "The pitch is the smallest distance between the centres of neighbouring bond pads on a side.",
+        "",
     ]
-    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
+    lines += table(("side", "pads", "pitch (um)"), pitch_rows)
+    lines.append("")
+    lines += table(("pad", "side", "signal or supply", "cell", "x (um)", "y (um)"), pad_rows)
     with open(sys.argv[2], "w") as file:
         file.write("\n".join(lines) + "\n")
 
 
-main()
+if __name__ == "__main__":
+    main()

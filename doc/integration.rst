@@ -1,0 +1,264 @@
+Comber-AFC integration notes
+============================
+
+Comber-AFC is a bare die in IHP SG13G2 with 48 pads, for wire bonding to the hearing aid's
+hybrid with the previous part's bond-out. It takes the codec and link TDM streams on the west
+side and the host TDM stream on the east side, is controlled over SPI on the north side, and
+gets its core clock, reset and scan on the south side. Ports and registers are specified in
+``interface.rst``. These notes give what the teams that bond, supply, clock and test the die
+need from the design as built.
+
+Every figure here comes from route-6, the layout that passed the whole sign-off run
+(``runs/route-6.rst``), unless another run is named. Figures marked as not measured were not
+measured on any run.
+
+
+Die
+---
+
+=============================  =================================================================
+item                           route-6
+=============================  =================================================================
+die, seal ring included        2,776.32 x 2,302.02 um (6.391 mm2)
+seal ring                      the kit's ring, in the outer 70 um of the die
+core                           2,050.56 x 1,576.26 um, 362.88 um from each die edge
+pad ring                       48 ``sg13g2_IOPad*`` cells of 80 x 180 um, corners of 180 x 180 um
+bond pads                      70 x 70 um, centres 105 um from the die edge, net on Metal2 to
+                               TopMetal2
+smallest bond pad pitch        south 105.00 um, east 184.00 um, north 194.00 um, west 166.00 um
+=============================  =================================================================
+
+The bond-out is in ``pad_list.rst``, which numbers the pads counter-clockwise from the west end
+of the south side and gives each bond pad's centre. The bond diagram
+(``figures/bond_diagram.png``) shows the same numbering seen from above with north up, and marks
+pad 1. Both are made from the final DEF by ``make doc/pad_list.rst``.
+
+.. image:: figures/bond_diagram.png
+   :alt: bond diagram of the 48 pads
+
+
+Supplies
+--------
+
+Each side has one core pair and one I/O pair, and the north and south sides have a second core
+pair.
+
+======  ========  ===========================  =============================================
+supply  pads      pads in ``pad_list.rst``     voltage (sign-off corners)
+======  ========  ===========================  =============================================
+VDD     6         5, 13, 22, 29, 34, 44        1.2 V typical, 1.08 V slow, 1.32 V fast
+VSS     6         6, 14, 23, 28, 33, 43        0 V
+IOVDD   4         7, 27, 31, 39                3.3 V typical, 3.0 V slow, 3.6 V fast
+IOVSS   4         12, 19, 30, 48               0 V
+======  ========  ===========================  =============================================
+
+The core voltages are those of the corners the design is signed off at, and the I/O voltages
+those of the kit's pad library at the same corners.
+
+==========================================  =================================================
+figure                                      route-6 sign-off
+==========================================  =================================================
+static IR drop, VDD                         0.12% (1.44 mV), limit 3% (36 mV)
+static IR drop, VSS                         0.097% (1.16 mV)
+power, testbench workload, typical corner   15.77 mW, of which 5.59 mW in the clock tree
+==========================================  =================================================
+
+Sign-off feeds the grid at the supply pads for the IR-drop check. The power figure is the whole
+die at 1.2 V and 25 C with the activity of the bench's workload run, about 13 mA from VDD. It
+was not split by supply, and the current drawn from IOVDD into the 10 pF board loads was not
+measured. The plan estimates 49 mA from VDD for the SRAMs alone during the memory clear, when
+all eight write every cycle for 512 core cycles.
+
+
+Power-up and reset
+------------------
+
+We have not specified or simulated an order of the supplies. The pads are the kit's, and their
+own documentation rules.
+
+``rst_n`` asserts asynchronously everywhere. After it goes high, each domain leaves reset on
+the second rising edge of its own clock, so ``clk`` must run for the core to be released and a
+bit clock must run for its port. A port whose bit clock is stopped stays in reset and its
+``STATUS`` bit stays 1, while the rest of the chip works on.
+
+After ``rst_n`` rises:
+
+#. The registers and the SPI target are out of reset. A transfer is served once ``spi_cs_n``
+   has been high for at least 100 ns after the release. A transfer that was running at the
+   release is ignored to its end.
+#. The core clears all eight SRAMs, which takes 512 core cycles (4.44 us at 115.2 MHz).
+   ``STATUS.CORE_RST`` stays 1 until the clear has ended, and weight writes are refused until
+   then.
+#. Block 0 is made of the first 16 codec pairs that cross after the clear. It starts 3 to 4 core
+   cycles after the last bit of its 16th pair is sampled.
+#. The host outputs send zeros until the first output bank has been published and a frame sync
+   has come 128 bits after the one before it.
+
+The four soft resets in ``SOFT_RESET`` act as follows at the ports. The registers and the SPI
+target are reset by ``rst_n`` alone and serve transfers during any soft reset.
+
+======  =================================================================================
+reset   seen at the ports
+======  =================================================================================
+CORE    ``host_sdout`` and ``host_mic_sdout`` send zeros, ``STATUS`` bits 0 to 3 are 1 and
+        weight writes are refused. The memories are cleared again before the next block.
+CODEC   No new blocks start. The host outputs repeat the last triple and count output slips.
+LINK    Blocks take zeros for the contralateral pair.
+HOST    Blocks take a zero reference. The host outputs send zeros until a new bank has been
+        published and a frame sync has come 128 bits after the one before it.
+======  =================================================================================
+
+
+Clocks
+------
+
+The five clocks are asynchronous to each other, and every register works on the rising edge.
+
+==============  ==================  =========================================================
+clock           constrained period  range
+==============  ==================  =========================================================
+``clk``         8.68 ns             115.2 MHz (3,600 times the 32 kHz sample rate), 25 MHz
+                                    in scan shift
+``codec_bclk``  244.14 ns           4.096 MHz
+``link_bclk``   244.14 ns           4.096 MHz
+``host_bclk``   244.14 ns           4.096 MHz
+``spi_sck``     50 ns               up to 20 MHz, mode 0, low between transfers
+==============  ==================  =========================================================
+
+The constraints take every clock with a 50% duty cycle and 250 ps of setup and 50 ps of hold
+uncertainty, and every input driven by an ``sg13g2_buf_4``. Into the 0.244 pF of an input pad
+that gives a 0.40 ns transition at the slow corner in sign-off's path report. Sign-off's worst
+pulse-width slack in the functional mode is 3.376 ns at the slow corner, on ``clk``.
+
+The bit clocks are timed at 4.096 MHz only. The testbench also runs them four times as fast,
+where the port budgets below no longer fit a bit period and only the function is checked. The
+``clk`` tree has 2.444 ns of insertion delay from the pad and 0.195 ns of skew at the slow
+corner, counting the SRAMs' internal clock delay (``make check-layout``).
+
+
+Port timing
+-----------
+
+Sign-off judges every budget from the clock's edge at its pad, with the board's
+``sg13g2_buf_4`` at each input and 10 pF on each output. Each slack is the worst over the
+three corners, and over the ports of the row.
+
+==================================  ===================  ======  ===========  ==========
+ports                               clock edge           budget  setup slack  hold slack
+                                                         (ns)    (ns)         (ns)
+==================================  ===================  ======  ===========  ==========
+``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  127.926      0.537
+``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  116.455      0.589
+``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   139.178      0.346
+``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  138.740      2.190
+``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   4.982        23.437
+``spi_miso``                        ``spi_sck`` rise     25 out  15.284       2.824
+``scan_in[3:0]``, shift             ``clk`` rise         16 in   20.237       0.417
+``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.393       2.765
+==================================  ===================  ======  ===========  ==========
+
+Sign-off's endpoint table holds no hold path from ``spi_mosi``, for which the timing models
+read at least 22.991 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
+budget before the far end's sampling edge and holds until after it. ``rst_n``, ``scan_en``,
+``scan_in`` in the functional mode and ``irq`` have no board budget. Each is bounded to one core
+period inside the die, and ``irq`` is a level. The functional inputs are held still in shift and
+bounded in the same way.
+
+
+Test
+----
+
+==========================  ===================================================================
+item                        route-6
+==========================  ===================================================================
+scan shift                  ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` held high, 25 MHz on
+                            ``clk``
+capture                     ``test_mode`` = 1, ``scan_en`` = 0, on ``clk``
+chains                      four, ``scan_in[i]`` to ``scan_out[i]``, of 1,667, 1,667, 1,667 and
+                            1,665 flip-flops
+lockup latches              one a chain, where it passes from a bit-clock or ``spi_sck``
+                            domain to the ``clk`` flip-flops
+one load                    1,667 shift cycles, 66.7 us at 25 MHz
+==========================  ===================================================================
+
+In test mode the bit clocks and ``spi_sck`` are replaced by ``clk``, the soft resets are
+masked and every reset follows ``rst_n``. While the chains shift, the tester must hold ``rst_n``
+high and every functional input still. Every output but ``scan_out`` can toggle with the scan
+data. The SPI target cannot be used in test mode.
+
+``make scan-shift`` shifted 8,351 cycles through each chain of the routed netlist with no wrong
+bit. No capture pattern has been generated and no fault coverage computed.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the final database, beside the
+GDS that ``make gds`` writes into ``build/flow/final``. ``BUILD`` names another build folder in
+place of ``build/flow``.
+
+=================================  ====================  ===============================================
+file                               corner or mode        use
+=================================  ====================  ===============================================
+``final/comber_afc.gds``           none                  layout with seal ring and fill, for the masks
+                                                         and the bonding drawings
+``views/comber_afc.lef``           none                  abstract of the die, each signal on its
+                                                         70 x 70 um bond pad on Metal5, the supplies on
+                                                         TopMetal2
+``views/comber_afc_slow.lib``      slow, 1.08 V, 125 C   timing model of the die at its pads against
+                                                         ``clk``, the bit clocks and ``spi_sck``, in
+                                                         the functional mode
+``views/comber_afc_typical.lib``   typical, 1.2 V, 25 C  the same
+``views/comber_afc_fast.lib``      fast, 1.32 V, -40 C   the same
+``views/comber_afc.v``             none                  netlist of the final database, without
+                                                         supplies, bond pads, pad corners and fill
+``views/comber_afc_slow.spef``     slow                  extracted parasitics, capacitance scaled by
+                                                         1.12 as sign-off scales it
+``views/comber_afc_typical.spef``  typical               the same, unscaled
+``views/comber_afc_fast.spef``     fast                  the same, scaled by 0.88
+``views/comber_afc_func.sdc``      func                  constraints of the mode, as sign-off reads them
+``views/comber_afc_shift.sdc``     shift                 the same
+=================================  ====================  ===============================================
+
+The models are written from the functional constraints without the driving cell, each corner
+in a session of its own. Read them with the constraints of the functional mode, whose driving
+cell then counts once. Shift-mode timing is not modelled. The SPEF files leave out the nets of
+the ports, whose pad and bond pad metal the pads' Liberty already counts. The netlist keeps the
+antenna diodes.
+
+``make views-readback`` reads every view back and fails on any fault:
+
+* the abstract and each model in OpenROAD, with a board netlist that instantiates the die and
+  the functional constraints, checking the outline, the 28 signal pins on their bond pads and
+  the supplies, that LEF and Liberty agree, and the slack of each port against its budget,
+* the port slacks of the models against sign-off's flat timing of the same layout, read from
+  the sign-off run's folder (``SIGNOFF_OUT``, by default ``build/signoff/comber_afc``),
+* the GDS in KLayout: the one top cell ``comber_afc``, its outline against the DEF's die, the
+  seal ring on the outline, the fill layers and no empty cell,
+* the netlist against the RTL in the equivalence check.
+
+On route-6 the models agree with sign-off within 0.255 ns at every budgeted port, against
+slacks of 0.35 to 145 ns. The largest differences are on the TDM inputs at the slow corner, and
+the models are the more pessimistic there. They come from the layout tool's timer, which reads
+the final database more pessimistically than sign-off does: a slow model written from sign-off's
+own parasitics reads exactly as that timer's flat timing of the database (130.167 ns of setup
+slack at ``codec_sdin``) and still 0.27 ns below sign-off. ``spi_miso`` moves by 0.09 ns with
+the extraction. Ports bounded by a one-period ``set_max_delay`` that leaves out clock latency
+(``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` in the functional mode, ``irq``) cannot be
+judged from the models, because a model folds the die's own clock tree into its arcs. Their
+slack reads 0.5 to 2.2 ns from sign-off's and is reported but not judged.
+
+
+Open and estimated
+------------------
+
+* The design is signed off on route-6 (SIGNOFF PASS). The kit's extra DRC rules were not run,
+  and sign-off does not look inside the kit's SRAMs, pads and bond pads.
+* Scan is checked for shift only. There are no capture patterns and no fault coverage.
+* The power figure is for the testbench's workload at the typical corner only, and the
+  current into the board loads from IOVDD was not measured.
+* No supply sequence has been specified or checked.
+* The bit clocks are timed at 4.096 MHz, and the budgets hold at that rate only.
+* The SRAMs' internal clock delay (0.85, 0.52 and 0.34 ns) is taken from their address hold
+  time, because their Liberty views give no clock latency, so the skew figure rests on that
+  estimate.
