@@ -119,10 +119,11 @@ signoff-function:
 
 # Every stage to the GDS and the views, our own checks of the layout, the scan chains, the SRAM
 # table and the reset, then every check of the sign-off command in one run.
-# The SRAM table reads the parasitics that this run extracts, so it comes last.
+# The SRAM table reads the parasitics that this run extracts, and the read-back of the views
+# compares their port timing with its figures, so both come last.
 signoff: place views check-layout scan-shift xcheck
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES); status=$$?; \
-		$(MAKE) sram-table && exit $$status
+		$(MAKE) sram-table views-readback && exit $$status
 
 # KIT'S EXTRA DRC RULES
 # Sign-off's drc with the kit's extra rules on, which the whole run leaves out as a release of

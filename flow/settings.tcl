@@ -146,8 +146,9 @@ dict for {corner names} $corner_files {
 set repair_corners {slow fast}
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set layer_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-# The rules give nominal capacitance. Sign-off takes 1.12 times it at the slow corner and 0.88
-# times at the fast one, and so do the stages' timing reports.
+# The rules give nominal capacitance. The stages' timing reports take 1.12 times it at the slow
+# corner and 0.88 times at the fast one as a margin, since sign-off extracts with rules of its
+# own at nominal values for every corner.
 set rc_scale [dict create slow 1.12 typical 1.0 fast 0.88]
 
 # CLOCK TREE
