@@ -213,7 +213,8 @@ file                               corner or mode        use
 ``views/comber_afc.v``             none                  netlist of the final database, without
                                                          supplies, bond pads, pad corners and fill
 ``views/comber_afc_slow.spef``     slow                  extracted parasitics, capacitance scaled by
-                                                         1.12 as sign-off scales it
+                                                         1.12 as the flow's margin (sign-off's own
+                                                         extraction is nominal at every corner)
 ``views/comber_afc_typical.spef``  typical               the same, unscaled
 ``views/comber_afc_fast.spef``     fast                  the same, scaled by 0.88
 ``views/comber_afc_func.sdc``      func                  constraints of the mode, as sign-off reads them
