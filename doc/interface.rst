@@ -224,15 +224,28 @@ fill level     action                                               count
 =============  ===================================================  ==============
 F < 16         read pointer steps back one frame (a frame repeats)  +1
 16 <= F <= 18  none                                                 none
-F > 18         read pointer steps forward one frame (a frame is     +1
+18 < F < 32    read pointer steps forward one frame (a frame is     +1
                dropped)
+F >= 32        the block takes the 16 newest frames                 +1
 =============  ===================================================  ==============
+
+``F`` counts the frames that crossed before the cycle of the block event. A frame that
+crosses in that cycle belongs to the next block. ``F`` is held between -64 and 63, so a
+longer run of frames without a block event still counts as ``F`` >= 32.
 
 The check is made at every block event, also at one that is dropped for overrun. A block
 in which no frame arrived since the previous block event (a stopped bit clock) takes zeros
 and counts one slip. The first block after the buffer's crossing leaves reset, and the first
 block after such a gap, takes the 16 newest frames without counting a slip. Link slips are
 counted in ``SLIP_LINK`` and reference slips in ``SLIP_REF``.
+
+A gap in the codec stream (a codec reset or a stopped codec bit clock) with the link or host
+running leaves ``F`` at 32 or more at the next block event, because no block events come
+during the gap. With ``F`` at 16 at the event before, a codec reset after pair ``j`` of a
+block that loses ``L`` frames gives ``F`` = ``j`` + ``L`` + 17 at the restarted block's
+event, so every reset with ``j`` + ``L`` >= 15 and every gap of a whole block ends in the last
+row. The block after the gap then takes the newest frames, and the next one finds ``F`` at 16
+again.
 
 Frames read as 0. A link or reference sample is read from the buffer only while its frame is,
 at the block event, one of the last 32 written and written after the core end of the port's
@@ -248,11 +261,13 @@ two consequences:
   frames have crossed since the release, its samples 0 to ``15 - k`` are 0.
 
 The rule is applied at the block event. The block reads the buffer later (from about 9 core
-cycles after the event, for at least 15 cycles), but which of its frames are read and which
-are 0 is fixed at the event for all three signals. A crossing reset that comes after the
-event therefore leaves that block whole, and the contralateral front and rear always come
-from the same frames or are both 0. After a core reset the crossings leave reset long before
-the memory clear ends, and frames that cross during the clear are kept for block 0.
+cycles after the event, for at least 15 cycles, and later still after a wait in an
+overrun), but which of its frames are read and which are 0 is fixed at the event for all
+three signals. A crossing reset that comes after the event therefore leaves that block
+whole, even when its reads come after the release, and the contralateral front and rear
+always come from the same frames or are both 0. After a core reset the crossings leave reset
+long before the memory clear ends, and frames that cross during the clear are kept for
+block 0.
 
 Output. The core writes the 16 triples of a block into one of two banks and then publishes
 the bank to the host port. A new bank never waits, because a wait of one frame would always
@@ -354,13 +369,20 @@ Unused bits read 0 and ignore writes.
 
 ``CTRL.ADAPT``
    With 1 the coefficient update and the predictor fit run every block. With 0 the models
-   and predictors are frozen and the filter, subtraction and beamformer still run. The raw
-   receiver spectrum is stored in both cases, so the filter's delay line stays consistent.
-   The prediction-error unit also moves both error windows and their autocorrelations in
-   every block, and only Levinson-Durbin and the store of the predictors follow the bit, so
-   the autocorrelation is always that of the last 512 samples. A block with ``ADAPT`` = 0
-   therefore keeps ``STATUS.BUSY`` at 1 until the autocorrelations are done, and
-   ``BLOCK_CYCLES`` reads about 3,650 for it. The bit is taken when a block starts.
+   and predictors are frozen and the filter, subtraction and beamformer still run.
+
+   Only three steps follow the bit: the coefficient writes, Levinson-Durbin and the store of
+   the predictors. Everything else runs in every block. The raw receiver spectrum is stored
+   for the filter. The prewhitened receiver spectra are stored for the update, and the bin
+   power is smoothed with them. Both error windows and their autocorrelations move. The
+   first adapted block after a freeze therefore works on the last 24 prewhitened spectra,
+   the present bin power and the autocorrelation of the last 512 samples.
+
+   A block with ``ADAPT`` = 0 keeps ``STATUS.BUSY`` at 1 until its bin power and step and its
+   autocorrelations are done, and ``BLOCK_CYCLES`` reads about 3,680 for it.
+
+   The bit is sampled once, when a block is taken from the input buffer, and holds for the
+   whole block in the lanes and in the prediction-error unit alike.
 
 ``SOFT_RESET``
    A 1 holds its domain in reset until the bit is written 0. The effect of each bit is given
@@ -371,8 +393,9 @@ Unused bits read 0 and ignore writes.
    while the processing core is in reset and until the memory clear that follows has
    finished. ``COMMIT_PENDING`` is 1 from a commit request until the copy has finished.
    ``BUSY`` is 1 while a block is processed, from two core cycles after its block event until
-   its update and predictor fit have finished. A block that waited for the one before starts
-   one core cycle after that block ends, so ``BUSY`` is 0 for that one cycle.
+   its update and predictor fit have finished (with ``ADAPT`` = 0, until its bin power and its
+   autocorrelations are done). A block that waited for the one before starts one core cycle
+   after that block ends, so ``BUSY`` is 0 for that one cycle.
 
 ``MU_FRONT``, ``MU_REAR``, ``DELTA``
    The step of each bin is ``mu / (P + delta)``, where ``P`` is the smoothed power of the
@@ -427,9 +450,10 @@ Unused bits read 0 and ignore writes.
 
 ``BLOCK_CYCLES``
    Core cycles for which the last processed block kept ``STATUS.BUSY`` at 1, from its start
-   to the end of its update and predictor fit. A wait for the block before is not counted.
-   The predictor fit decides the figure, which can differ by a few cycles from block to block
-   with the traffic at the auxiliary memory.
+   to its end as given under ``STATUS``. A wait for the block before is not counted. The
+   prediction-error unit decides the figure, with its fit when ``ADAPT`` = 1 and with its
+   autocorrelations when ``ADAPT`` = 0. The figure can differ by a few cycles from block to
+   block with the traffic at the auxiliary memory.
 
 Interrupt
 ~~~~~~~~~
@@ -527,14 +551,13 @@ with the serial clocks four times fast. At the nominal rate the block period is 
 cycles.
 
 Overrun. A block event that arrives while the previous block is still being processed
-(``STATUS.BUSY`` = 1) waits and starts as soon as that block's update and predictor fit
-have finished. It counts one overrun. A further block event that arrives while one is
-already waiting is dropped and counts one overrun. Both set ``IRQ_STATUS.OVERRUN`` and
-increment ``OVERRUN_COUNT``. The filter of a block never starts before the update of the
-previous block has finished. A block that waited can miss the latency bound, and a dropped
-block publishes no bank, so the transmitter repeats the last triple and counts output
-slips. Overrun never happens at the specified rates, and three outcomes of it are not
-specified:
+(``STATUS.BUSY`` = 1) waits and starts as soon as that block has ended. It counts one
+overrun. A further block event that arrives while one is already waiting is dropped and
+counts one overrun. Both set ``IRQ_STATUS.OVERRUN`` and increment ``OVERRUN_COUNT``. The
+filter of a block never starts before the update of the previous block has finished. A
+block that waited can miss the latency bound, and a dropped block publishes no bank, so the
+transmitter repeats the last triple and counts output slips. Overrun never happens at the
+specified rates, and three outcomes of it are not specified:
 
 * the outputs of a block that waited more than one block period, because the pairs of the
   next block overwrite its first pairs in the 32-pair codec buffer,
@@ -634,13 +657,18 @@ reset          clears                             keeps                         
                                                                                   refused
 ``CODEC``      codec receiver, its crossing and   the core, the other ports, the  no block events, the host
                the pairs of the block in          block being processed           port repeats its last triple
-               progress                                                           and counts slips
+               progress                                                           and counts slips, the next
+                                                                                  block resynchronizes the
+                                                                                  link and reference buffers
+                                                                                  (`Sample slips`_)
 ``LINK``       link receiver and its crossing,    everything else                 blocks take 0 for the
-               frames already buffered                                            contralateral pair
+               frames already buffered, for                                       contralateral pair
+               blocks whose event comes later
 ``HOST``       host receiver, transmitter and     everything else                 blocks take 0 for the
                their crossings, reference frames                                  reference, banks published
-               already buffered, the published                                    meanwhile are lost
-               banks
+               already buffered (for blocks                                       meanwhile are lost
+               whose event comes later), the
+               published banks
 =============  =================================  ==============================  ==============================
 
 The counters are held at zero while the domain they count for is in reset:
@@ -674,9 +702,10 @@ reset          first access after release
 ``CODEC``      A frame sync sampled on the first rising edge after the port end's release
                starts a frame. The pairs that follow make up the block that was in
                progress, from its first pair.
-``LINK``       As for the codec. The first block after the crossing's release takes the
-               16 newest positions, and only frames written after the release are read
-               (`Sample slips`_).
+``LINK``       As for the codec. The first block whose event comes after the crossing's
+               release takes the 16 newest positions and reads only frames written after
+               the release (`Sample slips`_). A block whose event came before the reset
+               reads its frames as they were at the event.
 ``HOST``       As for the link on receive. The transmitter sends zeros until a frame
                sync has come 128 bits after the one before it and a new bank has been
                published.

@@ -179,12 +179,24 @@ fit about 6,317 cycles after it (1,375 and 6,277 in its own unit test without me
 contention). The predictor fit decides the block length, which leaves 7,540 cycles of the
 block period of 14,400 with four-times serial clocks.
 
-With ``ADAPT`` at 0 ``u_pem`` still copies both error blocks into their rings and updates both
-autocorrelations, and skips only Levinson-Durbin and the predictor store. The sliding sum
-adds the 16 newest products of each lag and takes away those of the block 32 blocks before,
-so it is the autocorrelation of the 512-sample window only if every block passes through
-it. Such a block ends about 3,100 cycles after the start of ``u_pem`` (3,097 in its unit
-test), and ``BLOCK_CYCLES`` reads 3,655 in the testbench.
+With ``ADAPT`` at 0 a block skips only the coefficient update, Levinson-Durbin and the
+predictor store. Every state that is built up block by block still moves:
+
+* ``u_pem`` copies both error blocks into their rings and updates both autocorrelations. The
+  sliding sum adds the 16 newest products of each lag and takes away those of the block 32
+  blocks before, so it is the autocorrelation of the 512-sample window only if every block
+  passes through it.
+* The lanes load, transform and split the prewhitened signals into slot ``n mod 24`` of the
+  update's delay line, and the step unit smooths the bin power. A frozen block that skipped
+  them would leave 23 stale slots, which the first 23 adapted blocks after it would pair with
+  current partitions.
+
+The sequencer goes from the step phase straight to the wait for ``u_pem``, which saves the
+600 cycles of the update. ``u_pem`` still decides the length. It ends about 3,100 cycles
+after its start (3,097 in its unit test). ``BLOCK_CYCLES`` reads 3,679 for a frozen block in
+the processing-core harness and in the testbench, against 14,400 cycles of the block period
+at four times the rate. That is 24 cycles more than when the lanes skipped the prewhitened
+signals, because their 24 window reads go ahead of ``u_pem`` at ``u_win_ram``.
 
 ``u_pem`` has one 16 x 16 multiply-accumulate lane, so its time is counted in products. One
 quiet block in its unit test takes these phases (both error signals together):
@@ -370,7 +382,9 @@ words            contents
 
 Codec positions count pairs modulo 32, so a block's 16 pairs fill one half of their area
 while the next block's pairs fill the other. Link and reference positions count frames
-modulo 64 in ``frame_pointer``, which keeps 32 of them. Reference and link samples are
+modulo 64 in ``frame_pointer``, which keeps 32 of them. The fill level ``F`` is a register of
+its own, from -64 to 63, because a six-bit difference of positions cannot tell the 40 frames
+that a codec gap leaves from a deficit of 24. Reference and link samples are
 written with a lane mask, and a block reads five words of each signal from the word that
 holds its first frame and realigns them to four. The weight index is ``w = 17 j + k`` for
 input ``j`` and bin ``k``. The commit copies the 34 shadow words into the three coefficient
@@ -654,10 +668,14 @@ clears and keeps and the first access after it.
 domain  effect
 ======  =====================================================================================
 codec   The codec receiver and its crossing restart and wait for a frame sync. No blocks
-        start, and the host port repeats its last triple.
+        start, and the host port repeats its last triple. The link and reference buffers
+        keep filling, so the first block after the reset finds ``F`` at 32 or more and takes
+        the 16 newest frames.
 link    The link receiver and its crossing restart. Blocks go on with zeros for the
-        contralateral pair. Frames buffered before the release are never read again, because
-        ``frame_pointer`` counts readable frames from the release.
+        contralateral pair. Blocks whose event comes after the reset never read frames
+        buffered before it, because ``frame_pointer`` counts readable frames from the
+        release. A block whose event came before the reset keeps the count latched at its
+        event and reads its frames, even after a wait in an overrun.
 host    The host receiver, transmitter and their crossings restart, and the transmitter
         forgets the published banks. Blocks go on with a zero reference, buffered reference
         frames are treated as for the link, and the outputs are zero until a new bank is

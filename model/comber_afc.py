@@ -22,8 +22,7 @@ class Settings:
 
 # One call of Core.block() takes a block of 16 Q2.14 samples of every input and
 # returns the 16 beamformed samples and the two cancelled microphones. History is
-# kept by block parity, as in the window memory, so a signal that was not written
-# in a block reads back what was stored there two blocks before.
+# kept by block parity, as in the window memory.
 class Core:
     def __init__(self):
         self.block_number = 0
@@ -66,23 +65,26 @@ class Core:
         output = beam_time[BLOCK:]
 
         # UPDATE
-        whitened = pem.pem_block(self.pem_state, list(receiver), error_front, error_rear, settings.adapt)
-        if settings.adapt:
-            uwf, uwr, ewf, ewr = whitened
-            for name, value in (("uwf", uwf), ("uwr", uwr), ("ewf", ewf), ("ewr", ewr)):
-                self.store(name, value)
-            uw_front, uw_rear = forward_pair(self.window("uwf", uwf), self.window("uwr", uwr))
-            self.whitened[0][slot] = uw_front
-            self.whitened[1][slot] = uw_rear
-            ew = forward_pair(ZERO_BLOCK + list(ewf), ZERO_BLOCK + list(ewr))
-            mus = (settings.mu_front, settings.mu_rear)
-            for path in range(2):
-                for k in range(BINS):
-                    self.power[path][k] = bin_power(self.power[path][k], self.whitened[path][slot][k])
-                    gain = step(self.power[path][k], settings.delta, mus[path], ew[path][k])
-                    for p in range(PARTITIONS):
-                        self.coefs[path][p][k] = update_coef(self.coefs[path][p][k], gain,
-                                                             self.whitened[path][(n - p) % PARTITIONS][k])
+        # The prewhitened spectra, their delay line and the bin power move in every block, so
+        # the first adapted block after a freeze works on current data. Only the coefficient
+        # writes follow adapt.
+        uwf, uwr, ewf, ewr = pem.pem_block(self.pem_state, list(receiver), error_front, error_rear, settings.adapt)
+        for name, value in (("uwf", uwf), ("uwr", uwr), ("ewf", ewf), ("ewr", ewr)):
+            self.store(name, value)
+        uw_front, uw_rear = forward_pair(self.window("uwf", uwf), self.window("uwr", uwr))
+        self.whitened[0][slot] = uw_front
+        self.whitened[1][slot] = uw_rear
+        ew = forward_pair(ZERO_BLOCK + list(ewf), ZERO_BLOCK + list(ewr))
+        mus = (settings.mu_front, settings.mu_rear)
+        for path in range(2):
+            for k in range(BINS):
+                self.power[path][k] = bin_power(self.power[path][k], self.whitened[path][slot][k])
+                if not settings.adapt:
+                    continue
+                gain = step(self.power[path][k], settings.delta, mus[path], ew[path][k])
+                for p in range(PARTITIONS):
+                    self.coefs[path][p][k] = update_coef(self.coefs[path][p][k], gain,
+                                                         self.whitened[path][(n - p) % PARTITIONS][k])
 
         for name, value in (("u", receiver), ("cf", contra_front), ("cr", contra_rear),
                             ("ef", error_front), ("er", error_rear)):

@@ -93,7 +93,7 @@ def write_outputs(path, outputs):
                 out.write(hex_word(beam[i], 4) + hex_word(error_front[i], 4) + hex_word(error_rear[i], 4) + "\n")
 
 
-def write_case(name, signals, settings, outputs, commits=(), alternative=None):
+def write_case(name, signals, settings, outputs, commits=(), alternative=None, adapt=None):
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
     front, rear, cfront, crear, receiver = signals
@@ -120,6 +120,11 @@ def write_case(name, signals, settings, outputs, commits=(), alternative=None):
                 out.writelines(hex_word(re, 4) + hex_word(im, 4) + "\n" for re, im in weights)
     if alternative is not None:
         write_outputs(os.path.join(folder, "expect_alt.hex"), alternative)
+
+    # CTRL.ADAPT of every block, where it changes during the case
+    if adapt is not None:
+        with open(os.path.join(folder, "adapt.hex"), "w") as out:
+            out.writelines(hex_word(value, 4) + "\n" for value in adapt)
 
 
 def case_basic():
@@ -225,6 +230,19 @@ def case_weights():
     alternative_schedule = [sets[0]] * 2 + [sets[1]] * 3 + [sets[2]] * 3
     commits = [(2, sets[1].weights), (4, sets[2].weights)]
     return signals, sets, schedule, alternative_schedule, commits
+
+
+def case_freeze():
+    # Adaptation is frozen for blocks 8 to 11 and runs again for the 26 blocks after, so the
+    # update's delay line of 24 prewhitened spectra is refilled entirely after the freeze.
+    blocks = 38
+    signals = basic_signals(53, blocks)
+    firs = [[0.5, 0.25, -0.125], [0.0, 0.4, 0.1, -0.05], [0.3, -0.1], [0.0, 0.0, 0.2, 0.1, 0.05]]
+    adapted = default_settings(firs)
+    frozen = Settings(adapt=0, mu_front=MU_DEFAULT, mu_rear=MU_DEFAULT, delta=DELTA_DEFAULT,
+                      weights=adapted.weights)
+    schedule = [adapted] * 8 + [frozen] * 4 + [adapted] * (blocks - 12)
+    return signals, schedule
 
 
 def case_overrun():
@@ -361,6 +379,13 @@ def main():
         raise SystemExit("weights: sets differ in %d and %d weights" % (differ_b, differ_c))
     if not options.check_only:
         write_case("weights", signals, sets[0], outputs, commits, alternative)
+
+    signals, schedule = case_freeze()
+    check_tap_rule(schedule[0].weights)
+    outputs = run_schedule(signals, schedule)
+    first_samples_nonzero("freeze", outputs)
+    if not options.check_only:
+        write_case("freeze", signals, schedule[0], outputs, adapt=[settings.adapt for settings in schedule])
 
     signals, settings, blocks, position = case_quiet()
     check_tap_rule(settings.weights)

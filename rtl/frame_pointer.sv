@@ -35,36 +35,46 @@ module frame_pointer (
   end
 
   // READ POINTER
-  // F = frames written and not yet read. Below 16 a frame repeats, above 18 one is dropped. A
-  // block in which no frame arrived reads positions not yet written, so its samples are zero.
-  // The first block after the crossing leaves reset or after such a gap takes the newest 16.
-  logic       fresh;
-  logic [5:0] read_position;
-  logic [5:0] fill;
-  logic       fill_low;
-  logic       fill_high;
-  logic       stopped;
-  logic [5:0] base;
-  logic [5:0] waiting_base;
-  logic [5:0] waiting_position;
-  logic [5:0] waiting_filled;
+  // F = frames written and not yet read. Below 16 a frame repeats, from 19 to 31 one is dropped,
+  // and from 32 on the block takes the newest 16. A block in which no frame arrived reads
+  // positions not yet written, so its samples are zero. The first block after the crossing
+  // leaves reset or after such a gap takes the newest 16 without a slip.
+  // F is counted in its own register and saturates at -64 and 63, because the six-bit positions
+  // can't tell F = 40 after a codec gap from F = -24.
+  logic              fresh;
+  logic [5:0]        read_position;
+  logic signed [6:0] fill;
+  logic signed [6:0] fill_left;       // F after the event's step
+  logic              fill_low;
+  logic              fill_high;
+  logic              fill_over;
+  logic              stopped;
+  logic [5:0]        base;
+  logic [5:0]        waiting_base;
+  logic [5:0]        waiting_position;
+  logic [5:0]        waiting_filled;
 
-  assign fill      = write_position - read_position;
-  assign fill_low  = fill[5] | (fill < 6'd16);
-  assign fill_high = ~fill[5] & (fill > 6'd18);
+  assign fill_low  = fill < 7'sd16;
+  assign fill_high = fill > 7'sd18;
+  assign fill_over = fill >= 7'sd32;
   assign stopped   = ~written;
 
   always_comb begin
     if (stopped) begin
-      base = write_position;
-    end else if (fresh) begin
-      base = write_position - 6'd16;
+      base      = write_position;
+      fill_left = -7'sd16;
+    end else if (fresh || fill_over) begin
+      base      = write_position - 6'd16;
+      fill_left = 7'sd0;
     end else if (fill_low) begin
-      base = read_position - 6'd1;
+      base      = read_position - 6'd1;
+      fill_left = (fill < -7'sd49) ? -7'sd64 : fill - 7'sd15;
     end else if (fill_high) begin
-      base = read_position + 6'd1;
+      base      = read_position + 6'd1;
+      fill_left = fill - 7'sd17;
     end else begin
-      base = read_position;
+      base      = read_position;
+      fill_left = fill - 7'sd16;
     end
   end
 
@@ -73,6 +83,7 @@ module frame_pointer (
       fresh            <= 1'b1;
       written          <= 1'b0;
       read_position    <= 6'd0;
+      fill             <= 7'sd0;
       waiting_base     <= 6'd0;
       waiting_position <= 6'd0;
       waiting_filled   <= 6'd0;
@@ -92,6 +103,13 @@ module frame_pointer (
         read_position <= base + 6'd16;
       end else if (valid && ready) begin
         written <= 1'b1;
+      end
+      if (!ready) begin
+        fill <= 7'sd0;
+      end else if (block_event) begin
+        fill <= fill_left + (valid ? 7'sd1 : 7'sd0);
+      end else if (valid && fill != 7'sd63) begin
+        fill <= fill + 7'sd1;
       end
       // The readable frames are fixed at the event, so that a reset of the crossing during the
       // block's reads can't give it real frames for one signal and zeros for the other.

@@ -853,7 +853,7 @@ module seq
       end
       PH_OUTPUT: begin
         phase_done = bf_done;
-        phase_next = block_adapt ? PH_WAIT_PW : PH_FINISH;
+        phase_next = PH_WAIT_PW;
       end
       PH_WAIT_PW: begin
         phase_done = pw_seen;
@@ -867,9 +867,12 @@ module seq
         phase_done = count == 10'd9;
         phase_next = PH_FFT_EW;
       end
+      // A frozen block skips only PH_UPDATE, which does nothing but write coefficients. The
+      // prewhitened spectra and the bin power must move in every block, or the first 23 adapted
+      // blocks after a freeze would pair partitions with slots written before it.
       PH_STEP: begin
         phase_done = count[7:0] == 8'(STEP_TICKS - 1) && bin == 3'(LANE_BINS - 1);
-        phase_next = PH_UPDATE;
+        phase_next = block_adapt ? PH_UPDATE : PH_FINISH;
       end
       PH_UPDATE: begin
         phase_done = count[5:0] == 6'(UPDATE_TICKS - 1) && bin == 3'(LANE_BINS - 1) && path;

@@ -24,6 +24,7 @@ module datapath_tb;
   logic [15:0] receiver [MAX_SAMPLES];
   logic [47:0] expected [MAX_SAMPLES];
   logic [31:0] config_words [4 + 68];
+  logic [15:0] adapt_schedule [MAX_SAMPLES / 16];
 
   // DEVICE
   logic       clk = 1'b0;
@@ -204,11 +205,26 @@ module datapath_tb;
       $display("block %0d: coefficient update ends %0d cycles after the take", block_seen, since_take);
     end
     if (dut.block_done) begin
-      $display("block %0d: latency %0d cycles, block %0d cycles", block_seen,
-               dut.u_seq.latency, dut.u_seq.block_cycles);
+      $display("block %0d: latency %0d cycles, block %0d cycles, adapt %0d", block_seen,
+               dut.u_seq.latency, dut.u_seq.block_cycles, dut.u_seq.block_adapt);
       block_seen++;
     end
   end
+
+  // ADAPT SCHEDULE
+  // CTRL is written just after the take of the block before the one that changes, so the write
+  // is far from both takes.
+  task automatic follow_adapt_schedule();
+    for (int block = 0; block + 1 < blocks; block++) begin
+      do begin
+        @(posedge clk);
+      end while (!dut.blk_take);
+      if (adapt_schedule[block + 1] != adapt_schedule[block]) begin
+        spi_write(7'h01, adapt_schedule[block + 1]);
+        $display("block %0d: ADAPT = %0d from here", block + 1, adapt_schedule[block + 1][0]);
+      end
+    end
+  endtask
 
   function automatic int count_lines(input string path);
     int    handle;
@@ -267,6 +283,12 @@ module datapath_tb;
     $readmemh({case_dir, "/expect.hex"}, expected);
     $readmemh({case_dir, "/config.hex"}, config_words);
     blocks = count_lines({case_dir, "/ref.hex"}) / 16;
+    for (int block = 0; block < blocks; block++) begin
+      adapt_schedule[block] = config_words[0][15:0];
+    end
+    if (count_lines({case_dir, "/adapt.hex"}) == blocks) begin
+      $readmemh({case_dir, "/adapt.hex"}, adapt_schedule);
+    end
     if (corrupt != 0) begin
       expected[corrupt] = expected[corrupt] ^ 48'h1;
     end
@@ -280,7 +302,7 @@ module datapath_tb;
     wait (!dut.clearing);
     #(200 * CLK_HALF);
 
-    spi_write(7'h01, config_words[0][15:0]);
+    spi_write(7'h01, adapt_schedule[0]);
     spi_write(7'h06, config_words[1][15:0]);
     spi_write(7'h07, config_words[2][15:0]);
     spi_write(7'h08, config_words[3][15:0]);
@@ -292,6 +314,7 @@ module datapath_tb;
     spi_write(7'h0C, 16'd1);
 
     fork
+      follow_adapt_schedule();
       tdm_frames(0, IDLE_BITS + LEAD_BITS + 128 * lead_frames);
       tdm_frames(1, IDLE_BITS + 128 * lead_frames);
       begin

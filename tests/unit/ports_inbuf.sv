@@ -69,7 +69,8 @@ module ports_inbuf;
   );
 
   // SOURCES
-  // Frame periods in cycles, far shorter than on the chip but with the same ratios of drift
+  // Frame periods in cycles, far shorter than on the chip but with the same ratios of drift. The
+  // period is read again every cycle, so a stopped source starts again as soon as it is set back.
   int  codec_period;
   int  link_period;
   int  ref_period;
@@ -93,7 +94,11 @@ module ports_inbuf;
   end
 
   always begin
-    repeat (codec_period - 1 + int'($urandom % 3)) @(negedge clk);
+    int jitter;
+    jitter = int'($urandom % 3);
+    for (int cycle = 1; cycle < codec_period + jitter; cycle++) begin
+      @(negedge clk);
+    end
     codec_valid = 1'b1;
     codec_front = 16'(codec_sent);
     codec_rear  = ~16'(codec_sent);
@@ -102,7 +107,11 @@ module ports_inbuf;
   end
 
   always begin
-    repeat (link_period - 1 + int'($urandom % 3)) @(negedge clk);
+    int jitter;
+    jitter = int'($urandom % 3);
+    for (int cycle = 1; cycle < link_period + jitter; cycle++) begin
+      @(negedge clk);
+    end
     link_valid = 1'b1;
     link_front = 16'(link_sent);
     link_rear  = 16'(link_sent) ^ 16'h5A5A;
@@ -111,7 +120,11 @@ module ports_inbuf;
   end
 
   always begin
-    repeat (ref_period - 1 + int'($urandom % 3)) @(negedge clk);
+    int jitter;
+    jitter = int'($urandom % 3);
+    for (int cycle = 1; cycle < ref_period + jitter; cycle++) begin
+      @(negedge clk);
+    end
     ref_valid  = 1'b1;
     ref_sample = 16'(ref_sent) | 16'h8000;
     @(negedge clk);
@@ -161,6 +174,7 @@ module ports_inbuf;
   int      overruns_seen;
   int      blocks_events;
   int      blocks_dropped;
+  int      overfull_events;       // events with F >= 32, link and reference
   int      errors;
 
   function automatic void buffer_reset(ref buffer_t buffer);
@@ -180,6 +194,10 @@ module ports_inbuf;
       base = buffer.written;
     end else if (buffer.fresh) begin
       base = buffer.written - 16;
+    end else if (fill >= 32) begin
+      base = buffer.written - 16;
+      overfull_events++;
+      $display("F = %0d at a block event, the newest 16 frames taken", fill);
     end else if (fill < 16) begin
       base = buffer.read_position - 1;
     end else if (fill > 18) begin
@@ -258,6 +276,7 @@ module ports_inbuf;
     overruns_seen       = 0;
     blocks_events       = 0;
     blocks_dropped      = 0;
+    overfull_events     = 0;
     waiting_valid       = 0;
     codec_count         = 0;
     codec_position      = 0;
@@ -502,8 +521,22 @@ module ports_inbuf;
   end
 
   // SEQUENCE
+  int overfull_before;
+  int resync_cases;
+
   task automatic run_blocks(input int count);
     repeat (count * 16 * codec_period) @(negedge clk);
+  endtask
+
+  // Both buffers must have met F >= 32 at exactly one event of the case.
+  task automatic check_resync(input string name, input int events_before);
+    if (overfull_events - events_before != 2) begin
+      $error("%s: %0d events with F >= 32, expected one in each buffer", name, overfull_events - events_before);
+      errors++;
+    end else begin
+      resync_cases++;
+    end
+    $display("%s: %0d events with F >= 32", name, overfull_events - events_before);
   endtask
 
   task automatic check_counts(input string phase);
@@ -520,6 +553,7 @@ module ports_inbuf;
 
   initial begin
     wrong          = $test$plusargs("wrong");
+    resync_cases   = 0;
     process_cycles = 300;
     rst_n          = 1'b0;
     enable         = 1'b0;
@@ -576,6 +610,30 @@ module ports_inbuf;
     run_blocks(4);
     check_counts("codec reset");
 
+    // codec gaps with the link and reference running: a reset in the frame of a block's last
+    // pair loses that pair, and the codec clock stops for one block and for five. Each leaves F at
+    // 32 or more in both buffers at the next event.
+    run_blocks(8);
+    overfull_before = overfull_events;
+    wait (codec_count == 15);
+    @(negedge clk);
+    codec_ready = 1'b0;
+    @(posedge codec_valid);
+    repeat (3) @(negedge clk);
+    codec_ready = 1'b1;
+    run_blocks(3);
+    check_resync("codec reset in the last frame", overfull_before);
+    for (int gap = 1; gap <= 5; gap += 4) begin
+      overfull_before = overfull_events;
+      repeat (5 * codec_period) @(negedge clk);
+      codec_period = 100000;
+      repeat ((gap * 16 + 2) * 60) @(negedge clk);
+      codec_period = 60;
+      run_blocks(3);
+      check_resync($sformatf("codec gap of %0d blocks", gap), overfull_before);
+    end
+    check_counts("codec gaps");
+
     // blocks that take longer than a block period: one waits, further ones are dropped
     overrun_phase  = 1;
     process_cycles = 16 * codec_period * 2 + 100;
@@ -603,7 +661,7 @@ module ports_inbuf;
              blocks_events, blocks_taken, blocks_dropped, overwritten);
     $display("after the core reset: slips %0d link %0d reference, %0d overruns",
              slips_link_seen, slips_ref_seen, overruns_seen);
-    if (errors == 0 && blocks_dropped > 2 && blocks_taken > 80 && directed_done == 2) begin
+    if (errors == 0 && blocks_dropped > 2 && blocks_taken > 80 && directed_done == 2 && resync_cases == 3) begin
       $display("PASS");
     end else begin
       $error("FAIL with %0d errors", errors);
