@@ -14,7 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 NETLIST := $(BUILD)/synth/comber_afc.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan pictures clean-flow FORCE
+.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops pictures clean-flow FORCE
 
 all: place
 
@@ -73,7 +73,18 @@ check-floorplan: $(BUILD)/detail_place/detail_place.odb
 		> $(BUILD)/detail_place/floorplan_check.log 2>&1 || { grep FAIL $(BUILD)/detail_place/floorplan_check.log; false; }
 	@tail -1 $(BUILD)/detail_place/floorplan_check.log
 
-ci-flow: check-constraints check-floorplan
+# Scan hops on the legalized placement: none may cross an SRAM, the chains differ by at most two
+# flops, and the longest hop is within SCAN_HOP_LIMIT. The longest on groute-15 joins the two
+# clusters of SPI flops, 1,245 um apart.
+SCAN_HOP_LIMIT ?= 1300
+
+check-scan-hops: $(BUILD)/detail_place/detail_place.odb
+	CHECK_DEF=$(BUILD)/detail_place/detail_place.def SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) openroad -no_splash -exit \
+		scripts/check_scan_hops.tcl > $(BUILD)/detail_place/scan_hops.log 2>&1 || { grep FAIL $(BUILD)/detail_place/scan_hops.log; false; }
+	@grep -E '^chain [0-9]+:' $(BUILD)/detail_place/scan_hops.log
+	@tail -1 $(BUILD)/detail_place/scan_hops.log
+
+ci-flow: check-constraints check-floorplan check-scan-hops
 
 # PICTURES
 pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/placed.png
@@ -93,6 +104,17 @@ $(BUILD)/pictures/placed.png: $(BUILD)/detail_place/detail_place.odb flow/pictur
 doc/figures/placed.png: $(BUILD)/detail_place/detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/detail_place/detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/readme.log 2>&1
+
+# The overflow markers of global routing over the layout, committed with this rule. The picture of
+# another build takes CONGESTION_BUILD=FOLDER, a folder that holds global_route/global_route.def.
+CONGESTION_BUILD ?= $(BUILD)
+
+doc/figures/congestion_%.png: $(CONGESTION_BUILD)/global_route/global_route.def flow/congestion_picture.tcl
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_DEF=$(CONGESTION_BUILD)/global_route/global_route.def \
+		CONGESTION_REPORT=$(CONGESTION_BUILD)/global_route/congestion.rpt PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/congestion_picture.tcl > $(BUILD)/pictures/congestion_$*.log 2>&1
+	@grep 'overflow markers' $(BUILD)/pictures/congestion_$*.log
 
 # The small picture of the routed design, committed with this rule.
 doc/figures/routed.png: $(BUILD)/final/comber_afc.gds flow/picture.tcl

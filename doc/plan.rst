@@ -495,6 +495,12 @@ Across the die, ``u_win_ram`` turned (191.34 um) and the 100 um channel put the 
 where the clock trunk rises. Halos are 40 um around every macro, and rows inside them are
 cut, so a lane channel keeps 120 um of rows between its two macros.
 
+The routes between the lane channels and the centre band turn round the corners of the
+halos, where they meet the routes that run along the SRAM edges. A 40 um square beyond each
+halo corner inside the core is a partial placement blockage at 50% density, so that fewer
+pins compete with those routes for Metal2. The 20 squares cover 32,000 um2 of rows, of which
+half stays open to cells.
+
 Placed at the slow corner with scan, 5% derates and 250 ps of uncertainty (place-11), the
 core is 57% full after scan insertion and repair. The worst setup slack was -0.022 ns, on a
 path of 32 cells inside the shared step unit into its denominator, and +0.085 ns in the lanes
@@ -503,6 +509,42 @@ and hold at sign-off's extraction; it placed at a target density of 0.50, since 
 cells crowded the centre band and global routing overflowed.
 
 The SRAMs block Metal1 to Metal4. Signals route on Metal1 to Metal5.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Global routing counts overflow against the tracks that each layer keeps after a cut for what
+the router cannot see:
+
+=======  ==========  ===========  ==========================================================
+layer    direction   cut in rows  reason
+=======  ==========  ===========  ==========================================================
+Metal1   horizontal  90%          rails and the cells' pins; 70% in the halos, which have
+                                  neither
+Metal2   vertical    40%          most of the pin access
+Metal3   horizontal  30%          the rest of the pin access
+Metal4   vertical    15%          the margin of the upper layers
+Metal5   horizontal  15%          the margin of the upper layers
+=======  ==========  ===========  ==========================================================
+
+The halos lie beside the SRAM edges, where the horizontal routes along an edge and the
+routes round a corner meet. With the cut of 90% there, those routes overflowed Metal1 along
+the spectrum banks. The halos have no rows, so Metal1 there is free metal, and it keeps 30% of
+its tracks for them.
+
+The first full runs ended global routing with 6,632 tracks of overflow. Two main causes were
+found, both outside the router's settings (groute-5 to groute-15 in ``runs/``):
+
+* The scan chains were ordered along x instead of by band, so 4,829 of the 6,328 hops between
+  ``clk`` flops were longer than 100 um. They added 2.3 m of wire to the 9.0 m of the design,
+  most of it vertical, since neighbours in a chain had the same x and any y.
+* The via stacks of the grid closed about 15% of Metal2 and Metal4 (see `Power grid and IR
+  drop`_), and 74% of the Metal2 and 82% of the Metal4 overflow in the rows stood on the
+  columns of the straps.
+
+With both mended, one or two tracks were left at the corners of the spectrum banks. The
+blockages beyond the halo corners and the Metal1 figure in the halos took those away, and
+global routing now ends without overflow.
 
 Pad ring
 ~~~~~~~~
@@ -702,16 +744,28 @@ part              layout
 core ring         TopMetal1 and TopMetal2, 10 um wide, 5 um apart, 4 um from the core, in
                   the 42.88 um between core and pads, joined to every supply pad
 rails             Metal1, 0.44 um, along the rows
-core straps       TopMetal1 and TopMetal2, 4 um wide at a 60 um pitch, joined to the rails
-                  by via stacks
+core straps       TopMetal1, 2 um wide, and TopMetal2, 4 um wide, both at a 60 um pitch,
+                  the TopMetal1 straps joined to the rails by via stacks
 SRAM straps       Metal5, 3 um wide at a 20 um pitch across the macros' Metal4 supply pins,
                   joined to the TopMetal1 straps
 turned SRAM       TopMetal1, 4 um wide at a 20 um pitch across ``u_win_ram``, whose Metal4
                   pins run east to west
 ================  =========================================================================
 
-The via stacks take 0.44 x 4 um of Metal2 to Metal5 at each crossing, so the core straps
-stand 60 um apart to leave those layers to the signals.
+Each crossing of a TopMetal1 strap with a rail takes a via stack, in every row, whose pads on
+Metal2 to Metal5 are 0.44 um high and as wide as the strap. A stack of width w closes about
+(w + 0.68) / 0.48 vertical tracks of Metal2 and Metal4, since those layers have a 0.48 um
+pitch and keep 0.24 um from a wide pad. VDD and VSS straps alternate 30 um apart, a stack
+every 62.5 tracks. The first grid had 4 um straps, which closed 9.75 tracks of each 62.5, or
+15.6% of both vertical layers, along fixed columns, and global routing overflowed along each
+of them. The TopMetal1 straps are now 2 um wide, near the layer's least width of 1.64 um,
+and close 5.6 tracks, or 9.0%. TopMetal2 carries no stacks and keeps 4 um straps.
+
+The drop depends on how many stacks feed the rails more than on their width. A vectorless
+analysis of the placed design at its default activity (84 mW, five times the 15.8 mW of the
+route-6 sign-off run) read a worst drop of 9.0 mV with 4 um straps at 60 um and 9.8 mV with
+2 um straps at 60 um. With 2 um or 4 um straps at 120 um it read 24.5 and 23.6 mV, so the
+pitch stays at 60 um. The new grid has not been through sign-off's IR-drop check yet.
 
 A rough current comes from the macros' Liberty views at the typical corner, which give the
 energy of one access:
@@ -752,6 +806,25 @@ static timing. The testbench's ``test=test_mode`` run processes one block in cap
 
 The set-and-clear flop of the SPI target (``u_spi.u_armed``) is instantiated as a scan
 cell, because synthesis maps no register onto it, and is stitched like the others.
+
+The chains follow the placement. The core is cut into horizontal regions along lines that
+cross no SRAM, as few as leave every column of a region meeting its free rows in one
+stretch. On this floorplan these are the south band up to ``u_spec_ram2``, the middle band
+up to the top of the spectrum banks, and the north band. The ``clk`` flops form one tour:
+regions from south to north, each running along x the other way from the one before, in
+columns of about 50 um, up one column and down the next. An odd number of columns ends
+every region at its top, beside the start of the next. The tour is cut into four pieces
+that fill the chains to equal length. The flops of each bit clock and of ``spi_sck`` are few
+and may lie in more than one cluster, so they are taken nearest first. Each group goes to the
+piece, and each group and piece runs in the direction, that makes the hop from the group to
+its piece shortest. Flops that global placement left in a halo are taken at the edge of the
+halo, where legalization will put them.
+
+``make check-scan-hops`` follows the chains in the legalized placement. A hop crosses an SRAM
+when both L-shaped routes between its two cells pass through one. No hop may cross an SRAM,
+the chains may differ by at most two flops, and the longest hop between two cells of the core
+must be within 1,300 um. On groute-15 the longest is 1,245 um, between the two clusters of SPI
+flops, and the longest between two ``clk`` flops is 324 um, against 1,505 um before.
 
 The stitched placement of synth-8 (place-11) gave four chains of 1,665, 1,665, 1,665 and
 1,664 flops, 6,659 in all, with 4 lockup latches, so one load takes 1,665 shift cycles,

@@ -19,7 +19,7 @@ define_pdn_grid -name core -voltage_domains CORE -connect_to_pads
 add_pdn_ring -grid core -layers $ring_layers -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_core_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 20 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width -pitch $strap_pitch -offset 20 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 20 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -38,20 +38,147 @@ foreach name [lsort [dict keys $flops]] {
                                     [ord::dbu_to_microns [lindex $location 1]] $members]
 }
 
-# Orders units in bands of scan_band um from south to north, or north to south, each band
-# running the other way from the one before.
-proc serpentine {units upward} {
+# SCAN REGIONS
+# The core is cut into horizontal regions along lines that cross no SRAM, as few as leave every
+# column of a region meeting its free rows in one stretch. Flops taken column by column, up one
+# column and down the next, then never jump over an SRAM.
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend srams [concat [list [$inst getName]] \
+            [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]]
+    }
+}
+
+# Global placement leaves some flops in the SRAM halos, and legalization moves each to the
+# nearest edge of its halo. The tour takes them there already, so that no flop is taken on one
+# side of an SRAM and then placed on the other.
+proc legal_place {x y} {
+    set core_right [expr {$::core_left + $::core_width}]
+    set core_top [expr {$::core_bottom + $::core_height}]
+    foreach sram $::srams {
+        lassign [lrange $sram end-3 end] x0 y0 x1 y1
+        set x0 [expr {$x0 - $::macro_halo}]
+        set y0 [expr {$y0 - $::macro_halo}]
+        set x1 [expr {$x1 + $::macro_halo}]
+        set y1 [expr {$y1 + $::macro_halo}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves {}
+        if {$x0 >= $::core_left} {
+            lappend moves [list [expr {$x - $x0}] $x0 $y]
+        }
+        if {$x1 <= $core_right} {
+            lappend moves [list [expr {$x1 - $x}] $x1 $y]
+        }
+        if {$y0 >= $::core_bottom} {
+            lappend moves [list [expr {$y - $y0}] $x $y0]
+        }
+        if {$y1 <= $core_top} {
+            lappend moves [list [expr {$y1 - $y}] $x $y1]
+        }
+        return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+    }
+    return [list $x $y]
+}
+
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_height [ord::dbu_to_microns [$core dy]]
+dict for {clock list} $units {
+    dict set units $clock [lmap unit $list { lassign $unit x y members; concat [legal_place $x $y] [list $members] }]
+}
+
+proc stretches {bottom top x} {
+    set blocked {}
+    foreach sram $::srams {
+        lassign [lrange $sram end-3 end] x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y0 < $top && $y1 > $bottom} {
+            lappend blocked [list [expr {max($y0, $bottom)}] [expr {min($y1, $top)}]]
+        }
+    }
+    set count 0
+    set free_from $bottom
+    foreach range [lsort -real -index 0 $blocked] {
+        lassign $range low high
+        if {$low - $free_from > 1.0} {
+            incr count
+        }
+        set free_from [expr {max($free_from, $high)}]
+    }
+    if {$top - $free_from > 1.0} {
+        incr count
+    }
+    return $count
+}
+
+proc monotone {bottom top} {
+    set edges [list $::core_left [expr {$::core_left + $::core_width}]]
+    foreach sram $::srams {
+        lappend edges [lindex $sram 1] [lindex $sram 3]
+    }
+    set edges [lsort -real -unique $edges]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        if {[stretches $bottom $top [expr {($left + $right) / 2}]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set cuts [list $core_bottom]
+set candidates {}
+foreach sram $srams {
+    foreach y [list [lindex $sram 2] [lindex $sram 4]] {
+        set inside 0
+        foreach other $srams {
+            if {$y > [lindex $other 2] && $y < [lindex $other 4]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            lappend candidates $y
+        }
+    }
+}
+lappend candidates [expr {$core_bottom + $core_height}]
+set candidates [lsort -real -unique [lmap y $candidates { if {$y <= $core_bottom} continue; set y }]]
+foreach y $candidates next [lrange $candidates 1 end] {
+    if {$next eq "" || ![monotone [lindex $cuts end] $next]} {
+        lappend cuts $y
+    }
+}
+puts "scan regions: [lmap y $cuts { format %.2f $y }]"
+
+# Columns are as wide as scan_band, an odd number of them, so that every region ends at its top
+# with an upward column and the next starts from its bottom.
+set columns [expr {int(round($core_width / $scan_band))}]
+if {$columns % 2 == 0} {
+    incr columns
+}
+set column_width [expr {$core_width / $columns}]
+
+# Orders units region by region from south to north, each region running along x the other way
+# from the one before.
+proc tour {units} {
     set keyed {}
     foreach unit $units {
         lassign $unit x y
-        set band [expr {int(floor($y / $::scan_band))}]
-        if {!$upward} {
-            set band [expr {-$band}]
+        set region 0
+        while {$region < [llength $::cuts] - 1 && $y >= [lindex $::cuts [expr {$region + 1}]]} {
+            incr region
         }
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $unit]
+        set column [expr {min($::columns - 1, max(0, int(floor(($x - $::core_left) / $::column_width))))}]
+        if {$region % 2} {
+            set column [expr {$::columns - 1 - $column}]
+        }
+        lappend keyed [list [expr {$region * $::columns + $column}] [expr {$column % 2 ? -$y : $y}] $unit]
     }
-    return [lmap item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
+    return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 }
 
 proc flop_count {units} {
@@ -62,53 +189,165 @@ proc flop_count {units} {
     return $count
 }
 
+# A hop crosses an SRAM when both L-shaped routes between its two ends pass through one.
+proc overlaps {a b low high} {
+    if {$a == $b} {
+        return [expr {$a > $low && $a < $high}]
+    }
+    expr {max(min($a, $b), $low) < min(max($a, $b), $high)}
+}
+
+proc blocked {x0 y0 x1 y1} {
+    foreach sram $::srams {
+        lassign [lrange $sram end-3 end] left bottom right top
+        if {[overlaps $x0 $x1 $left $right] && [overlaps $y0 $y1 $bottom $top]} {
+            return [lindex $sram 0]
+        }
+    }
+    return ""
+}
+
+proc crosses {x0 y0 x1 y1} {
+    set first [blocked $x0 $y0 $x1 $y0]
+    if {$first eq ""} {
+        set first [blocked $x1 $y0 $x1 $y1]
+    }
+    set second [blocked $x0 $y0 $x0 $y1]
+    if {$second eq ""} {
+        set second [blocked $x0 $y1 $x1 $y1]
+    }
+    if {$first ne "" && $second ne ""} {
+        return $first
+    }
+    return ""
+}
+
+proc hop_cost {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0) + ([crosses $x0 $y0 $x1 $y1] ne "" ? 1e6 : 0)}
+}
+
 # CHAINS
 # Each chain starts with the flops of one bit clock or spi_sck, then a lockup latch, then clk
 # flops, so that every clock change in a chain is a crossing into clk, which the functional
-# constraints already bound. The four groups go to the four chains from west to east by the x
-# of their centre. The clk flops then fill every chain to the same length in order of x, so that
-# each chain covers a strip of the core. A group runs in bands from the south, and the clk flops
-# run north up the west half of their strip and back south down its east half, so that both
-# ends of a chain lie near the south pads.
+# constraints already bound. The clk flops form one tour of the core, cut into four pieces that
+# fill the chains to the same length. Each group and each piece may run either way, and the
+# groups go to the pieces in the order that makes the hops from group to piece shortest.
 set total 0
 dict for {clock list} $units {
     incr total [flop_count $list]
 }
 set chain_length [expr {int(ceil(double($total) / $scan_chains))}]
-set centres {}
-foreach clock [dict keys $units] {
-    if {$clock ne "clk"} {
-        set list [dict get $units $clock]
-        lappend centres [list $clock [expr {[tcl::mathop::+ {*}[lmap unit $list { lindex $unit 0 }]] / [llength $list]}]]
+set group_clocks [lsort [lmap clock [dict keys $units] { if {$clock eq "clk"} continue; set clock }]]
+if {[llength $group_clocks] > $scan_chains} {
+    error "[llength $group_clocks] clocks besides clk for $scan_chains chains"
+}
+
+# A group is small and may lie in several clusters, so it is ordered nearest first, from the
+# unit farthest from its centre.
+proc nearest_order {units} {
+    set count [llength $units]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 0 }]] / $count}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 1 }]] / $count}]
+    set start 0
+    set far -1
+    foreach unit $units index [lsearch -all $units *] {
+        set distance [expr {abs([lindex $unit 0] - $centre_x) + abs([lindex $unit 1] - $centre_y)}]
+        if {$distance > $far} {
+            set far $distance
+            set start $index
+        }
+    }
+    set order [list [lindex $units $start]]
+    set left [lreplace $units $start $start]
+    while {[llength $left]} {
+        set last [lindex $order end]
+        set best 0
+        set best_cost ""
+        foreach unit $left index [lsearch -all $left *] {
+            set cost [hop_cost $last $unit]
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best_cost $cost
+                set best $index
+            }
+        }
+        lappend order [lindex $left $best]
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+set group_tours {}
+foreach clock $group_clocks {
+    dict set group_tours $clock [nearest_order [dict get $units $clock]]
+}
+set core_tour [tour [dict get $units clk]]
+
+proc permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    for {set index 0} {$index < [llength $items]} {incr index} {
+        foreach rest [permutations [lreplace $items $index $index]] {
+            lappend result [concat [list [lindex $items $index]] $rest]
+        }
+    }
+    return $result
+}
+
+set padded $group_clocks
+while {[llength $padded] < $scan_chains} {
+    lappend padded ""
+}
+set best ""
+foreach order [permutations $padded] {
+    set pieces {}
+    set rest $core_tour
+    foreach clock $order {
+        set size [expr {$clock eq "" ? 0 : [flop_count [dict get $group_tours $clock]]}]
+        set take {}
+        set filled $size
+        while {[llength $rest] && ($filled < $chain_length || [llength $pieces] == $scan_chains - 1)} {
+            set rest [lassign $rest unit]
+            lappend take $unit
+            incr filled [llength [lindex $unit 2]]
+        }
+        lappend pieces $take
+    }
+    set cost 0
+    set plan {}
+    foreach clock $order piece $pieces {
+        set choice [list 0 [list $clock {} $piece]]
+        if {$clock ne ""} {
+            set group [dict get $group_tours $clock]
+            set choice ""
+            foreach group_way [list $group [lreverse $group]] {
+                foreach piece_way [list $piece [lreverse $piece]] {
+                    set hop [hop_cost [lindex $group_way end] [lindex $piece_way 0]]
+                    if {$choice eq "" || $hop < [lindex $choice 0]} {
+                        set choice [list $hop [list $clock $group_way $piece_way]]
+                    }
+                }
+            }
+        }
+        set cost [expr {$cost + [lindex $choice 0]}]
+        lappend plan [lindex $choice 1]
+    }
+    if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $plan]
     }
 }
-if {[llength $centres] > $scan_chains} {
-    error "[llength $centres] clocks besides clk for $scan_chains chains"
-}
+
+# A reversed piece still takes each synchronizer's first stage ahead of its second.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [lindex $best 1 $chain] clock group piece
     set groups($chain) {}
-    set filled($chain) 0
-}
-set chain 0
-foreach item [lsort -real -index 1 $centres] {
-    set clock [lindex $item 0]
-    set list [dict get $units $clock]
-    lappend groups($chain) [list $clock [serpentine $list 1]]
-    incr filled($chain) [flop_count $list]
-    incr chain
-}
-set core_units [lsort -real -index 0 [dict get $units clk]]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set take {}
-    while {[llength $core_units] && ($filled($chain) < $chain_length || $chain == $scan_chains - 1)} {
-        set core_units [lassign $core_units unit]
-        lappend take $unit
-        incr filled($chain) [llength [lindex $unit 2]]
+    if {$clock ne ""} {
+        lappend groups($chain) [list $clock $group]
     }
-    set half [expr {[llength $take] / 2}]
-    set west [serpentine [lrange $take 0 [expr {$half - 1}]] 1]
-    set east [serpentine [lrange $take $half end] 0]
-    lappend groups($chain) [list clk [concat $west $east]]
+    lappend groups($chain) [list clk $piece]
 }
 
 # WIRING

@@ -93,14 +93,17 @@ set macro_places {
 }
 
 # POWER GRID
-# The ring sits in the 42.88 um between core and pads: 4 + 10 + 5 + 10 um. TopMetal1 and
-# TopMetal2 straps stand 60 um apart, since the via stacks from the Metal1 rails take 0.44 x 4 um
-# of Metal2 to Metal5 at each crossing. Metal5 straps cross the SRAMs' supply pins 20 um apart,
-# which puts at least one over the 38.8 um strip of VDD! beside their signal pins.
+# The ring sits in the 42.88 um between core and pads: 4 + 10 + 5 + 10 um. Each crossing of a
+# TopMetal1 strap with a Metal1 rail takes a via stack whose Metal2 to Metal5 pads are as wide as
+# the strap, in every row, so the TopMetal1 straps are 2 um wide, near the layer's least width.
+# A 4 um stack closed about ten tracks of Metal2 and Metal4, 16% of both layers at a 60 um pitch.
+# TopMetal2 carries no stacks and keeps 4 um. Metal5 straps cross the SRAMs' supply pins 20 um
+# apart, which puts at least one over the 38.8 um strip of VDD! beside their signal pins.
 set ring_layers {TopMetal1 TopMetal2}
 set ring_width 10
 set ring_spacing 5
 set ring_core_offset 4
+set rail_strap_width 2
 set strap_width 4
 set strap_pitch 60
 set sram_strap_width 3
@@ -180,8 +183,11 @@ set hold_buffer_limit 0.08
 
 # GLOBAL ROUTING
 # Metal2 carries most pin access and Metal3 the rest, so both keep more room back than the upper
-# layers. Metal1 holds the rails and the cells' pins, and the router is kept off it where it can.
+# layers. Metal1 holds the rails and the cells' pins, and the router is kept off it in the rows.
+# The halos have no rows, so neither rails nor pins, and there Metal1 keeps 30% of its tracks for
+# the routes that run along the SRAM edges.
 set layer_adjustments {Metal1 0.9 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set rowless_adjustments {Metal1 0.7}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 

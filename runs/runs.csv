@@ -31,3 +31,15 @@ route-3,committed flow on the RTL of 2718d7d without the ECO step for the last m
 route-4,route-3 with the ECO step that moves cells and routes again around the last markers,GDS,0.087,0.00,0.132,7184,0,1895659,64488
 route-5,route-4 with the constant nets rebuilt after placement and a second ECO round,GDS,0.375,0.00,0.123,6627,0,1897842,65085
 route-6,frozen RTL of f00576d through the committed flow with our own fill and a whole sign-off run (PASS),sign-off,0.232,0.00,0.152,6632,0,1904749,65537
+groute-5,route-6 with the TopMetal1 straps 2 um wide at 120 um,global route,0.249,0.00,0.100,1501,,1904604,
+groute-6,groute-5 with the scan tour by regions and Metal1 cut by 0.70 in the halos,global route,0.853,0.00,0.101,1,,1890564,
+groute-7,groute-6 with halo flops taken at the halo edge and Metal2 and Metal3 cut by 0.15 in the halos,global route,0.930,0.00,0.102,10,,1891276,
+groute-8,route-6 with the scan tour of groute-7 alone,global route,1.011,0.00,0.101,3,,1893057,
+groute-9,groute-8 with the straps of groute-5,global route,0.915,0.00,0.100,2,,1890804,
+groute-10,groute-9 with 100 rounds of the router,global route,0.915,0.00,0.100,2,,1890804,
+groute-11,groute-9 with 50% placement blockages beyond the halo corners,global route,0.939,0.00,0.102,1,,1892103,
+groute-12,groute-11 with Metal1 cut by 0.70 in the halos,global route,0.867,0.00,0.101,0,,1889980,
+groute-13,groute-12 with the bit-clock and SPI groups taken nearest first,global route,0.825,0.00,0.100,0,,1889528,
+groute-14,groute-13 with the TopMetal1 straps 4 um wide at 120 um,global route,0.558,0.00,0.101,0,,,
+groute-15,groute-13 with the TopMetal1 straps 2 um wide at 60 um,global route,0.900,0.00,0.102,0,,1890541,
+route-7,groute-15 through detailed routing without the ECO,detailed route,0.754,0.00,0.085,0,0,1890557,
