@@ -94,7 +94,8 @@
       "+test=overrun",
       "+test=framing",
       "+test=test_mode",
-      "+test=frozen"
+      "+test=frozen",
+      "+test=adapt"
     ],
     "timescale": "1ns/1ps"
   },

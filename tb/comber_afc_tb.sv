@@ -103,7 +103,7 @@ module comber_afc_tb;
 
   // CASES
   localparam int SLOTS = 2;
-  localparam int SAMPLES = 512;
+  localparam int SAMPLES = 768;
   localparam int COMMIT_LINES = 8 * 69;
 
   string       case_name [SLOTS];
@@ -117,9 +117,10 @@ module comber_afc_tb;
   logic [31:0] case_config [SLOTS][4 + WEIGHTS];
   logic [31:0] case_commit [SLOTS][COMMIT_LINES];
   int          case_commits [SLOTS];
+  logic [15:0] case_ctrl [SLOTS][SAMPLES / 16];  // CTRL of each block
 
   logic [15:0] file16 [SAMPLES];
-  logic [31:0] file32 [COMMIT_LINES];
+  logic [31:0] file32 [SAMPLES];
   logic [47:0] file48 [SAMPLES];
 
   function automatic int count_lines(string path);
@@ -186,6 +187,22 @@ module comber_afc_tb;
       $readmemh({folder, "commit.hex"}, file32);
       for (int i = 0; i < lines; i++) case_commit[slot][i] = file32[i];
       case_commits[slot] = lines / 69;
+    end
+    lines = count_lines({folder, "adapt.hex"});
+    for (int n = 0; n < samples / BLOCK_SAMPLES; n++)
+      case_ctrl[slot][n] = case_config[slot][0][15:0];
+    if (lines > 0) begin
+      if (lines != samples / BLOCK_SAMPLES) begin
+        fail($sformatf("case %s: adapt.hex does not have %0d lines", name, samples / BLOCK_SAMPLES));
+        return;
+      end
+      $readmemh({folder, "adapt.hex"}, file16, 0, lines - 1);
+      for (int n = 0; n < lines; n++)
+        case_ctrl[slot][n] = file16[n];
+      if (case_ctrl[slot][0] !== case_config[slot][0][15:0]) begin
+        fail($sformatf("case %s: adapt.hex and config.hex give block 0 different settings", name));
+        return;
+      end
     end
     lines = count_lines({folder, "expect_alt.hex"});
     case_has_alternative[slot] = (lines > 0);
@@ -393,6 +410,7 @@ module comber_afc_tb;
   localparam int FRAMES = 4096;
   localparam int WINDOWS = 16;
   localparam longint ASSERT_CYCLES = 8;   // SPI edge 24 to a soft reset taking hold
+  localparam longint RESET_AFTER_EVENT = 3;  // edge 24 after t_c that leaves the block whole
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   int     plan_slot;
@@ -606,11 +624,16 @@ module comber_afc_tb;
         end
         if (window_assert_ps[w] <= t)
           fresh_after = window_release_ps[w];
-        if (t >= window_assert_ps[w] - plan_margin_ps && t <= window_release_ps[w] + cycles(3) + plan_margin_ps) begin
+        // The crossing is judged at the block event, 3 to 4 core cycles after t. A reset whose
+        // edge 24 comes RESET_AFTER_EVENT cycles after t or later passes two synchronizer flops
+        // before it takes hold, so it finds the block already taken.
+        if (t > window_assert_ps[w] + cycles(ASSERT_CYCLES - 3) && t <= window_release_ps[w] + cycles(3) + plan_margin_ps) begin
           ready = 0;
-          if (near(t, window_assert_ps[w]) || near(t, window_release_ps[w] + cycles(3)))
-            plan_error($sformatf("block %0d starts too close to a %s soft reset", n, label));
+          if (near(t, window_release_ps[w] + cycles(3)))
+            plan_error($sformatf("block %0d starts too close to the release of a %s soft reset", n, label));
         end
+        else if (t > window_assert_ps[w] - cycles(RESET_AFTER_EVENT) && t <= window_assert_ps[w] + cycles(ASSERT_CYCLES - 3))
+          plan_error($sformatf("block %0d starts too close to a %s soft reset", n, label));
       end
       last = t;
       if (!ready) begin
@@ -915,6 +938,7 @@ module comber_afc_tb;
 
   // RUNS
   string  test_name;
+  int     read_guard;                // core cycles
 
   initial begin : main
     real spi_ns;
@@ -923,6 +947,9 @@ module comber_afc_tb;
     void'($value$plusargs("cases=%s", case_root));
     if ($value$plusargs("spi_ns=%f", spi_ns))
       u_spi.half_ps = longint'(spi_ns * 500.0);
+    read_guard = READ_GUARD;
+    void'($value$plusargs("read_guard=%d", read_guard));
+    u_spi.guard_ps = cycles(read_guard);
     forget_settings();
     reset_checker();
 
@@ -940,8 +967,8 @@ module comber_afc_tb;
     join_none
     case (test_name)
       "registers": run_registers();
-      "sustained": run_aligned("multitap", 3, bit_period(61035), 1);
-      "workload": run_aligned("basic", 2, bit_period(244140), 0);
+      "sustained": run_aligned("multitap", 3, bit_period(61035));
+      "workload": run_aligned("basic", 2, bit_period(244140));
       "port_resets": run_port_resets();
       "core_reset": run_core_reset();
       "slip": run_slip();
@@ -950,13 +977,16 @@ module comber_afc_tb;
       "framing": run_framing();
       "test_mode": run_test_mode();
       "frozen": run_frozen();
+      "adapt": run_adapt();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
   end
 
   function automatic real watchdog_ns(string name);
-    if (name == "frozen")
+    if (name == "adapt")
+      return 8.0e6;
+    if (name == "frozen" || name == "overrun")
       return 5.0e6;
     return (name == "workload") ? 4.0e6 : 3.0e6;
   endfunction
@@ -969,6 +999,9 @@ module comber_afc_tb;
   endfunction
 
   task automatic finish_bench();
+    if (u_spi.guarded_reads > 0)
+      note($sformatf("SPI read data: %0d reads took it at least %0.1f core cycles before edge 16",
+                     u_spi.guarded_reads, real'(u_spi.least_guard_ps) / clk_ps));
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -1035,15 +1068,41 @@ module comber_afc_tb;
     return host_frame_after(event_ps[n] + cycles(LATENCY_BOUND));
   endfunction
 
+  // EARLIEST HOST LOAD
+  // The bound runs from the capture t_c (event_ps) to the first host_bclk edge on which the
+  // transmitter can load the block's sample 0. The block event comes 4 core cycles after t_c,
+  // and the publication 1 + LATENCY cycles after the event. The publish toggle flips one cycle
+  // later and passes two flops on host_bclk, so the load can come on the third rising edge
+  // after the toggle. The host frames of a run carry sample 0 from the first frame loaded on
+  // or after that edge, which check_earliest_load holds the figure to.
+  function automatic longint host_edge_after(longint t, int count);
+    longint k;
+    k = (t < u_host.start_ps) ? 0 : (t - u_host.start_ps) / u_host.period_ps + 1;
+    return u_host.edge_ps(k + count - 1);
+  endfunction
+
+  function automatic longint earliest_load_ps(int n, logic [15:0] latency);
+    return host_edge_after(event_ps[n] + cycles(6 + longint'(latency)), 3);
+  endfunction
+
+  function automatic int earliest_load_cycles(int n, logic [15:0] latency);
+    return int'((earliest_load_ps(n, latency) - event_ps[n] + clk_ps - 1) / clk_ps);
+  endfunction
+
   task automatic clear_irq(input logic [15:0] bits);
     reg_write(ADDR_IRQ_STATUS, bits);
   endtask
 
-  task automatic report_timing(output logic [15:0] latency, output logic [15:0] block_cycles);
+  // LATENCY of a block that did not wait moves only with the traffic at the auxiliary memory.
+  task automatic read_latency(output logic [15:0] latency);
     reg_read(ADDR_LATENCY, latency);
+    if (latency < LATENCY_LOW || latency > LATENCY_HIGH)
+      fail($sformatf("LATENCY is %0d core cycles, expected %0d to %0d", latency, LATENCY_LOW, LATENCY_HIGH));
+  endtask
+
+  task automatic report_timing(output logic [15:0] latency, output logic [15:0] block_cycles);
+    read_latency(latency);
     reg_read(ADDR_BLOCK_CYCLES, block_cycles);
-    if (latency == 0 || latency > LATENCY_SHARE)
-      fail($sformatf("LATENCY is %0d core cycles, expected 1 to %0d", latency, LATENCY_SHARE));
     if (block_cycles < latency || block_cycles > BLOCK_BOUND)
       fail($sformatf("BLOCK_CYCLES is %0d core cycles, expected %0d to %0d", block_cycles, latency, BLOCK_BOUND));
   endtask
@@ -1062,14 +1121,34 @@ module comber_afc_tb;
       fail($sformatf("%s: SLIP_OUT is %0d, the host port saw %0d repeated or cut banks", what, value, expected));
   endtask
 
+  // The frame that first carries a block's sample 0 must be the first loaded on or after the
+  // earliest load, so that the figure is neither early nor late against the port.
+  function automatic void check_earliest_load(int bank, int n, logic [15:0] latency, string what);
+    longint earliest;
+    int f;
+    earliest = earliest_load_ps(n, latency);
+    f = bank_first[bank];
+    if (f < 0)
+      return;
+    if (u_host.bit_ps(f, -1) < earliest)
+      fail($sformatf("%s: block %0d starts in host frame %0d, loaded %0.1f core cycles after its capture, before the earliest load at %0d",
+                     what, n, f, real'(u_host.bit_ps(f, -1) - event_ps[n]) / clk_ps, earliest_load_cycles(n, latency)));
+    else if (f > 0 && u_host.bit_ps(f - 1, -1) >= earliest)
+      fail($sformatf("%s: host frame %0d, loaded %0.1f core cycles after the capture of block %0d, does not start it, though the earliest load is at %0d",
+                     what, f - 1, real'(u_host.bit_ps(f - 1, -1) - event_ps[n]) / clk_ps, n, earliest_load_cycles(n, latency)));
+  endfunction
+
   // ALIGNED STREAMS: sustained and workload
-  task automatic run_aligned(input string name, input int blocks, input longint period, input bit figures);
+  task automatic run_aligned(input string name, input int blocks, input longint period);
     bit ok;
     longint codec_start;
     longint ready;
     logic [15:0] value;
     logic [15:0] latency;
     logic [15:0] block_cycles;
+    logic [15:0] block_latency [8];
+    int worst_load;
+    int worst_latency;
     int last;
     load_case(0, name, ok);
     if (!ok)
@@ -1097,43 +1176,126 @@ module comber_afc_tb;
     if (now_ps() > event_ps[0] - cycles(200))
       fail("bench: the weights were not committed before block 0");
 
-    // COMMIT AT BLOCK 0
-    wait_until(event_ps[0] + cycles(3000));
-    expect_reg(ADDR_COMMIT, 16'h0000, 16'h0001, "COMMIT after block 0");
-    expect_reg(ADDR_IRQ_STATUS, 16'h0001, 16'h000F, "IRQ_STATUS after block 0");
-    expect_irq(1, "COMMIT_DONE enabled");
-    clear_irq(16'h0001);
-    expect_reg(ADDR_IRQ_STATUS, 16'h0000, 16'h000F, "IRQ_STATUS after its clear");
-    expect_irq(0, "IRQ_STATUS cleared");
+    // LATENCY OF EVERY BLOCK, WITH THE CHECKS OF BLOCKS 0 AND 1
+    for (int n = 0; n < blocks; n++) begin
+      if (n == 1) begin
+        u_spi.read_at(event_ps[1] + cycles(100), ADDR_STATUS, value);
+        if (value[STATUS_BUSY] !== 1'b1)
+          fail($sformatf("STATUS is 0x%04h 100 cycles after block event 1, BUSY expected", value));
+      end
+      wait_until(event_ps[n] + cycles(LATENCY_BOUND + 200));
+      read_latency(block_latency[n]);
+      if (n == blocks - 1)
+        expect_reg(ADDR_SLIP_OUT, 16'h0000, 16'hFFFF, "SLIP_OUT while the last bank is sent");
 
-    // BUSY DURING AND AFTER A BLOCK
-    if (blocks > 1) begin
-      u_spi.read_at(event_ps[1] + cycles(100), ADDR_STATUS, value);
-      if (value[STATUS_BUSY] !== 1'b1)
-        fail($sformatf("STATUS is 0x%04h 100 cycles after block event 1, BUSY expected", value));
-      u_spi.read_at(event_ps[1] + cycles(BLOCK_BOUND - 1000), ADDR_STATUS, value);
-      if (value !== 16'h0000)
-        fail($sformatf("STATUS is 0x%04h %0d cycles after block event 1, expected 0", value, BLOCK_BOUND - 1000));
+      // COMMIT AT BLOCK 0
+      if (n == 0) begin
+        wait_until(event_ps[0] + cycles(3000));
+        expect_reg(ADDR_COMMIT, 16'h0000, 16'h0001, "COMMIT after block 0");
+        expect_reg(ADDR_IRQ_STATUS, 16'h0001, 16'h000F, "IRQ_STATUS after block 0");
+        expect_irq(1, "COMMIT_DONE enabled");
+        clear_irq(16'h0001);
+        expect_reg(ADDR_IRQ_STATUS, 16'h0000, 16'h000F, "IRQ_STATUS after its clear");
+        expect_irq(0, "IRQ_STATUS cleared");
+      end
+
+      // BUSY ENDS WITHIN THE BOUND
+      if (n == 1) begin
+        u_spi.read_at(event_ps[1] + cycles(BLOCK_BOUND - 1000), ADDR_STATUS, value);
+        if (value !== 16'h0000)
+          fail($sformatf("STATUS is 0x%04h %0d cycles after block event 1, expected 0", value, BLOCK_BOUND - 1000));
+      end
     end
 
-    // NO OUTPUT SLIP BEFORE THE LAST BANK ENDS
-    last = frame_of_event(blocks - 1);
-    wait_until(event_ps[blocks - 1] + cycles(LATENCY_BOUND + 200));
-    expect_reg(ADDR_SLIP_OUT, 16'h0000, 16'hFFFF, "SLIP_OUT while the last bank is sent");
-
     // COUNTERS AND FIGURES
+    last = frame_of_event(blocks - 1);
     wait_frames(last + 16);
     expect_reg(ADDR_BLOCK_COUNT, 16'(blocks), 16'hFFFF, "BLOCK_COUNT");
     expect_reg(ADDR_SLIP_LINK, 16'h0000, 16'hFFFF, "SLIP_LINK");
     expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF");
     expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT");
     report_timing(latency, block_cycles);
-    if (figures) begin
-      $display("FIGURE latency_cycles %0d", latency);
-      $display("FIGURE block_cycles %0d", block_cycles);
+    worst_load = 0;
+    worst_latency = 0;
+    for (int n = 0; n < blocks; n++) begin
+      check_earliest_load(n, n, block_latency[n], name);
+      note($sformatf("block %0d: LATENCY %0d, earliest host load %0d core cycles after the capture", n,
+                     block_latency[n], earliest_load_cycles(n, block_latency[n])));
+      if (earliest_load_cycles(n, block_latency[n]) > worst_load)
+        worst_load = earliest_load_cycles(n, block_latency[n]);
+      if (int'(block_latency[n]) > worst_latency)
+        worst_latency = block_latency[n];
     end
+    $display("FIGURE latency_cycles %0d", worst_load);
+    $display("FIGURE latency_register_cycles %0d", worst_latency);
+    $display("FIGURE block_cycles %0d", block_cycles);
     note($sformatf("LATENCY %0d, BLOCK_CYCLES %0d core cycles", latency, block_cycles));
     check_output_slips(last + 17, "after the last bank");
+    final_output_check();
+  endtask
+
+  // ADAPTATION PAUSED IN MID-RUN
+  // CTRL is written 100 core cycles after the event of the block before the change, while that
+  // block is busy, so that it takes effect at the block that adapt.hex gives.
+  task automatic run_adapt();
+    bit ok;
+    longint period;
+    longint codec_start;
+    longint ready;
+    logic [15:0] latency;
+    logic [15:0] block_cycles;
+    int blocks;
+    int frozen;
+    load_case(0, "freeze", ok);
+    if (!ok)
+      return;
+    blocks = case_blocks[0];
+    frozen = 0;
+    for (int n = 0; n < blocks; n++)
+      if (case_ctrl[0][n][0] === 1'b0)
+        frozen++;
+    if (frozen == 0 || case_ctrl[0][0][0] !== 1'b1 || case_ctrl[0][blocks - 1][0] !== 1'b1) begin
+      fail("case freeze: needs ADAPT = 1 at the first and last blocks and 0 in between");
+      return;
+    end
+    power_up();
+    period = bit_period(61035);
+    reg_write(ADDR_IRQ_ENABLE, 16'h000F);
+
+    // STREAMS AND PLAN
+    ready = now_ps() + config_ps(0, 0) + 10000000;
+    codec_start = now_ps() + 5 * 128 * period;
+    if (codec_start + (4 + 15 * 128 + 31) * period < ready)
+      codec_start = ready - (4 + 15 * 128 + 31) * period;
+    codec_start += 371;
+    core_released(0);
+    find_phases(0, blocks, codec_start, period, period, period, 1, ok);
+    if (!ok)
+      return;
+    u_codec.stop_after(pair_frame[blocks * BLOCK_SAMPLES - 1], 32);
+    reset_checker();
+    add_banks(1);
+    checker_running = 1;
+    configure(0);
+    if (now_ps() > event_ps[0] - cycles(200))
+      fail("bench: the weights were not committed before block 0");
+
+    // ADAPT CHANGES
+    for (int n = 1; n < blocks; n++)
+      if (case_ctrl[0][n] !== case_ctrl[0][n - 1]) begin
+        u_spi.write_at(event_ps[n - 1] + cycles(100), ADDR_CTRL, case_ctrl[0][n]);
+        known_ctrl = case_ctrl[0][n];
+        note($sformatf("CTRL 0x%04h from block %0d", case_ctrl[0][n], n));
+      end
+
+    // END
+    wait_frames(frame_of_event(blocks - 1) + 16);
+    expect_reg(ADDR_CTRL, case_ctrl[0][blocks - 1], 16'hFFFF, "CTRL");
+    expect_reg(ADDR_BLOCK_COUNT, 16'(blocks), 16'hFFFF, "BLOCK_COUNT");
+    expect_reg(ADDR_SLIP_LINK, 16'h0000, 16'hFFFF, "SLIP_LINK");
+    expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF");
+    expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT");
+    report_timing(latency, block_cycles);
     final_output_check();
   endtask
 
@@ -1338,9 +1500,56 @@ module comber_afc_tb;
       fail($sformatf("%s: weight %0d reads 0x%08h, expected 0x%08h", what, index, value, expected));
   endtask
 
+  // SPI READ DATA MARGIN
+  // A read of ID must come just before, so that data loaded after the early edge 16 returns
+  // 0xCA1F. The margin is then at least the guard of the read.
+  task automatic read_guarded(input longint edge8_ps, input int guard, input logic [6:0] address,
+                              input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    if (expected === ID_VALUE)
+      fail($sformatf("bench: %s expects 0x%04h, which a late read of ID also gives", what, expected));
+    u_spi.guard_ps = cycles(guard);
+    if (edge8_ps > 0)
+      u_spi.read_at(edge8_ps, address, value);
+    else
+      reg_read(address, value);
+    u_spi.guard_ps = cycles(read_guard);
+    if (value !== expected)
+      fail($sformatf("%s: register 0x%02h reads 0x%04h with edge 16 %0d core cycles early, expected 0x%04h",
+                     what, address, value, guard, expected));
+  endtask
+
+  task automatic read_busy(input longint edge8_ps, input int index, input string what);
+    logic [15:0] value;
+    reg_write(ADDR_WEIGHT_ADDR, 16'(index));
+    weight_address = index;
+    reg_read(ADDR_ID, value);
+    read_guarded(edge8_ps, read_guard + READ_GUARD_BUSY - READ_GUARD, ADDR_WEIGHT_RE, shadow[index][31:16], what);
+  endtask
+
+  // Edge 16 comes one core cycle earlier at each read until the data is late. Reads of ID and
+  // of another register take turns, so a late read returns the value of the other one.
+  task automatic measure_read_margin(input logic [6:0] address, input logic [15:0] expected,
+                                     output int margin);
+    logic [15:0] value;
+    margin = 46;
+    for (int guard = read_guard; guard < 46; guard++) begin
+      reg_read(ADDR_ID, value);
+      u_spi.guard_ps = cycles(guard);
+      reg_read(address, value);
+      u_spi.guard_ps = cycles(read_guard);
+      if (value !== expected) begin
+        margin = guard - 1;
+        break;
+      end
+    end
+  endtask
+
   task automatic run_registers();
     logic [15:0] value;
     logic [15:0] unused;
+    int margin_weight;
+    int margin_plain;
 
     // FIRST TRANSFER AFTER RST_N IS A WRITE
     rst_n = 0;
@@ -1477,6 +1686,18 @@ module comber_afc_tb;
     expect_weight(59, 32'h0, "weight 59 after a write at index 127");
     expect_weight(5, 32'h12345678, "weight 5 after a write at index 127");
 
+    // READ DATA MARGIN AT EDGE 16
+    reg_write(ADDR_WEIGHT_ADDR, 16'd5);
+    measure_read_margin(ADDR_WEIGHT_RE, 16'h1234, margin_weight);
+    measure_read_margin(ADDR_WEIGHT_ADDR, 16'd5, margin_plain);
+    weight_address = 5;
+    note($sformatf("SPI read data stable %0d core cycles before edge 16 for WEIGHT_RE, %0d for WEIGHT_ADDR",
+                   margin_weight, margin_plain));
+    $display("FIGURE spi_read_margin_cycles %0d", margin_weight < margin_plain ? margin_weight : margin_plain);
+    if (margin_weight < read_guard + READ_GUARD_BUSY - READ_GUARD || margin_plain < read_guard + READ_GUARD_BUSY - READ_GUARD)
+      fail($sformatf("SPI read data is stable only %0d core cycles before edge 16, expected at least %0d",
+                     margin_weight < margin_plain ? margin_weight : margin_plain, read_guard + READ_GUARD_BUSY - READ_GUARD));
+
     // READ OF WEIGHT_IM CUT SHORT
     reg_write(ADDR_WEIGHT_ADDR, 16'd10);
     u_spi.transfer(12, {1'b0, ADDR_WEIGHT_IM, 16'h0}, 0, unused);
@@ -1541,7 +1762,10 @@ module comber_afc_tb;
     reg_write(ADDR_WEIGHT_IM, 16'h1111);
     expect_reg(ADDR_IRQ_STATUS, 16'h0008, 16'hFFFF, "IRQ_STATUS after a weight write during a core reset");
     expect_reg(ADDR_STATUS, 16'h000F, 16'hFFFF, "STATUS while the core reset is held");
+    expect_reg(ADDR_ID, ID_VALUE, 16'hFFFF, "ID before the release of a core reset");
     reg_write(ADDR_SOFT_RESET, 16'h0000);
+    read_guarded(0, read_guard + READ_GUARD_BUSY - READ_GUARD, ADDR_WEIGHT_RE, 16'h0000,
+                 "weight read early in the memory clear");
     wait_status(16'hFFFF, 16'h0000, 20000000, "memory clear after a core reset");
     expect_weight(5, 32'h0, "weight 5 after the memory clear");
     expect_weight(7, 32'h0, "weight 7 written during the core reset");
@@ -1625,20 +1849,38 @@ module comber_afc_tb;
     return release_time;
   endfunction
 
-  // The soft reset is set by a write whose edge 24 is at assert_edge, and cleared by a write
-  // whose edge 24 follows a port clock edge by 0.5 ns, two edges ahead of the release edge.
-  task automatic soft_reset_port(input int window, input string what);
+  // SOFT_RESET holds the bits of every window that is open, so that windows can overlap. The
+  // release write has its edge 24 0.5 ns after a port clock edge, two edges ahead of the
+  // release edge.
+  logic [3:0] soft_bits = '0;
+
+  task automatic soft_reset_assert(input int window, input string what, input bit check = 1);
     int port;
     logic [15:0] value;
     port = window_port[window];
-    u_spi.write_at(window_assert_ps[window], ADDR_SOFT_RESET, 16'(1 << port));
+    soft_bits[port] = 1'b1;
+    u_spi.write_at(window_assert_ps[window], ADDR_SOFT_RESET, 16'(soft_bits));
+    if (!check)
+      return;
     reg_read(ADDR_STATUS, value);
     if (value[port] !== 1'b1 || value[STATUS_CORE_RST] !== 1'b0)
       fail($sformatf("%s: STATUS is 0x%04h during the soft reset", what, value));
-    u_spi.write_at(window_release_ps[window] - 2 * port_period(port) + 500, ADDR_SOFT_RESET, 16'h0000);
+  endtask
+
+  task automatic soft_reset_release(input int window, input string what);
+    int port;
+    logic [15:0] value;
+    port = window_port[window];
+    soft_bits[port] = 1'b0;
+    u_spi.write_at(window_release_ps[window] - 2 * port_period(port) + 500, ADDR_SOFT_RESET, 16'(soft_bits));
     reg_read(ADDR_STATUS, value);
-    if (value[3:0] !== 4'h0)
-      fail($sformatf("%s: STATUS is 0x%04h after the release", what, value));
+    if (value[3:0] !== soft_bits)
+      fail($sformatf("%s: STATUS is 0x%04h after the release, with SOFT_RESET 0x%h", what, value, soft_bits));
+  endtask
+
+  task automatic soft_reset_port(input int window, input string what);
+    soft_reset_assert(window, what);
+    soft_reset_release(window, what);
   endtask
 
   task automatic add_port_window(input int port, input longint assert_edge, input int release_frame,
@@ -1665,7 +1907,10 @@ module comber_afc_tb;
   // The link and host resets hold their port across a block event, which then takes zeros
   // from that port, and are released on the edge before the first frame of the next block.
   // The next block then reads only frames written after the release, so the run does not
-  // depend on what a soft reset does to the frames already in the buffer.
+  // depend on what a soft reset does to the frames already in the buffer. The link resets
+  // have their edge 24 just after the event of the block before, 3 core cycles after its
+  // capture (taking hold before its first buffer read) and 16 cycles after it (in the middle
+  // of its buffer reads). That block must still read both contralateral signals whole.
   task automatic run_port_resets();
     bit ok;
     longint period;
@@ -1686,8 +1931,10 @@ module comber_afc_tb;
     period = bit_period(61035);
 
     // TRAFFIC, THEN RST_N DURING THE FIRST BLOCK
+    // The host frames are moved 68 bits late, so that a host release after a block event
+    // comes about 600 core cycles later and leaves room for the link and codec writes.
     codec_start = now_ps() + 2000000 + 371;
-    start_streams(codec_start, period, period, period, 48 * period + period / 3, 0);
+    start_streams(codec_start, period, period, period, 48 * period + period / 3, 68 * period);
     release_time = u_codec.bit_ps(16, -3) + 500;
     wait_until(release_time - 200000);
     rst_n = 0;
@@ -1706,29 +1953,27 @@ module comber_afc_tb;
     add_port_window(2, u_host.bit_ps(frame_of_event(0) + 5, 40), frame_after_event(2, 1), "host soft reset 1",
                     crossed[0], banks[0]);
     windows[1] = window_count;
-    add_port_window(0, event_ps[1] + 80 * period, pair_frame[2 * BLOCK_SAMPLES - 1] + 3, "codec soft reset 1",
+    add_port_window(0, event_ps[1] + 60 * period, pair_frame[2 * BLOCK_SAMPLES - 1] + 3, "codec soft reset 1",
                     crossed[1], banks[1]);
-    frame = u_link.frame_from(event_ps[1] + 8 * 128 * period);
     windows[2] = window_count;
-    add_port_window(1, u_link.bit_ps(frame, 40), frame_after_event(1, 2), "link soft reset 1", crossed[2], banks[2]);
+    add_port_window(1, event_ps[1] + cycles(RESET_AFTER_EVENT), frame_after_event(1, 2), "link soft reset 1",
+                    crossed[2], banks[2]);
     frame = frame_of_event(2) + 5;
     if (crossings_between(2, last_release(2), u_host.bit_ps(frame, 40)) % 2 == crossed[0] % 2)
       frame++;
     windows[3] = window_count;
     add_port_window(2, u_host.bit_ps(frame, 40), frame_after_event(2, 3), "host soft reset 2", crossed[3], banks[3]);
-    frame = u_link.frame_from(event_ps[3] + 8 * 128 * period);
-    if (crossings_between(1, last_release(1), u_link.bit_ps(frame, 40)) % 2 == crossed[2] % 2)
-      frame++;
     windows[4] = window_count;
-    add_port_window(1, u_link.bit_ps(frame, 40), frame_after_event(1, 4), "link soft reset 2", crossed[4], banks[4]);
+    add_port_window(1, event_ps[3] + cycles(16), frame_after_event(1, 4), "link soft reset 2", crossed[4], banks[4]);
     windows[5] = window_count;
     add_port_window(0, event_ps[4] + 80 * period, pair_frame[5 * BLOCK_SAMPLES - 1] + 2, "codec soft reset 2",
                     crossed[5], banks[5]);
     if (plan_errors > 0)
       return;
-    if (crossed[0] % 2 == crossed[3] % 2 || banks[0] % 2 == banks[3] % 2 || crossed[2] % 2 == crossed[4] % 2
-        || crossed[1] % 2 == crossed[5] % 2)
-      fail("bench: the soft resets of a port do not cover both toggle phases");
+    // Both link resets come just after a block event, which always leaves an even count of link
+    // frames. The link receiver is the codec's, whose resets take both phases.
+    if (crossed[0] % 2 == crossed[3] % 2 || banks[0] % 2 == banks[3] % 2 || crossed[1] % 2 == crossed[5] % 2)
+      fail("bench: the soft resets of the codec and host ports do not cover both toggle phases");
     u_codec.stop_after(pair_frame[6 * BLOCK_SAMPLES - 1], 32);
     reset_checker();
     for (int n = 0; n < 6; n++)
@@ -1745,18 +1990,25 @@ module comber_afc_tb;
       fail("bench: the weights were not committed before block 0");
 
     // SOFT RESETS IN TIME ORDER
-    soft_reset_port(windows[0], "host soft reset 1");
-    soft_reset_port(windows[1], "codec soft reset 1");
-    soft_reset_port(windows[2], "link soft reset 1");
+    // The host is released about 600 core cycles after block event 1, after the link and codec
+    // resets have been set, so the codec reset is not read back until then.
+    soft_reset_assert(windows[0], "host soft reset 1");
+    soft_reset_assert(windows[2], "link soft reset 1 just after block event 1");
+    soft_reset_assert(windows[1], "codec soft reset 1", 0);
+    soft_reset_release(windows[0], "host soft reset 1");
+    soft_reset_release(windows[1], "codec soft reset 1");
+    soft_reset_release(windows[2], "link soft reset 1");
     expect_reg(ADDR_SLIP_LINK, 16'h0000, 16'hFFFF, "SLIP_LINK after a link soft reset");
     wait_frames(frame_of_event(2) - 1);
     if (output_slips == 0)
       fail("bench: no output slip before the second host reset, so its clearing of SLIP_OUT is unchecked");
     expect_reg(ADDR_SLIP_OUT, 16'(output_slips), 16'hFFFF, "SLIP_OUT after codec frames lost to a codec soft reset");
-    soft_reset_port(windows[3], "host soft reset 2");
+    soft_reset_assert(windows[3], "host soft reset 2");
+    soft_reset_assert(windows[4], "link soft reset 2 during the buffer reads of block 3");
+    soft_reset_release(windows[3], "host soft reset 2");
     expect_reg(ADDR_SLIP_OUT, 16'h0000, 16'hFFFF, "SLIP_OUT after a host soft reset");
     expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF after a host soft reset");
-    soft_reset_port(windows[4], "link soft reset 2");
+    soft_reset_release(windows[4], "link soft reset 2");
     soft_reset_port(windows[5], "codec soft reset 2");
 
     // END
@@ -1996,6 +2248,9 @@ module comber_afc_tb;
     if (now_ps() > event_ps[2] - cycles(200))
       fail("bench: the commit of set B was not finished before block event 2");
 
+    // WEIGHT READ DURING THE COMMIT COPY OF BLOCK 2
+    read_busy(event_ps[2] + cycles(20), 0, "weight read during the commit copy");
+
     // SET C, WRITTEN WHILE BLOCK 3 RUNS ITS BEAMFORMER
     wait_until(event_ps[2] + cycles(3000));
     expect_reg(ADDR_COMMIT, 16'h0000, 16'hFFFF, "COMMIT after block event 2");
@@ -2008,10 +2263,7 @@ module comber_afc_tb;
     u_spi.write_at(event_ps[4] + cycles(2), ADDR_COMMIT, 16'h0001);
 
     // WEIGHT READ DURING THE BEAMFORMER PASS OF BLOCK 4
-    u_spi.read_at(event_ps[4] + cycles(longint'(latency) - 150), ADDR_WEIGHT_RE, value);
-    if (weight_address >= 0 && weight_address < WEIGHTS && value !== shadow[weight_address][31:16])
-      fail($sformatf("WEIGHT_RE of weight %0d read during block 4 returns 0x%04h, expected 0x%04h",
-                     weight_address, value, shadow[weight_address][31:16]));
+    read_busy(event_ps[4] + cycles(longint'(latency) - 150), 40, "weight read during the beamformer pass of block 4");
     wait_until(event_ps[5] + cycles(3000));
     expect_reg(ADDR_COMMIT, 16'h0000, 16'hFFFF, "COMMIT after block event 5");
     expect_reg(ADDR_IRQ_STATUS, 16'h0001, 16'hFFFF, "IRQ_STATUS after the commit of set C");
@@ -2057,6 +2309,88 @@ module comber_afc_tb;
     reg_write(ADDR_COMMIT, 16'h0001);
     if (now_ps() > event_ps[0] - cycles(200))
       fail($sformatf("bench: the weights were not committed before block 0 (%s)", what));
+  endtask
+
+  // After a core reset, two blocks run at the nominal rate with the host frames placed from the
+  // LATENCY of an earlier block: a frame of block 0 is loaded on the edge that the earliest load
+  // predicts, and the host bit period is 1/2048 short, so that the same frame of block 1 is
+  // loaded one bit period before its earliest load. The first must carry sample 0 and the
+  // second must not, which holds the figure of the sustained run to the port within one bit.
+  task automatic bracket_earliest_load(input logic [15:0] latency_seen);
+    longint period;
+    longint host_period;
+    longint release_write;
+    longint codec_start;
+    longint capture;
+    longint load;
+    longint host_start;
+    logic [15:0] latency [2];
+    int first;
+    int frame;
+    period = bit_period(244140);
+    host_period = period - period / 2048;
+
+    // CORE RESET WITH THE BIT CLOCKS STOPPED
+    u_codec.stop(now_ps() + 1000);
+    u_link.stop(now_ps() + 1000);
+    u_host.stop(now_ps() + 1000);
+    reg_write(ADDR_SOFT_RESET, 16'h0008);
+    add_quiet(now_ps() - u_spi.length_ps(24), NEVER);
+    reg_write(ADDR_SOFT_RESET, 16'h0000);
+    release_write = now_ps();
+    forget_weights();
+    wait_status(16'h000F, 16'h0007, 20000000, "memory clear with the bit clocks stopped");
+    quiet_to_ps[quiet_count - 1] = now_ps();
+
+    // STREAMS
+    // The toggle is placed half a host bit period before a host edge, to stay clear of the
+    // one-cycle spread of the block event.
+    codec_start = now_ps() + config_ps(0, 0) + 2000000 + 5 * 128 * period + 371;
+    u_codec.start(codec_start, period);
+    u_link.start(link_start_for(codec_start, period, period, (25 * period) / 3, 4), period);
+    capture = u_codec.bit_ps(BLOCK_SAMPLES - 1, 31);
+    load = capture + cycles(6 + longint'(latency_seen)) + host_period / 2 + 2 * host_period;
+    frame = 0;
+    do begin
+      host_start = load - (3 + 128 * longint'(frame)) * host_period;
+      frame++;
+    end while (host_start > codec_start - 4 * 128 * host_period);
+    u_host.start(host_start, host_period);
+    core_released(release_write);
+    for (int port = 0; port < 3; port++)
+      port_ready_ps[port] = release_edge(port, now_ps());
+    make_plan(0, 2);
+    if (plan_errors > 0)
+      return;
+    if (event_ps[0] != capture)
+      fail("bench: block 0 of the latency check does not end with codec frame 15");
+    u_codec.stop_after(pair_frame[2 * BLOCK_SAMPLES - 1], 32);
+    first = bank_count;
+    add_bank(0, 0, 1);
+    add_bank(0, 1, 1);
+    write_weights(0, 0, 0, WEIGHTS - 1);
+    reg_write(ADDR_COMMIT, 16'h0001);
+    if (now_ps() > event_ps[0] - cycles(200))
+      fail("bench: the weights were not committed before block 0 of the latency check");
+
+    // LATENCY OF BOTH BLOCKS
+    for (int n = 0; n < 2; n++) begin
+      wait_until(event_ps[n] + cycles(LATENCY_BOUND + 200));
+      read_latency(latency[n]);
+    end
+    wait_bank(first + 1, 200000000);
+    for (int n = 0; n < 2; n++) begin
+      check_earliest_load(first + n, n, latency[n], "latency check");
+      note($sformatf("latency check: block %0d, LATENCY %0d, earliest host load %0d core cycles after the capture, sample 0 in a frame loaded %0.1f cycles after it",
+                     n, latency[n], earliest_load_cycles(n, latency[n]),
+                     bank_first[first + n] < 0 ? 0.0 : real'(u_host.bit_ps(bank_first[first + n], -1) - event_ps[n]) / clk_ps));
+    end
+    if (bank_first[first] < 0 || bank_first[first + 1] < 1)
+      return;
+    if (u_host.bit_ps(bank_first[first], -1) != earliest_load_ps(0, latency[0]))
+      fail("bench: the host frame of block 0 in the latency check is not loaded on the earliest edge");
+    if (u_host.bit_ps(bank_first[first + 1] - 1, -1) != earliest_load_ps(1, latency[1]) - host_period)
+      fail("bench: the host frame of block 1 in the latency check is not loaded one bit period before the earliest edge");
   endtask
 
   task automatic wait_bank(input int bank, input longint limit_ps);
@@ -2107,6 +2441,9 @@ module comber_afc_tb;
     report_timing(latency, block_cycles);
     wait_frames(frame_of_event(0) + 16);
     expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT at four times the rate");
+
+    // EARLIEST HOST LOAD FROM BOTH SIDES, AT THE NOMINAL RATE
+    bracket_earliest_load(latency);
 
     // BLOCKS EVERY 0.85 BLOCK_CYCLES: BLOCKS 1 AND 2 WAIT
     fast = (85 * longint'(block_cycles) * clk_ps) / (100 * 2048);

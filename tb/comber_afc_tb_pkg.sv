@@ -53,7 +53,18 @@ package comber_afc_tb_pkg;
   localparam int BLOCK_SAMPLES = 16;
   localparam int LATENCY_BOUND = 1024;  // core cycles, capture to transmit register
   localparam int LATENCY_SHARE = 880;   // core cycles, LATENCY register
+  localparam int LATENCY_LOW   = 750;   // LATENCY of a block that did not wait
+  localparam int LATENCY_HIGH  = 755;
   localparam int BLOCK_BOUND   = 14400; // core cycles, BLOCK_CYCLES register
+
+  // SPI READ DATA
+  // The crossing of the read data into spi_sck rests on the data being loaded within 25 core
+  // cycles of edge 8, 21 before edge 16 at 20 MHz, so every read brings edge 16 20 cycles
+  // early. A weight read is answered two cycles after it is issued in every state, so reads
+  // while the auxiliary memory is busiest bring it 34 cycles early, which leaves 12 for the
+  // request synchronizer, the decode, the answer and the load.
+  localparam int READ_GUARD      = 20;  // core cycles before edge 16, every read
+  localparam int READ_GUARD_BUSY = 34;
 
   // ERROR COUNT
   int errors = 0;

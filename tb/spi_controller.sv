@@ -10,6 +10,9 @@ module spi_controller (
 
   longint half_ps = 25000;
   longint gap_ps = 125000;          // spi_cs_n high between transfers
+  longint guard_ps = 0;             // edge 16 of a read brought forward by this much
+  int     guarded_reads = 0;
+  longint least_guard_ps = 64'h3FFF_FFFF_FFFF_FFFF;
   longint released_ps = 0;          // last rise of spi_cs_n
   int     edge_count = 0;           // rising edges of the running transfer
   int     transfers = 0;
@@ -35,6 +38,19 @@ module spi_controller (
 
   function automatic longint ready_ps();
     return released_ps + gap_ps;
+  endfunction
+
+  // READ DATA GUARD
+  // Read data crosses from clk into spi_sck without a synchronizer. The registers load it after
+  // the request of edge 8, and the target takes it at edge 16. Every read runs edges 9 to 16
+  // faster, so that edge 16 comes guard_ps early and edge 17 on time. A read whose data is
+  // loaded later than that returns the data of the read before it.
+  function automatic longint squeeze_ps(int k, bit guarded);
+    if (!guarded || k <= 8)
+      return 0;
+    if (k >= 16)
+      return (k == 16) ? guard_ps : 0;
+    return (guard_ps * (k - 8)) / 8;
   endfunction
 
   // One transfer of the given number of clocks. Bits 23:16 of outgoing are the command and
@@ -63,19 +79,36 @@ module spi_controller (
     logic [15:0] incoming;
     logic sampled;
     longint start;
+    longint rise;
+    longint fall;
+    bit guarded;
     forever begin
       wait (served != requested);
       start = now_ps();
-      if (start < ready_ps())
+      if (start < ready_ps()) begin
         #((ready_ps() - start) / 1000.0);
+        start = now_ps();
+      end
       bits = request_reading ? {request_bits[23:16], 32'h0} : {request_bits, 16'h0};
+      guarded = request_reading && request_clocks >= 16 && guard_ps > 0;
+      if (guarded && guard_ps > 8 * period_ps() - 2000) begin
+        fail($sformatf("bench: edge 16 cannot come %0d ps early", guard_ps));
+        guarded = 0;
+      end
+      if (guarded) begin
+        guarded_reads++;
+        if (guard_ps < least_guard_ps)
+          least_guard_ps = guard_ps;
+      end
       incoming = 'x;
       edge_count = 0;
       transfers++;
       cs_n = 0;
       mosi = bits[39];
       for (int k = 1; k <= request_clocks; k++) begin
-        #(half_ps / 1000.0);
+        rise = start + edge_offset_ps(k) - squeeze_ps(k, guarded);
+        fall = rise + half_ps - (squeeze_ps(k + 1, guarded) - squeeze_ps(k, guarded)) / 2;
+        #((rise - now_ps()) / 1000.0);
         sampled = miso;
         if (request_reading && k >= 17 && k <= 32)
           incoming[32 - k] = sampled;
@@ -84,11 +117,11 @@ module spi_controller (
                          sampled, k, request_reading ? "read" : "write"));
         sck = 1;
         edge_count = k;
-        #(half_ps / 1000.0);
+        #((fall - now_ps()) / 1000.0);
         sck = 0;
         mosi = (k < 40) ? bits[39 - k] : 1'b0;
       end
-      #(half_ps / 1000.0);
+      #((start + edge_offset_ps(request_clocks) + period_ps() - now_ps()) / 1000.0);
       cs_n = 1;
       mosi = 0;
       released_ps = now_ps();
