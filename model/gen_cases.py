@@ -233,9 +233,10 @@ def case_weights():
 
 
 def case_freeze():
-    # Adaptation is frozen for blocks 8 to 11 and runs again for the 26 blocks after, so the
-    # update's delay line of 24 prewhitened spectra is refilled entirely after the freeze.
-    blocks = 38
+    # Adaptation is frozen for blocks 8 to 11 and runs again for the 33 blocks after, so the
+    # update's delay line of 24 prewhitened spectra is refilled entirely after the freeze, and
+    # the 512-sample windows of the prediction-error unit (32 blocks) hold no frozen block.
+    blocks = 45
     signals = basic_signals(53, blocks)
     firs = [[0.5, 0.25, -0.125], [0.0, 0.4, 0.1, -0.05], [0.3, -0.1], [0.0, 0.0, 0.2, 0.1, 0.05]]
     adapted = default_settings(firs)
