@@ -483,6 +483,14 @@ The macros are placed from the data flow:
 * The centre band holds ``u_xform``, ``u_seq``, ``u_sub``, ``u_bf`` and ``u_regs``.
   ``u_spi`` sits in the north-west corner and ``u_host_port`` on the east edge.
 
+Placement follows the data flow without fences, with one exception. Left free, it pulled most
+of the SPI target's flip-flops to the registers in the centre band and left a few beside the
+SPI pads, so the ``spi_sck`` tree spread over the die and a scan hop ran 1.4 mm across the lane
+1 stack. The 57 flip-flops of ``u_spi`` are therefore held in an inclusive region in the
+north-west corner, between ``u_win_ram`` and ``u_coef_ram0`` outside their halos and under
+the SPI pads. The crossings between ``u_spi`` and ``u_regs`` are bounded at one core period,
+which the 1 mm between them leaves room for.
+
 The SRAM pins all lie on one edge of the abstract, so R0 faces them south, MX north and
 R90 east. Each spectrum bank is centred under its coefficient bank.
 
