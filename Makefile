@@ -143,8 +143,11 @@ signoff-function:
 # table and the reset, then every check of the sign-off command in one run.
 # The SRAM table reads the parasitics that this run extracts, and the read-back of the views
 # compares their port timing with its figures, so both come last.
-signoff: place views check-layout scan-shift xcheck
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES); status=$$?; \
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
+signoff: place views check-layout check-scan-hops scan-shift xcheck
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) sram-table views-readback && exit $$status
 
 # KIT'S EXTRA DRC RULES
