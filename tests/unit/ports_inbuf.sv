@@ -411,6 +411,10 @@ module ports_inbuf;
   int          link_reset_case;   // set by the sequence: 1 before the block's reads, 2 between them
   int          directed_case;     // the case applied to the block being read
   int          directed_done;
+  int          host_reset_case;   // the same for the host crossing, 2 during the reference reads
+  int          reference_case;    // the case applied to the block being read
+  bit          reference_reset;   // the host crossing went into reset while the block was read
+  int          reference_done;
 
   task automatic collect(input int count);
     words_seen = 0;
@@ -438,6 +442,10 @@ module ports_inbuf;
     link_reset_case = 0;
     directed_case   = 0;
     directed_done   = 0;
+    host_reset_case = 0;
+    reference_case  = 0;
+    reference_reset = 0;
+    reference_done  = 0;
     codec_sent   = 0;
     link_sent    = 0;
     ref_sent     = 0;
@@ -450,6 +458,9 @@ module ports_inbuf;
         blk_busy = 1'b1;
         directed_case   = link_reset_case;
         link_reset_case = 0;
+        reference_case  = host_reset_case;
+        host_reset_case = 0;
+        reference_reset = 0;
         // the age is 0 in the first cycle of blk_avail and counts one a cycle
         age = int'(($realtime - CLK_PERIOD / 2.0 - taken.event_time) / CLK_PERIOD);
         if (latency_start_age !== 16'(age)) begin
@@ -459,6 +470,10 @@ module ports_inbuf;
         read_inputs = 1'b1;
         if (directed_case == 1) begin
           link_ready = 1'b0;
+        end
+        if (reference_case == 1) begin
+          ref_ready       = 1'b0;
+          reference_reset = 1;
         end
         @(negedge clk);
         read_inputs = 1'b0;
@@ -506,6 +521,26 @@ module ports_inbuf;
           directed_done++;
           directed_case = 0;
         end
+        // The same for the reference and a reset of the host crossing. The case counts only when
+        // the reset came while the block was read, so a missed trigger fails the run.
+        if (reference_case != 0) begin
+          for (int index = 0; index < 16; index++) begin
+            if (expect_word[0][index] === 16'd0) begin
+              $error("host reset case %0d: sample %0d is not expected from a frame", reference_case, index);
+              errors++;
+            end
+          end
+          if (reference_reset) begin
+            reference_done++;
+          end else begin
+            $error("host reset case %0d: the host crossing was not reset during the block's reads",
+                   reference_case);
+            errors++;
+          end
+          $display("host reset case %0d: block of reference frames %0d to %0d read", reference_case,
+                   expect_word[0][0][14:0], expect_word[0][15][14:0]);
+          reference_case = 0;
+        end
         blocks_taken++;
         repeat (process_cycles) @(negedge clk);
         blk_busy = 1'b0;
@@ -517,6 +552,15 @@ module ports_inbuf;
   always @(negedge clk) begin
     if (directed_case == 2 && link_ready && u_inbuf.reading && u_inbuf.read_signal == 2'd2) begin
       link_ready = 1'b0;
+    end
+  end
+
+  // The host crossing goes into reset once the first reference word is issued and before the last.
+  always @(negedge clk) begin
+    if (reference_case == 2 && ref_ready && u_inbuf.reading && u_inbuf.read_signal == 2'd0 &&
+        u_inbuf.read_word != 4'd0) begin
+      ref_ready       = 1'b0;
+      reference_reset = 1;
     end
   end
 
@@ -539,6 +583,17 @@ module ports_inbuf;
     $display("%s: %0d events with F >= 32", name, overfull_events - events_before);
   endtask
 
+  task automatic finish_run(input bit passed);
+    $display("%0d block events, %0d taken, %0d dropped, %0d pairs overwritten in overruns",
+             blocks_events, blocks_taken, blocks_dropped, overwritten);
+    if (errors == 0 && passed) begin
+      $display("PASS");
+    end else begin
+      $error("FAIL with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   task automatic check_counts(input string phase);
     repeat (5) @(negedge clk);
     if (slips_link_seen != slips_link_expected || slips_ref_seen != slips_ref_expected ||
@@ -551,15 +606,20 @@ module ports_inbuf;
              overruns_seen);
   endtask
 
+  // +only_host_resets skips the link reset cases and ends the run after the host reset cases, so
+  // that an RTL without the fix for the link or for codec gaps can still be judged on them.
+  bit only_host_resets;
+
   initial begin
-    wrong          = $test$plusargs("wrong");
-    resync_cases   = 0;
-    process_cycles = 300;
-    rst_n          = 1'b0;
-    enable         = 1'b0;
-    codec_ready    = 1'b0;
-    link_ready     = 1'b0;
-    ref_ready      = 1'b0;
+    wrong            = $test$plusargs("wrong");
+    only_host_resets = $test$plusargs("only_host_resets");
+    resync_cases     = 0;
+    process_cycles   = 300;
+    rst_n            = 1'b0;
+    enable           = 1'b0;
+    codec_ready      = 1'b0;
+    link_ready       = 1'b0;
+    ref_ready        = 1'b0;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
@@ -593,14 +653,32 @@ module ports_inbuf;
 
     // link crossing reset between the front and rear reads of a block, then just before its
     // first read
+    if (!only_host_resets) begin
+      for (int directed = 2; directed >= 1; directed--) begin
+        link_reset_case = directed;
+        wait (!link_ready);
+        repeat (150) @(negedge clk);
+        link_ready = 1'b1;
+        run_blocks(3);
+      end
+      check_counts("link resets during the reads");
+    end
+
+    // host crossing reset during the reference reads of a block, then just before its first read
     for (int directed = 2; directed >= 1; directed--) begin
-      link_reset_case = directed;
-      wait (!link_ready);
+      host_reset_case = directed;
+      // A missed trigger must end in FAIL, not in a hang, so the wait is bounded to two blocks.
+      for (int cycle = 0; cycle < 2 * 16 * codec_period && ref_ready; cycle++) begin
+        @(negedge clk);
+      end
       repeat (150) @(negedge clk);
-      link_ready = 1'b1;
+      ref_ready = 1'b1;
       run_blocks(3);
     end
-    check_counts("link resets during the reads");
+    check_counts("host resets during the reads");
+    if (only_host_resets) begin
+      finish_run(reference_done == 2);
+    end
 
     // codec port reset in the middle of a block
     repeat (7 * codec_period) @(negedge clk);
@@ -657,16 +735,10 @@ module ports_inbuf;
     run_blocks(6);
     check_counts("core reset");
 
-    $display("%0d block events, %0d taken, %0d dropped, %0d pairs overwritten in overruns",
-             blocks_events, blocks_taken, blocks_dropped, overwritten);
     $display("after the core reset: slips %0d link %0d reference, %0d overruns",
              slips_link_seen, slips_ref_seen, overruns_seen);
-    if (errors == 0 && blocks_dropped > 2 && blocks_taken > 80 && directed_done == 2 && resync_cases == 3) begin
-      $display("PASS");
-    end else begin
-      $error("FAIL with %0d errors", errors);
-    end
-    $finish;
+    finish_run(blocks_dropped > 2 && blocks_taken > 80 && directed_done == 2 && reference_done == 2 &&
+               resync_cases == 3);
   end
 
 endmodule
