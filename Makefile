@@ -102,6 +102,7 @@ $(BUILD)/pictures/placed.png: $(BUILD)/detail_place/detail_place.odb flow/pictur
 # README PICTURE
 # The small picture of the placed design that the README shows, committed with this rule.
 doc/figures/placed.png: $(BUILD)/detail_place/detail_place.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/pictures
 	PICTURE_DEF=$(BUILD)/detail_place/detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/readme.log 2>&1
 
@@ -118,6 +119,7 @@ doc/figures/congestion_%.png: $(CONGESTION_BUILD)/global_route/global_route.def 
 
 # The small picture of the routed design, committed with this rule.
 doc/figures/routed.png: $(BUILD)/final/comber_afc.gds flow/picture.tcl
+	@mkdir -p $(BUILD)/pictures
 	PICTURE_DEF=$(BUILD)/final/comber_afc.def PICTURE_PNG=$@ PICTURE_RESOLUTION=6 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/readme_routed.log 2>&1
 
