@@ -648,6 +648,17 @@ flip-flops by about this delay. The delay scales with the corner as a buffer cha
 one early branch holds at every corner. The early clock also relieves the hold of the SRAM
 inputs and gives the read paths the same time back.
 
+The specification says that the macros' internal clock delay differs by depth, and the views
+do not show by how much, so every skew figure and the delay column of the SRAM table are
+estimates. The difference cannot exceed the difference of the access times, which bounds it
+at 1.27, 0.76 and 0.47 ns at the slow, typical and fast corners (6.42 against 5.15 ns at
+slow). The tree check moves the 256-word macro earlier, or the 512-word ones later, and
+prints the largest difference that keeps the skew within 0.6 ns. On the closing layout
+(route-8) that is 0.435 ns at slow (a third of the bound) and 0.498 ns at typical, and the
+whole bound at fast. A difference as large as the bound would give 1.434, 0.862 and 0.542 ns
+of skew. Because the input timing is the same for all depths, we expect the latches to close
+at nearly the same internal delay in both, but no view or measurement shows it.
+
 
 Resets
 ------
