@@ -5,17 +5,17 @@ The plan was reviewed twice before design work, each time by reviewers who had n
 it and who had only the requirements and the plan. They worked concrete cases through the
 plan and reported the faults they could show. Every finding below held, and the plan was
 fixed as the table says. Rows R1 to R11 come from the first review and S1 to S6 from the
-second.
+second. A third review, of the changes made after these two, is in the last section.
 
 A result stays open until the run that covers it has been seen to pass. Testbench runs are
-named by their ``test=`` argument. Layout runs are named by what they check. The results
-below come from route-6 (``runs/route-6.rst``), the frozen RTL of f00576d through the
-committed flow, and its whole sign-off run, which gave SIGNOFF PASS. In that run all eleven
-testbench runs passed on the RTL (18 of 18 bench items, ``LATENCY`` = 750 and
-``BLOCK_CYCLES`` = 6,859) and on the synthesized and final netlists from three random starts
-and from all ones (gatesim, 22 of 22 items). The checks of the case generator
-(``model/gen_cases.py --check-only``) pass in CI. The four-state reset check in
-``tests/xcheck`` passes in CI on the RTL and the synthesized netlist.
+named by their ``test=`` argument. Layout runs are named by what they check. The results of
+the first table come from route-6 (``runs/route-6.rst``), the frozen RTL of f00576d through
+the committed flow and its whole sign-off run, which gave SIGNOFF PASS with all eleven
+testbench runs passing on the RTL and on the synthesized and final netlists. The closing
+build route-8 (``runs/route-8.rst``), with the fixes of the last section, repeated every one
+of those runs and passed, with twelve testbench runs (19 of 19 bench items on the RTL, 24 of
+24 gatesim items). The checks of the case generator (``model/gen_cases.py --check-only``) and
+the four-state reset check in ``tests/xcheck`` pass in CI.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +203,8 @@ Changes after the review
 
 The architecture changed after both reviews, to bring the design down from the 82,965 cells
 of its first synthesis, to re-fix the outline from the smaller netlist, and to make the
-resets hold from a random power-up state. These changes have not had an independent review.
-They need one, with the same rules as the two before, and the faults below are only those we
-could name ourselves.
+resets hold from a random power-up state. The faults below are those we could name ourselves.
+The review of these changes that came later is in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +280,143 @@ could name ourselves.
        on the RTL and on a netlist. The sign-off bench starts every flip-flop at 0, and
        runs from random start states have no record.
      - passed, random start states open
+
+Review of the changes after the reviews
+---------------------------------------
+
+A third review, with only the requirements, the plan and the interface, read the changes
+listed above. It recomputed the block schedule (6,860 of 14,400 cycles), the latency totals
+(840.4 and 777.1 cycles), the maps of ``u_aux_ram`` and ``u_win_ram``, the outline (53.06%)
+and the south pad row, and found them sound. It showed the faults U1 to U3. A fresh reading of
+the fixes of U1 and U2, with the same three documents, found no fault in either, and showed V1
+beside them and the gaps D1 to D5 in the interface. V2 came from following D6 of that reading
+into the sequencer. F1 to F6 come from reading the landed design. Each RTL change is recorded
+in ``runs/rtl-fix-1.rst`` and ``runs/rtl-fix-2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 13 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - U1
+     - With ``CTRL.ADAPT`` = 0 the prediction-error unit skipped its ring write and sliding
+       autocorrelation, so after a freeze the autocorrelation covered a spliced window for 32
+       blocks (the review expected a lasting offset; the harness showed the splice). The
+       model followed the same rule.
+     - high
+     - The ring write and the correlation run in every block, and only Levinson-Durbin and the
+       predictor store follow ``ADAPT``. The model also computes the autocorrelation directly
+       and asserts that both agree.
+     - ``u_pem`` harness (6 frozen blocks, 36 adapted after, each stored word against a
+       direct 512-sample sum); ``test=adapt`` on the case ``freeze`` (4 frozen blocks, 33
+       adapted after)
+     - passed; the frozen RTL fails both
+   * - U2
+     - A link soft reset between a block's contralateral front and rear reads gave 16 real
+       front and 16 zero rear samples. The reference reads had the same fault.
+     - medium
+     - The readable link and reference frames are latched at the block event and used for all
+       three signals. The interface applies the rule at the block event.
+     - input buffer harness (link reset between the reads and before the first);
+       ``test=port_resets`` (link resets 3 and 16 cycles after the block event)
+     - passed; a host reset in the same window is not run at the top level
+   * - U3
+     - ``LATENCY`` moved with ``u_aux_ram`` traffic in the output path's first reads, while
+       the interface gave one figure.
+     - low
+     - The transmitter's reads go after the input buffer's, and the interface gives 750 to 755
+       with its derivation.
+     - every read of ``LATENCY`` in the bench is checked against 750 to 755
+     - passed (750 in every run); no run places a weight access or a frame write in the
+       critical reads
+   * - V1
+     - A codec reset in a block's last frame, or a codec gap of a whole block, with the link
+       and host running gave a fill level of 32 or more, and the read pointer stepped back for
+       48 blocks.
+     - medium
+     - The fill level is a register of its own, held between -64 and 63, and from 32 the block
+       takes the newest 16 frames with one slip.
+     - input buffer harness, phase of codec gaps (a reset in the frame of pair 15, gaps of one
+       and five blocks)
+     - passed; the top-level bench has no codec gap with the link and host running
+   * - V2
+     - A frozen block skipped the prewhitened delay line and the bin power, so the first 23
+       adapted blocks after a freeze paired partitions with slots written before it.
+     - medium
+     - A frozen block skips only the coefficient update.
+     - case ``freeze`` in the processing-core harness and in ``test=adapt``
+     - passed; the RTL before the fix gives 800 mismatches
+   * - D1 to D5
+     - The interface did not say that the frames a block reads are fixed at its event across a
+       later reset, when a frozen block ends, where a frame crossing in the event cycle
+       belongs, what the buffers do after a codec gap, or when ``ADAPT`` is sampled.
+     - low
+     - ``doc/interface.rst`` states each.
+     - reading
+     - closed
+   * - F1
+     - The bench's ``FIGURE latency_cycles`` carried ``LATENCY`` (block event to
+       publication, 750), not the specification's latency from the capture of the block's
+       last microphone bit to its first output sample in the east transmit register.
+     - medium
+     - The figure is now the specification's quantity, the worst over the blocks of a run, in
+       ``test=sustained`` and ``test=workload``. ``LATENCY`` is printed on its own.
+     - ``test=sustained`` (four times fast), ``test=workload`` (nominal); ``test=overrun``
+       brackets the figure from both sides within one host bit period
+     - passed: 771 and 828 cycles against 1,024
+   * - F2
+     - Global routing ended with 6,632 tracks of overflow, left to detailed routing.
+     - medium
+     - Scan chains ordered region by region (the old order added 2.3 m of wire), 2 um
+       TopMetal1 straps (the via stacks closed 15.6% of Metal2 and Metal4), Metal1 cut 70%
+       in the rowless halos, half-density blockages beyond the halo corners.
+       ``doc/figures/congestion_before.png`` and ``congestion_after.png``.
+     - groute-5 to groute-15 (``runs/groute-5.rst``) and the closing run (route-8)
+     - passed: no overflow on any layer in the closing run (route-8), and a detailed route without a marker
+   * - F3
+     - The skew figure and the SRAM table rest on one internal clock delay for both depths.
+     - low
+     - Marked as estimates in the README, the plan and the table. The tree check prints the
+       depth difference that the skew limit tolerates and the skew at the bound from the
+       access times.
+     - the tree check of the closing run
+     - estimate: the skew stays within 0.6 ns for a depth difference up to 0.435 ns at slow (34% of the 1.27 ns bound) and 0.498 ns at typical, and for the whole bound at fast; at the bound it would be 1.434, 0.862 and 0.542 ns
+   * - F4
+     - The SRAM table read the flow's scaled extraction (+0.100 ns into ``u_win_ram``) while
+       sign-off's worst setup was +0.232 ns.
+     - low
+     - The table reads sign-off's extraction, after the whole run, and keeps the kit's Liberty.
+       Sign-off times with the platform's older copy, which reads up to 0.18 ns better on
+       that path.
+     - ``runs/extraction-1.rst`` on route-6; ``doc/sram_table.rst`` of the closing run
+     - passed: every slack positive on route-8, worst setup into an SRAM +0.726 ns (``u_spec_ram1``, slow), worst hold +0.174 ns (``u_win_ram``, fast)
+   * - F5
+     - One scan hop ran 1.3 mm from ``u_lane1`` to ``u_lane2``, and 762 hops crossed an SRAM.
+     - low
+     - The chains run region by region between lines that cross no SRAM, and the SPI target's
+       flip-flops stay in a region under their pads. ``make check-scan-hops`` (in CI) fails
+       on a hop across an SRAM, a hop over 1,300 um or chains that differ by more than two.
+     - ``make check-scan-hops`` and ``make scan-shift`` on the closing run
+     - passed: no hop across an SRAM, longest 1,100 um (in the host port), four chains of 1,682, scan shift without a wrong bit
+   * - F6
+     - The SPI read-data crossing rested on its written reason.
+     - low
+     - Every read in the bench brings the ``spi_sck`` edge that first samples its data 20
+       core cycles forward, and three reads 34 cycles, during the memory clear, a commit copy
+       and the beamformer pass. Late data fails the read. The bench cannot look inside the
+       design, so the margin is measured at the pins by a sweep.
+     - every bench run; ``test=registers`` prints the margin
+     - passed: 38 core cycles for weight reads, 41 for others
+   * - C1
+     - Sign-off had not run the kit's extra DRC rules, and had not run from a clean checkout of
+       the closing design.
+     - low
+     - ``make drc-extra`` runs sign-off's drc with the extra rules on, alone. ``make signoff``
+       was run from a clean checkout of the closing commit.
+     - drc-extra-1 (``runs/drc-extra-1.rst``); route-8 (``runs/route-8.rst``)
+     - passed: drc with the extra rules on route-8, no marker outside the kit's black boxes (87 minutes); route-8: SIGNOFF PASS, every own check passed

@@ -8,8 +8,8 @@ gets its core clock, reset and scan on the south side. Ports and registers are s
 ``interface.rst``. These notes give what the teams that bond, supply, clock and test the die
 need from the design as built.
 
-Every figure here comes from route-6, the layout that passed the whole sign-off run
-(``runs/route-6.rst``), unless another run is named. Figures marked as not measured were not
+Every figure here comes from route-8, the closing build of commit 5e0c0f9 made by ``make
+signoff`` from a clean checkout (``runs/route-8.rst``), unless another run is named. Figures marked as not measured were not
 measured on any run.
 
 
@@ -17,7 +17,7 @@ Die
 ---
 
 =============================  =================================================================
-item                           route-6
+item                           route-8
 =============================  =================================================================
 die, seal ring included        2,776.32 x 2,302.02 um (6.391 mm2)
 seal ring                      the kit's ring, in the outer 70 um of the die
@@ -56,15 +56,15 @@ The core voltages are those of the corners the design is signed off at, and the 
 those of the kit's pad library at the same corners.
 
 ==========================================  =================================================
-figure                                      route-6 sign-off
+figure                                      route-8 sign-off
 ==========================================  =================================================
-static IR drop, VDD                         0.12% (1.44 mV), limit 3% (36 mV)
-static IR drop, VSS                         0.097% (1.16 mV)
-power, testbench workload, typical corner   15.77 mW, of which 5.59 mW in the clock tree
+static IR drop, VDD                         0.176% (2.11 mV), limit 3% (36 mV)
+static IR drop, VSS                         0.144% (1.73 mV)
+power, testbench workload, typical corner   16.51 mW, of which 6.14 mW in the clock tree
 ==========================================  =================================================
 
 Sign-off feeds the grid at the supply pads for the IR-drop check. The power figure is the whole
-die at 1.2 V and 25 C with the activity of the bench's workload run, about 13 mA from VDD. It
+die at 1.2 V and 25 C with the activity of the bench's workload run, about 14 mA from VDD. It
 was not split by supply, and the current drawn from IOVDD into the 10 pF board loads was not
 measured. The plan estimates 49 mA from VDD for the SRAMs alone during the memory clear, when
 all eight write every cycle for 512 core cycles.
@@ -127,13 +127,12 @@ clock           constrained period  range
 
 The constraints take every clock with a 50% duty cycle and 250 ps of setup and 50 ps of hold
 uncertainty, and every input driven by an ``sg13g2_buf_4``. Into the 0.244 pF of an input pad
-that gives a 0.40 ns transition at the slow corner in sign-off's path report. Sign-off's worst
-pulse-width slack in the functional mode is 3.376 ns at the slow corner, on ``clk``.
+that gives a 0.40 ns transition at the slow corner in sign-off's path report.
 
 The bit clocks are timed at 4.096 MHz only. The testbench also runs them four times as fast,
 where the port budgets below no longer fit a bit period and only the function is checked. The
-``clk`` tree has 2.444 ns of insertion delay from the pad and 0.195 ns of skew at the slow
-corner, counting the SRAMs' internal clock delay (``make check-layout``).
+``clk`` tree has 2.376 ns of insertion delay from the pad and 0.181 ns of skew at the slow
+corner, counting the SRAMs' internal clock delay, which is an estimate (``make check-layout``).
 
 
 Port timing
@@ -147,18 +146,18 @@ three corners, and over the ports of the row.
 ports                               clock edge           budget  setup slack  hold slack
                                                          (ns)    (ns)         (ns)
 ==================================  ===================  ======  ===========  ==========
-``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  127.926      0.537
-``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  116.455      0.589
-``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   139.178      0.346
-``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  138.740      2.190
-``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   4.982        23.437
-``spi_miso``                        ``spi_sck`` rise     25 out  15.284       2.824
-``scan_in[3:0]``, shift             ``clk`` rise         16 in   20.237       0.417
-``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.393       2.765
+``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  128.902      0.470
+``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  117.527      0.375
+``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   140.497      0.479
+``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  137.561      2.494
+``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   3.926        24.697
+``spi_miso``                        ``spi_sck`` rise     25 out  17.721       2.146
+``scan_in[3:0]``, shift             ``clk`` rise         16 in   21.174       0.206
+``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.443       2.701
 ==================================  ===================  ======  ===========  ==========
 
 Sign-off's endpoint table holds no hold path from ``spi_mosi``, for which the timing models
-read at least 22.991 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
+read at least 24.430 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
 budget before the far end's sampling edge and holds until after it. ``rst_n``, ``scan_en``,
 ``scan_in`` in the functional mode and ``irq`` have no board budget. Each is bounded to one core
 period inside the die, and ``irq`` is a level. The functional inputs are held still in shift and
@@ -169,16 +168,15 @@ Test
 ----
 
 ==========================  ===================================================================
-item                        route-6
+item                        route-8
 ==========================  ===================================================================
 scan shift                  ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` held high, 25 MHz on
                             ``clk``
 capture                     ``test_mode`` = 1, ``scan_en`` = 0, on ``clk``
-chains                      four, ``scan_in[i]`` to ``scan_out[i]``, of 1,667, 1,667, 1,667 and
-                            1,665 flip-flops
+chains                      four, ``scan_in[i]`` to ``scan_out[i]``, of 1,682 flip-flops each
 lockup latches              one a chain, where it passes from a bit-clock or ``spi_sck``
                             domain to the ``clk`` flip-flops
-one load                    1,667 shift cycles, 66.7 us at 25 MHz
+one load                    1,682 shift cycles, 67.3 us at 25 MHz
 ==========================  ===================================================================
 
 In test mode the bit clocks and ``spi_sck`` are replaced by ``clk``, the soft resets are
@@ -186,7 +184,7 @@ masked and every reset follows ``rst_n``. While the chains shift, the tester mus
 high and every functional input still. Every output but ``scan_out`` can toggle with the scan
 data. The SPI target cannot be used in test mode.
 
-``make scan-shift`` shifted 8,351 cycles through each chain of the routed netlist with no wrong
+``make scan-shift`` shifted 8,426 cycles through each chain of the routed netlist with no wrong
 bit. No capture pattern has been generated and no fault coverage computed.
 
 
@@ -238,23 +236,24 @@ antenna diodes.
   seal ring on the outline, the fill layers and no empty cell,
 * the netlist against the RTL in the equivalence check.
 
-On route-6 the models agree with sign-off within 0.255 ns at every budgeted port, against
-slacks of 0.35 to 145 ns. The largest differences are on the TDM inputs at the slow corner, and
-the models are the more pessimistic there. They come from the layout tool's timer, which reads
-the final database more pessimistically than sign-off does: a slow model written from sign-off's
-own parasitics reads exactly as that timer's flat timing of the database (130.167 ns of setup
-slack at ``codec_sdin``) and still 0.27 ns below sign-off. ``spi_miso`` moves by 0.09 ns with
-the extraction. Ports bounded by a one-period ``set_max_delay`` that leaves out clock latency
-(``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` in the functional mode, ``irq``) cannot be
-judged from the models, because a model folds the die's own clock tree into its arcs. Their
-slack reads 0.5 to 2.2 ns from sign-off's and is reported but not judged.
+On route-8 the models agree with sign-off within 0.244 ns at every budgeted port, against
+slacks of 0.37 to 145 ns. The largest differences are on the TDM inputs at the slow corner, and
+the models are the more pessimistic there. On route-6 we traced them to the layout tool's timer
+and its Liberty revision, which read the final database more pessimistically than sign-off
+does (``runs/extraction-1.rst``): a slow model written from sign-off's own parasitics read
+exactly as that timer's flat timing of the database and still 0.27 ns below sign-off. Ports
+bounded by a one-period ``set_max_delay`` that leaves out clock latency (``rst_n``,
+``scan_en``, ``scan_in`` and ``scan_out`` in the functional mode, ``irq``) cannot be judged
+from the models, because a model folds the die's own clock tree into its arcs. Their slack
+reads 0.4 to 2.2 ns from sign-off's and is reported but not judged.
 
 
 Open and estimated
 ------------------
 
-* The design is signed off on route-6 (SIGNOFF PASS). The kit's extra DRC rules were not run,
-  and sign-off does not look inside the kit's SRAMs, pads and bond pads.
+* The design is signed off on route-8 (SIGNOFF PASS). The kit's extra DRC rules ran on it in a
+  separate drc run and passed (``runs/drc-extra-1.rst``). Sign-off does not look inside the
+  kit's SRAMs, pads and bond pads.
 * Scan is checked for shift only. There are no capture patterns and no fault coverage.
 * The power figure is for the testbench's workload at the typical corner only, and the
   current into the board loads from IOVDD was not measured.
