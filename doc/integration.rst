@@ -8,9 +8,9 @@ gets its core clock, reset and scan on the south side. Ports and registers are s
 ``interface.rst``. These notes give what the teams that bond, supply, clock and test the die
 need from the design as built.
 
-Every figure here comes from route-8, the closing build of commit 5e0c0f9 made by ``make
-signoff`` from a clean checkout (``runs/route-8.rst``), unless another run is named. Figures marked as not measured were not
-measured on any run.
+Every figure here comes from route-8, the build of release 1.0 made by ``make signoff`` from a
+clean checkout (``runs/route-8.rst``), unless another run is named. Figures marked as not
+measured were not measured on any run.
 
 
 Die
