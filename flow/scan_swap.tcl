@@ -40,6 +40,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Synthesis ties the test enable of the clock gates that it adds low. Every gate opens in shift
+# so that the whole chain shifts.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        [$inst findITerm SCE] connect $scan_enable
+        incr gates
+    }
+}
+puts "clock gates on scan_en: $gates"
+
 # A flip-flop of another kind would be left out of the chains.
 set plain [get_cells -quiet -filter {ref_name =~ sg13g2_df*}]
 if {[llength $plain]} {
