@@ -65,6 +65,7 @@ module seq
   output logic              lane_enable,
   output logic              xform_enable,
   output logic              bf_enable,
+  output logic              sub_enable,
   output logic              parity,
   output logic [LANES-1:0]  coef_ce,
   output logic              coef_we,
@@ -338,25 +339,11 @@ module seq
   end
 
   // OPERATION PIPELINE
-  op_t pipe [1:ISSUE_TO_WRITE + 1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 1; index <= ISSUE_TO_WRITE + 1; index++) begin
-        pipe[index] <= '0;
-      end
-    end else begin
-      pipe[1] <= op;
-      for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
-        pipe[index] <= pipe[index - 1];
-      end
-    end
-  end
-
-  // CLOCK ENABLES
-  // A lane runs while an operation is in flight and through the step phase,
-  // the transform buffer also while it is loaded, the beamformer unit only in
-  // its own phases. Every pulse register in them clears before its clock stops.
+  // The pipeline shifts only while an operation is issued or in flight. Every field but step
+  // and path is zero in an empty operation, so holding an empty pipeline equals shifting it.
+  // Step and path of an empty operation follow bin and path, and reach the lanes' first stage,
+  // so they still shift in every cycle.
+  op_t  pipe [1:ISSUE_TO_WRITE + 1];
   logic pipe_busy;
 
   always_comb begin
@@ -366,9 +353,37 @@ module seq
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 1; index <= ISSUE_TO_WRITE + 1; index++) begin
+        pipe[index] <= '0;
+      end
+    end else begin
+      pipe[1].step <= op.step;
+      pipe[1].path <= op.path;
+      for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
+        pipe[index].step <= pipe[index - 1].step;
+        pipe[index].path <= pipe[index - 1].path;
+      end
+
+      if (pipe_busy) begin
+        pipe[1] <= op;
+        for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
+          pipe[index] <= pipe[index - 1];
+        end
+      end
+    end
+  end
+
+  // CLOCK ENABLES
+  // A lane runs while an operation is in flight and through the step phase,
+  // the transform buffer also while it is loaded, the beamformer unit only in
+  // its own phases. Every pulse register in them clears before its clock stops.
+
   assign lane_enable = pipe_busy || phase == PH_STEP || !rst_n;
   assign xform_enable = pipe_busy || xf_word_we || xf_clear || !rst_n;
   assign bf_enable = phase == PH_BEAM || phase == PH_IFFT_BEAM || phase == PH_OUTPUT || !rst_n;
+  assign sub_enable = phase == PH_SUB || !rst_n;
 
   assign exe_valid = pipe[ISSUE_TO_EXECUTE].valid;
   assign exe_kind = pipe[ISSUE_TO_EXECUTE].kind;
@@ -653,10 +668,14 @@ module seq
       estimates_read <= 1'b0;
     end else begin
       load_pipe <= {load_pipe[0], load_read};
-      load_pipe_index[0] <= load_index;
-      load_pipe_index[1] <= load_pipe_index[0];
-      load_pipe_part[0] <= load_part;
-      load_pipe_part[1] <= load_pipe_part[0];
+      if (load_read) begin
+        load_pipe_index[0] <= load_index;
+        load_pipe_part[0] <= load_part;
+      end
+      if (load_pipe[0]) begin
+        load_pipe_index[1] <= load_pipe_index[0];
+        load_pipe_part[1] <= load_pipe_part[0];
+      end
       if (phase != PH_SUB) begin
         load_count <= '0;
       end else if (load_read) begin
@@ -929,7 +948,10 @@ module seq
       end
 
       // Phase counters
-      count <= count + 10'd1;
+      // The count is not read in PH_IDLE, and a block start clears it.
+      if (phase != PH_IDLE) begin
+        count <= count + 10'd1;
+      end
       if (transform && tick == 4'(STAGE_TICKS - 1)) begin
         count <= '0;
         stage <= stage + 3'd1;
@@ -1036,5 +1058,9 @@ module seq
 
   assert property (@(posedge clk) disable iff (!rst_n) phase == PH_FILTER |-> !(write_op.valid && write_op.kind == OP_UPDATE))
     else $error("update write during the filter");
+
+  // The subtractor's clock runs only in PH_SUB.
+  assert property (@(posedge clk) disable iff (!rst_n) (sub_start || sub_mic_valid || sub_hist_req || sub_done) |-> phase == PH_SUB)
+    else $error("subtractor active outside PH_SUB");
 
 endmodule
