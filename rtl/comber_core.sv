@@ -419,6 +419,7 @@ module comber_core
   logic [LANES-1:0][31:0]       lane_res0;
   logic [LANES-1:0][31:0]       lane_res1;
   logic                         parity;
+  logic                         sub_enable;
 
   seq u_seq (
     .clk               (clk),
@@ -484,6 +485,7 @@ module comber_core
     .lane_enable       (lane_enable),
     .xform_enable      (xform_enable),
     .bf_enable         (bf_enable),
+    .sub_enable        (sub_enable),
     .parity            (parity),
     .coef_ce           (coef_ce),
     .coef_we           (coef_we),
@@ -539,12 +541,14 @@ module comber_core
   logic [LANES-1:0] lane_clk;
   logic             xform_clk;
   logic             bf_clk;
+  logic             sub_clk;
 
   clock_gate u_lane0_gate (.clk(clk), .enable(lane_enable), .scan_en(scan_en), .gclk(lane_clk[0]));
   clock_gate u_lane1_gate (.clk(clk), .enable(lane_enable), .scan_en(scan_en), .gclk(lane_clk[1]));
   clock_gate u_lane2_gate (.clk(clk), .enable(lane_enable), .scan_en(scan_en), .gclk(lane_clk[2]));
   clock_gate u_xform_gate (.clk(clk), .enable(xform_enable), .scan_en(scan_en), .gclk(xform_clk));
   clock_gate u_bf_gate    (.clk(clk), .enable(bf_enable), .scan_en(scan_en), .gclk(bf_clk));
+  clock_gate u_sub_gate   (.clk(clk), .enable(sub_enable), .scan_en(scan_en), .gclk(sub_clk));
 
   // SHARED STEP UNIT
   logic [LANES-1:0][31:0] square;
@@ -803,7 +807,7 @@ module comber_core
 
   // SUBTRACTOR
   sub u_sub (
-    .clk          (clk),
+    .clk          (sub_clk),
     .rst_n        (rst_core_n),
     .start        (sub_start),
     .done         (sub_done),

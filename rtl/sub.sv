@@ -52,8 +52,8 @@ module sub (
       end
       computing <= mic_valid;
       compute_index <= index;
-      estimate <= td_data;
       if (mic_valid) begin
+        estimate <= td_data;
         mic_front <= mic_pair[31:16];
         mic_rear <= mic_pair[15:0];
       end
