@@ -342,14 +342,18 @@ module inbuf
         issued_lanes[stage]  <= '0;
       end
     end else begin
-      issued[0]        <= read_issue;
-      issued_signal[0] <= read_signal;
-      issued_word[0]   <= read_word;
-      issued_lanes[0]  <= read_lanes;
-      issued[1]        <= issued[0];
-      issued_signal[1] <= issued_signal[0];
-      issued_word[1]   <= issued_word[0];
-      issued_lanes[1]  <= issued_lanes[0];
+      issued[0] <= read_issue;
+      issued[1] <= issued[0];
+      if (reading) begin
+        issued_signal[0] <= read_signal;
+        issued_word[0]   <= read_word;
+        issued_lanes[0]  <= read_lanes;
+      end
+      if (issued[0]) begin
+        issued_signal[1] <= issued_signal[0];
+        issued_word[1]   <= issued_word[0];
+        issued_lanes[1]  <= issued_lanes[0];
+      end
     end
   end
 
