@@ -48,6 +48,8 @@ module host_port
   // memory refuses waits one cycle here, and the weight port never refuses two cycles in a row.
   // Sample 0 of the bank is also held in a register, so that the transmitter can start a new
   // bank in the first frame after its publish is seen.
+  // The held triple, bank and index load with every triple, although only a refused one is
+  // read, because the grant is too late in the cycle for a clock gate.
   logic        publish_toggle;
   logic [47:0] first_triple;
   logic        write_pending;
@@ -75,11 +77,13 @@ module host_port
       end
       if (out_we && (write_pending || !aux_gnt)) begin
         write_pending <= 1'b1;
-        write_bank    <= publish_toggle;
-        write_index   <= out_index;
-        write_triple  <= {out_beam, out_front, out_rear};
       end else if (aux_gnt) begin
         write_pending <= 1'b0;
+      end
+      if (out_we) begin
+        write_bank   <= publish_toggle;
+        write_index  <= out_index;
+        write_triple <= {out_beam, out_front, out_rear};
       end
     end
   end
