@@ -45,3 +45,4 @@ groute-15,groute-13 with the TopMetal1 straps 2 um wide at 60 um,global route,0.
 route-7,groute-15 through detailed routing without the ECO,detailed route,0.754,0.00,0.085,0,0,1890557,
 place-12,final RTL with the flow of groute-15; the scan hop check failed on a 1363 um SPI hop across u_spec_ram1,detail placement,,,,,,,
 route-8,clean-checkout make signoff of 5e0c0f9 with the SPI region (SIGNOFF PASS),sign-off,0.827,0.00,0.135,0,0,1899920,65285
+rtl-fix-3,clock gating for release 1.1 at 873a434; 535 flip-flops free on clk against 938,synthesis,0.25,,,,,,48738
