@@ -370,6 +370,26 @@ doc/sram_table.rst: sram-table
 		echo "that the whole sign-off run extracted from the filled database, built from commit $$(git rev-parse --short HEAD)."; \
 		tail -n +3 $(SRAM_TABLE)/sram_table.rst; } > $@
 
+# POWER AND CLOCK TREE BREAKDOWN
+# Sign-off's per-instance power of the last whole run, by cell class and by unit, and the levels
+# of the clk tree from its pad. POWER_TABLE and POWER_DEF name another run's table and DEF.
+POWER_TABLE ?= build/signoff/comber_afc/power/instances.tsv
+POWER_DEF ?= $(BUILD)/final/comber_afc.def
+
+.PHONY: power-breakdown clock-tree-report
+
+power-breakdown:
+	@mkdir -p $(BUILD)/power_breakdown
+	python3 scripts/power_breakdown.py $(POWER_TABLE) $(POWER_DEF) --csv $(BUILD)/power_breakdown/units.csv \
+		> $(BUILD)/power_breakdown/breakdown.txt
+	@cat $(BUILD)/power_breakdown/breakdown.txt
+
+clock-tree-report:
+	@mkdir -p $(BUILD)/power_breakdown
+	TREE_DEF=$(POWER_DEF) openroad -no_splash -exit scripts/clock_tree_report.tcl > $(BUILD)/power_breakdown/tree.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(BUILD)/power_breakdown/tree.log; exit 1; }
+	@grep -v -E '^\[(INFO|WARNING)' $(BUILD)/power_breakdown/tree.log
+
 # PAD LIST AND BOND DIAGRAM
 # The pad list with the bond pad positions, and the bond diagram it shows, for chip integration.
 # Both are committed with these rules. The final DEF is written with the GDS.
