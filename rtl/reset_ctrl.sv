@@ -48,6 +48,7 @@ module reset_ctrl (
   reset_sync u_regs_sync (
     .clk       (clk),
     .arst_n    (rst_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (rst_regs_n)
   );
@@ -55,6 +56,7 @@ module reset_ctrl (
   reset_sync u_core_soft_sync (
     .clk       (clk),
     .arst_n    (core_soft_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (core_soft_synced_n)
   );
@@ -65,6 +67,7 @@ module reset_ctrl (
   reset_sync u_codec_sync (
     .clk       (codec_clk),
     .arst_n    (rst_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (codec_synced_n)
   );
@@ -72,6 +75,7 @@ module reset_ctrl (
   reset_sync u_codec_soft_sync (
     .clk       (codec_clk),
     .arst_n    (codec_soft_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (codec_soft_synced_n)
   );
@@ -79,6 +83,7 @@ module reset_ctrl (
   reset_sync u_link_sync (
     .clk       (link_clk),
     .arst_n    (rst_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (link_synced_n)
   );
@@ -86,6 +91,7 @@ module reset_ctrl (
   reset_sync u_link_soft_sync (
     .clk       (link_clk),
     .arst_n    (link_soft_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (link_soft_synced_n)
   );
@@ -93,6 +99,7 @@ module reset_ctrl (
   reset_sync u_host_sync (
     .clk       (host_clk),
     .arst_n    (rst_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (host_synced_n)
   );
@@ -100,6 +107,7 @@ module reset_ctrl (
   reset_sync u_host_soft_sync (
     .clk       (host_clk),
     .arst_n    (host_soft_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_n_out (host_soft_synced_n)
   );
@@ -110,24 +118,38 @@ module reset_ctrl (
 
   // CORE ENDS
   // Each core end asserts with its port end and is released in clk only after the port end's
-  // release, so a crossing never runs with one end in reset.
+  // release, so a crossing never runs with one end in reset. It asserts from the same requests
+  // as the port end, which are all on clk, and takes the port end's release through its two
+  // stages as data. A reset from the port domain on its stages would leave every enable behind
+  // them untimed, and synthesis would gate none of the crossing's registers.
+  logic codec_request_n;
+  logic link_request_n;
+  logic host_request_n;
+
+  assign codec_request_n = rst_n & codec_soft_n;
+  assign link_request_n  = rst_n & link_soft_n;
+  assign host_request_n  = rst_n & host_soft_n;
+
   reset_sync u_codec_xing_sync (
     .clk       (clk),
-    .arst_n    (rst_codec_n),
+    .arst_n    (codec_request_n),
+    .ready     (rst_codec_n),
     .test_mode (test_mode),
     .rst_n_out (xing_codec_n)
   );
 
   reset_sync u_link_xing_sync (
     .clk       (clk),
-    .arst_n    (rst_link_n),
+    .arst_n    (link_request_n),
+    .ready     (rst_link_n),
     .test_mode (test_mode),
     .rst_n_out (xing_link_n)
   );
 
   reset_sync u_host_xing_sync (
     .clk       (clk),
-    .arst_n    (rst_host_n),
+    .arst_n    (host_request_n),
+    .ready     (rst_host_n),
     .test_mode (test_mode),
     .rst_n_out (xing_host_n)
   );

@@ -2,6 +2,7 @@
 module reset_sync (
   input  logic clk,
   input  logic arst_n,
+  input  logic ready,            // release waits for this level
   input  logic test_mode,
   output logic rst_n_out
 );
@@ -14,7 +15,7 @@ module reset_sync (
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= ready;
       stage2 <= stage1;
     end
   end
