@@ -46,7 +46,7 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_mux2_1}]
 # Every register group that loads under an enable gets a latch-based gate with a test enable in
 # place of its hold multiplexer. Synthesis ties the gates' test enable low, and the layout joins
 # it to scan_en with the scan flops.
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -max_bits 256 -cells sg13g2_slgcp_1
 
 # BUILD
 synthesize -stages $out_dir/stages
