@@ -27,12 +27,13 @@ module ports_wrappers;
 
   // RESET SYNCHRONIZER AND BIT SYNCHRONIZER
   logic arst_n;
+  logic ready;
   logic test_mode;
   logic rst_n_out;
   logic d;
   logic q;
 
-  reset_sync u_reset_sync (.clk(clk_func), .arst_n(arst_n), .test_mode(test_mode), .rst_n_out(rst_n_out));
+  reset_sync u_reset_sync (.clk(clk_func), .arst_n(arst_n), .ready(ready), .test_mode(test_mode), .rst_n_out(rst_n_out));
   sync_bit u_sync_bit (.clk(clk_func), .rst_n(arst_n), .d(d), .q(q));
 
   // SET AND RESET FLOP
@@ -70,6 +71,7 @@ module ports_wrappers;
     enable    = 1'b0;
     scan_en   = 1'b0;
     arst_n    = 1'b0;
+    ready     = 1'b0;
     test_mode = 1'b0;
     d         = 1'b0;
     set_n     = 1'b1;
@@ -104,9 +106,13 @@ module ports_wrappers;
     clk_func = 1'b0;
     scan_en = 1'b0;
 
-    // reset released after two edges, asserted at once, bypassed in test mode
+    // reset held until ready, released after two edges, asserted at once, bypassed in test mode
     #1 expect_value(rst_n_out, 1'b0, "reset output in reset");
     arst_n = 1'b1;
+    tick();
+    tick();
+    expect_value(rst_n_out, 1'b0, "reset output before ready");
+    ready = 1'b1;
     tick();
     expect_value(rst_n_out, 1'b0, "reset output after one edge");
     tick();
