@@ -332,13 +332,14 @@ module comber_core
   );
 
   sram_512x64 u_win_ram (
-    .clk   (clk),
-    .ce    (win_ce),
-    .we    (win_we),
-    .addr  (win_addr),
-    .wdata (win_wdata),
-    .wmask (win_wmask),
-    .rdata (win_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (win_ce),
+    .we      (win_we),
+    .addr    (win_addr),
+    .wdata   (win_wdata),
+    .wmask   (win_wmask),
+    .rdata   (win_rdata)
   );
 
   // AUXILIARY MEMORY
@@ -349,13 +350,14 @@ module comber_core
   logic [63:0] aux_wmask;
 
   sram_256x64 u_aux_ram (
-    .clk   (clk),
-    .ce    (aux_ce),
-    .we    (aux_we),
-    .addr  (aux_addr),
-    .wdata (aux_wdata),
-    .wmask (aux_wmask),
-    .rdata (aux_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (aux_ce),
+    .we      (aux_we),
+    .addr    (aux_addr),
+    .wdata   (aux_wdata),
+    .wmask   (aux_wmask),
+    .rdata   (aux_rdata)
   );
 
   // SEQUENCER
@@ -667,63 +669,69 @@ module comber_core
 
   // LANE MEMORIES
   sram_512x64 u_coef_ram0 (
-    .clk   (clk),
-    .ce    (coef_ce[0]),
-    .we    (coef_we),
-    .addr  (coef_addr),
-    .wdata (coef_wdata[0]),
-    .wmask ('1),
-    .rdata (coef_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (coef_ce[0]),
+    .we      (coef_we),
+    .addr    (coef_addr),
+    .wdata   (coef_wdata[0]),
+    .wmask   ('1),
+    .rdata   (coef_rdata[0])
   );
 
   sram_512x64 u_coef_ram1 (
-    .clk   (clk),
-    .ce    (coef_ce[1]),
-    .we    (coef_we),
-    .addr  (coef_addr),
-    .wdata (coef_wdata[1]),
-    .wmask ('1),
-    .rdata (coef_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (coef_ce[1]),
+    .we      (coef_we),
+    .addr    (coef_addr),
+    .wdata   (coef_wdata[1]),
+    .wmask   ('1),
+    .rdata   (coef_rdata[1])
   );
 
   sram_512x64 u_coef_ram2 (
-    .clk   (clk),
-    .ce    (coef_ce[2]),
-    .we    (coef_we),
-    .addr  (coef_addr),
-    .wdata (coef_wdata[2]),
-    .wmask ('1),
-    .rdata (coef_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (coef_ce[2]),
+    .we      (coef_we),
+    .addr    (coef_addr),
+    .wdata   (coef_wdata[2]),
+    .wmask   ('1),
+    .rdata   (coef_rdata[2])
   );
 
   sram_512x32 u_spec_ram0 (
-    .clk   (clk),
-    .ce    (spec_ce),
-    .we    (spec_we),
-    .addr  (spec_addr),
-    .wdata (spec_wdata[0]),
-    .wmask ('1),
-    .rdata (spec_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (spec_ce),
+    .we      (spec_we),
+    .addr    (spec_addr),
+    .wdata   (spec_wdata[0]),
+    .wmask   ('1),
+    .rdata   (spec_rdata[0])
   );
 
   sram_512x32 u_spec_ram1 (
-    .clk   (clk),
-    .ce    (spec_ce),
-    .we    (spec_we),
-    .addr  (spec_addr),
-    .wdata (spec_wdata[1]),
-    .wmask ('1),
-    .rdata (spec_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (spec_ce),
+    .we      (spec_we),
+    .addr    (spec_addr),
+    .wdata   (spec_wdata[1]),
+    .wmask   ('1),
+    .rdata   (spec_rdata[1])
   );
 
   sram_512x32 u_spec_ram2 (
-    .clk   (clk),
-    .ce    (spec_ce),
-    .we    (spec_we),
-    .addr  (spec_addr),
-    .wdata (spec_wdata[2]),
-    .wmask ('1),
-    .rdata (spec_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (spec_ce),
+    .we      (spec_we),
+    .addr    (spec_addr),
+    .wdata   (spec_wdata[2]),
+    .wmask   ('1),
+    .rdata   (spec_rdata[2])
   );
 
   // FOURTH LANE
@@ -762,23 +770,25 @@ module comber_core
     );
 
     sram_512x64 u_coef_ram3 (
-      .clk   (clk),
-      .ce    (coef_ce[3]),
-      .we    (coef_we),
-      .addr  (coef_addr),
-      .wdata (coef_wdata[3]),
-      .wmask ('1),
-      .rdata (coef_rdata[3])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (coef_ce[3]),
+      .we      (coef_we),
+      .addr    (coef_addr),
+      .wdata   (coef_wdata[3]),
+      .wmask   ('1),
+      .rdata   (coef_rdata[3])
     );
 
     sram_512x32 u_spec_ram3 (
-      .clk   (clk),
-      .ce    (spec_ce),
-      .we    (spec_we),
-      .addr  (spec_addr),
-      .wdata (spec_wdata[3]),
-      .wmask ('1),
-      .rdata (spec_rdata[3])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (spec_ce),
+      .we      (spec_we),
+      .addr    (spec_addr),
+      .wdata   (spec_wdata[3]),
+      .wmask   ('1),
+      .rdata   (spec_rdata[3])
     );
   end
 

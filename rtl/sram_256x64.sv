@@ -1,6 +1,7 @@
 // Single-port 256-word by 64-bit memory with its read data registered beside the macro.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -12,9 +13,18 @@ module sram_256x64 (
   logic [63:0] macro_dout;
   logic        read_pending;
 
+  // CLOCK GATES
+  // The macro takes a clock edge only in a cycle with an access, and the read-data register only
+  // in the cycle after a read.
+  logic macro_clk;
+  logic read_clk;
+
+  clock_gate u_macro_gate (.clk(clk), .enable(ce), .scan_en(scan_en), .gclk(macro_clk));
+  clock_gate u_read_gate  (.clk(clk), .enable(read_pending), .scan_en(scan_en), .gclk(read_clk));
+
   // MACRO
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (ce),
     .A_WEN       (ce & we),
     .A_REN       (ce & ~we),
@@ -41,10 +51,8 @@ module sram_256x64 (
     read_pending <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_dout;
   end
 
 endmodule

@@ -113,7 +113,8 @@ module ports_host_port;
   end
 
   sram_256x64 u_aux_ram (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (1'b0),
     .ce    (aux_gnt),
     .we    (aux_we),
     .addr  (aux_addr),
