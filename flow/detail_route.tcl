@@ -21,6 +21,10 @@ if {[check_antennas -report_file $folder/antenna.rpt]} {
     check_antennas -report_file $folder/antenna.rpt
 }
 
+# MARKERS
+# Extraction stops on a short, so what the router leaves is cleared here as in the ECO.
+clear_markers $folder
+
 # Extraction drops the router's patches, so the stage is saved before it.
 save_stage detail_route
 
