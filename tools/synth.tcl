@@ -49,7 +49,9 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_mux2_1}]
 set_clock_gating -max_bits 256 -cells sg13g2_slgcp_1
 
 # BUILD
-synthesize -stages $out_dir/stages
+# A weight on power lets synthesis share one gate among small register sets with their enables
+# joined, so that the clk tree reaches fewer gates.
+synthesize -power 1 -stages $out_dir/stages
 write_netlist $out_dir/comber_afc.v
 
 # REPORTS
