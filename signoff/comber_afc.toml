@@ -11,6 +11,12 @@ synth = "$build/synth/comber_afc.v"
 def = "$build/final/comber_afc.def"
 gds = "$build/final/comber_afc.gds"
 
+# POWER
+# Release 1.1 goal: sign-off's power at the workload (test=workload) at the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 5.0
+
 # MODES
 [[mode]]
 name = "func"
