@@ -67,26 +67,26 @@ set_output_delay -clock spi_sck -max 25 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0 [get_ports spi_miso]
 
 # ASYNCHRONOUS AND STATIC PORTS
-set static_inputs [get_ports {scan_en scan_in[*]}]
+set static_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set static_outputs [get_ports {irq scan_out[*]}]
 set_input_delay -clock clk 0 $static_inputs
 set_output_delay -clock clk 0 $static_outputs
 
+# rst_n asserts asynchronously and is released through a reset synchronizer in each domain.
 # scan_en and scan_in hold still in functional operation. Each is bounded to one core period.
 set_max_delay -ignore_clock_latency 8.68 -from $static_inputs
 # These inputs do not change with clk and have no edge to hold against.
 set_false_path -hold -from $static_inputs
-
-# RESET AND TEST MODE
-# rst_n asserts asynchronously and is released through a reset synchronizer in each domain, whose
-# first stage takes it as a recovery check within one clk period. test_mode selects the reset
-# bypass. Synthesis keeps an enable multiplexer in place of a clock gate on every register whose
-# reset it cannot time, so both inputs are timed from clk with no setup exception. Neither has an
-# edge to hold against.
-set_input_delay -clock clk 0 [get_ports {rst_n test_mode}]
-set_false_path -hold -from [get_ports {rst_n test_mode}]
 # Nothing reads scan_out in functional operation, and irq is a level that the host samples on its
 # own clock. Each is bounded to one core period.
 set_max_delay -ignore_clock_latency 8.68 -to $static_outputs
 # No clk edge strobes these outputs, and they need no hold check.
 set_false_path -hold -to $static_outputs
+
+# TEST MODE
+# test_mode selects the reset bypass and the clock muxes and is held by case analysis. It is
+# timed from clk with no setup exception, since synthesis keeps an enable multiplexer in place
+# of a clock gate behind any reset that an untimed input can select. It has no edge to hold
+# against.
+set_input_delay -clock clk 0 [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
