@@ -34,6 +34,9 @@ set_layout_estimate -figures {derate 0.05}
 # DESIGN
 read_rtl -top comber_afc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+# Synthesis times rst_n as a plain input on clk. Behind a reset that has a setup exception it
+# keeps every enable as a multiplexer and makes no clock gate.
+unset_path_exceptions -from [get_ports rst_n]
 
 # Supply pads and scan_in pads drive nothing before the layout, and an instantiated clock gate
 # that is always enabled is kept only under dont_touch. The reset bypass muxes stay as drawn so
