@@ -2,43 +2,68 @@ Clock gating
 ============
 
 Most of the core holds still for most of a block. The block's work takes 6,859 of its 57,600
-cycles, and a flip-flop that takes the clock in a cycle in which it holds costs about 4.5 uW,
-against 0.1 to 0.3 uW behind a gate. We gate at two levels:
+cycles. A flip-flop that takes the clock in a cycle in which it holds costs about 4.5 uW at the
+typical corner, against 0.1 to 0.3 uW behind a gate, and the clock tree that reaches it costs as
+much again. We gate at two levels:
 
-- Unit gates. A ``clock_gate`` instance in ``rtl/comber_core.sv`` (or inside the unit) stops the
-  clock of a whole unit while it idles. Its enable comes from flip-flops of ``u_seq`` through at
-  most a compare and an OR, because the gate sits high in the tree.
-- Bank gates. Synthesis turns every register group that loads under an enable into a latch gate
-  (``sg13g2_slgcp_1``) for that group. Behind a unit gate these sit one level deeper, so the upper
-  tree stops with the unit.
+- Unit gates. A ``clock_gate`` instance stops the clock of a whole unit or SRAM while it idles.
+  Its enable comes from flip-flops through at most a compare and an OR, because the gate sits
+  high in the tree.
+- Bank gates. Synthesis turns each register group that loads under an enable into a latch gate
+  (``sg13g2_slgcp_1``). It runs with a weight on power, which lets it share one gate among
+  small sets with their enables joined (each set then keeps its multiplexer), so that the tree
+  reaches fewer gates. Behind a unit gate these sit one level deeper, and the upper tree stops
+  with the unit.
 
-Every gate's test enable is joined to ``scan_en`` in layout, so scan shift clocks every flop.
-The enable of a unit gate includes the unit's reset (``!rst_n``), as the existing gates do.
+Every gate's test enable is on ``scan_en``. Synthesis ties the test enable of the gates that it
+adds low, and the scan-flop stage of the layout (``flow/scan_swap.tcl``) joins it to
+``scan_en``. The floorplan check counts the gates that ``scan_en`` reaches.
 
 A register group is given a load condition only where it holds the same value as before in
-every cycle in which anything reads it. Every change below was checked against that rule, and
-the bench, the unit harnesses and the four-state reset check pass on it.
+every cycle in which anything reads it.
 
-Figures are from ``make synth`` and a count of the synthesized netlist's flip-flops whose clock
-pin is driven by ``clk`` with no gate in between ("free").
+Figures below are from ``make synth`` of the release 1.1 RTL and a count of the synthesized
+netlist's flip-flops whose clock pin is driven by ``clk`` with no gate in between ("free"),
+made with the same script for each column.
 
-======================  ===========  ===========
-Unit                    Free before  Free after
-======================  ===========  ===========
-``u_seq``               348          62
-``u_inbuf``             245          225
-``u_host_port``         144          91
-``u_regs``              63           63
-``u_sub``               44           0
-``u_codec_rx``          38           38
-``u_link_rx``           38           38
-``u_reset_ctrl``        10           10
-SRAM wrappers (8)       8            8
-Total                   938          535
-======================  ===========  ===========
+=======================  ===========  ===========
+Unit                     Free, 1.0    Free, 1.1
+=======================  ===========  ===========
+``u_seq``                460          99
+``u_inbuf``              361          53
+``u_host_port``          192          26
+``u_regs``               255          22
+``u_sub``                274          0
+``u_codec_rx``           38           6
+``u_link_rx``            38           6
+``u_reset_ctrl``         10           10
+SRAM wrappers (8)        424          8
+Total                    2,052        230
+=======================  ===========  ===========
 
-Before is the RTL of release 1.0 with gate inference on (commit 7a27419), after is this
-branch. Synthesis reports 813 gates for 4,529 bits, against 746 for 4,138.
+The 1.0 column counts the release 1.0 netlist, whose seven unit gates already stopped the
+lanes, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` (4,342 flip-flops on ``clk``). Synthesis
+reports 181 gates for 4,483 bits, and the tree's root reaches 74 gates: the eleven unit gates,
+the sixteen gates of the SRAM wrappers, and 47 bank gates of the units that have no unit gate.
+
+
+What synthesis needs to gate
+----------------------------
+
+Synthesis keeps the multiplexer of an enable, and makes no gate, where the enable's register or
+the register that it is read from has a reset that synthesis cannot time. Two things caused
+that here.
+
+- ``rst_n`` has a setup bound in the constraints (``set_max_delay``), and ``test_mode`` had no
+  input delay. Every reset synchronizer's test-mode bypass reaches its domain from one of them,
+  so no register with a reset was gated. ``test_mode`` now has an input delay on ``clk``
+  (it is held by case analysis in both modes), and the synthesis script drops the bound on
+  ``rst_n`` for synthesis alone, which times it as a plain input on ``clk``.
+- The core end of each crossing (``u_codec_xing_sync`` and the others) was cleared by its port
+  end, from the bit-clock domain. It now asserts from the same requests as the port end
+  (``rst_n`` and the soft resets, on ``clk``) and takes the port end's release into its first
+  stage as data, two ``clk`` edges before it leaves reset, as before.
+
 
 Units behind a unit gate
 ------------------------
@@ -54,11 +79,15 @@ Unit               Bits   Enable                                          Gate
 ``u_bf``           199    ``bf_enable``: ``PH_BEAM``, ``PH_IFFT_BEAM``,   ``u_bf_gate``
                           ``PH_OUTPUT``
 ``u_pem``          617    start, busy or power done                       ``u_pem/u_clock_gate``
-``u_sub``          274    ``sub_enable``: ``PH_SUB``                      ``u_sub_gate`` (new)
+``u_sub``          274    ``sub_enable``: ``PH_SUB``                      ``u_sub_gate``
+SRAM macro         --     ``ce``, the cycle of an access                  ``u_*_ram/u_macro_gate``
+SRAM read data     64/32  ``read_pending``, the cycle after a read        ``u_*_ram/u_read_gate``
 =================  =====  ==============================================  =====================
 
-The subtractor's gate is new. Its enable is the sequencer's phase register compared with
-``PH_SUB``. It covers every load of the unit for these reasons:
+Each unit gate is held open while the core is in reset.
+
+The subtractor's gate opens only in ``PH_SUB``. It covers every load of the unit for these
+reasons:
 
 - ``sub_start`` is set one cycle after ``PH_SUB`` begins, and the codec pairs are requested at
   the same point (``read_mic``), so nothing reaches the unit before the phase.
@@ -69,6 +98,11 @@ The subtractor's gate is new. Its enable is the sequencer's phase register compa
 - An assertion in ``u_seq`` fails if ``sub_start``, a codec pair, a history write or ``done``
   appears outside ``PH_SUB``.
 
+An SRAM takes a clock edge only in a cycle in which its chip enable is set, and does nothing in
+any other cycle. The read-data register loads from the macro only in the cycle after a read, as
+it did under its enable.
+
+
 Sequencer
 ---------
 
@@ -77,10 +111,10 @@ Registers                       Bits   Loads in                           Gate
 ==============================  =====  =================================  ===================
 ``pipe`` (all but step, path)   266    an operation issued or in flight   bank, ``pipe_busy``
 ``pipe`` step and path          23     every cycle                        none
-``count``                       10     every phase but ``PH_IDLE``        bank
+``count``                       10     every phase but ``PH_IDLE``        shared, kept mux
 ``load_pipe_index``, ``_part``  10     behind a window load               bank
 ``cycle_count``                 16     while busy                         bank
-block state, copy and latency   96     their events                       bank
+block state, copy and latency   96     their events                       bank or shared
 registers
 control pulses and states       39     every cycle, or under a late       none
                                        enable
@@ -90,13 +124,17 @@ The operation pipeline shifts only while ``pipe_busy`` is true (the issued opera
 stage valid). Every field of an empty operation except ``step`` and ``path`` is zero, so holding
 an empty pipeline is the same as shifting it. An empty operation's ``step`` and ``path`` follow
 ``bin`` and ``path``, and ``exe_path`` reaches the lanes' first stage in ``PH_STEP``, so these
-fields still shift in every cycle.
+fields still shift in every cycle. ``count`` holds in ``PH_IDLE``, where nothing reads it, and a
+block start clears it.
 
-``count`` holds in ``PH_IDLE``, where nothing reads it, and a block start clears it.
+Of the 99 free bits, synthesis left some registers that do load under an enable (``count``,
+``copy_word``, ``load_count``) on the free clock with their multiplexers, because it joined them
+into sets too small to pay for a gate.
 
 The sequencer has no unit gate. Between blocks it serves register accesses to the weights, the
 commit copy, the end of the predictor fit and the next block's start, and an enable that covers
 all of them would be the OR of most of its inputs, several of them late.
+
 
 Input buffers
 -------------
@@ -105,28 +143,22 @@ Input buffers
 Registers                          Bits   Loads in                         Gate
 =================================  =====  ===============================  ==========================
 ``previous``                       64     behind a read word               bank
-``issued_signal``, ``_word``,      20     while reading, behind stage 0    bank (new)
+``issued_signal``, ``_word``,      20     while reading, behind stage 0    bank
 ``_lanes``
 ``taken_*`` of both pointers       36     block take                       bank
 ``latency_start_age``              16     every cycle until it saturates   bank
-``mic_data``, ``link_data``,       95     frame arrival                    none, untimed enable
+``mic_data``, ``link_data``,       95     frame arrival                    bank
 ``ref_data`` and entries
-frame pointers (write, read,       92     frame arrival or block event     none, untimed enable
+frame pointers (write, read,       92     frame arrival or block event     bank, some shared
 waiting, fill, filled)
-pending flags, read control,       22     every cycle, or under an         none
-``codec_position``                        untimed or late enable
-``waiting_age``                    16     every cycle                      none
+pending flags, read control,       22     every cycle, or under a late     none
+``codec_position``                        enable
+``waiting_age``                    16     every cycle                      bank
 =================================  =====  ===============================  ==========================
-
-The frame data, entries and pointers already load under enables, and synthesis counts them
-among its late or untimed enables. What these enables share is that they come from flip-flops
-cleared by a crossing reset (``xing_codec_n``, ``xing_link_n``, ``xing_host_n``), which is
-released from the port's bit-clock domain. In trial builds, ``mic_data`` got a gate once its
-enable came from ``u_seq`` alone, and ``next_triple`` got none with its enable moved to another
-flip-flop of the host crossing (``request_seen``).
 
 The unit has no unit gate, since ``waiting_age`` and ``latency_start_age`` count in every cycle
 and frames arrive at any time.
+
 
 Host port, core side
 --------------------
@@ -135,10 +167,10 @@ Host port, core side
 Registers                          Bits   Loads in                         Gate
 =================================  =====  ===============================  ==========================
 ``first_triple``                   48     sample 0 of a block's output     bank
-``write_triple``,                  53     every output triple              bank (new)
+``write_triple``,                  53     every output triple              bank
 ``write_index``, ``write_bank``
-``next_triple``                    48     a transmitter read               none, untimed enable
-``u_ref_rx/slot0``                 16     a reference frame                none, untimed enable
+``next_triple``                    48     a transmitter read               bank
+``u_ref_rx/slot0``                 16     a reference frame                bank
 request, slip and reference        27     every cycle                      none
 crossings and their state
 =================================  =====  ===============================  ==========================
@@ -149,61 +181,50 @@ in a cycle that also loads it.
 
 The unit has no unit gate, because its synchronizers and edge detectors must see every cycle.
 
-Registers
----------
 
-``u_regs`` is unchanged. Its configuration, weight port, request and count registers (192 bits)
-have bank gates. The slip counters (48 bits) are cleared while a port is in reset, and that
-term of their enable is untimed like the input buffers' frame enables. A form that clocks a
-counter only while it is nonzero or counts was tried, and synthesis still kept the clear in the
-enable, so it was not kept. The unit has no unit gate, because its request synchronizer and
-detector run in every cycle.
-
-Receivers and the SPI target
+Registers, receivers and SPI
 ----------------------------
 
-The core end of each TDM receiver keeps ``slot0`` and ``slot1`` (32 bits, 16 for the reference)
-under ``capture``. These are free for the same reason as the input buffers' frames. The bit-clock
-sides of the receivers and the transmitter, and the SPI target on ``spi_sck``, are left as they
-are, since their clocks run at 4 MHz and 20 MHz.
+The configuration, weight port, request, count and slip registers of ``u_regs`` have bank gates.
+The unit has no unit gate, because its request synchronizer and detector run in every cycle.
 
-SRAM wrappers
--------------
+The core end of each TDM receiver keeps ``slot0`` and ``slot1`` under ``capture``, with a bank
+gate. The bit-clock sides of the receivers and the transmitter, and the SPI target on
+``spi_sck``, are left as they are, since their clocks run at 4.096 MHz and at most 20 MHz.
 
-The read-data register of each wrapper (64 or 32 bits) loads behind ``read_pending`` and has a
-bank gate. The wrappers are otherwise unchanged:
-
-- ``read_pending`` (1 bit each) is not given a load condition. Synthesis does not gate groups of
-  one bit, so the netlist does not change with it.
-- The macro clocks are not gated. The kit's Liberty gives zero clock power for a cycle without
-  ``A_MEN``, and ``A_CLK`` is 3.8 fF, so a gate saves little more than a few flip-flops' clock
-  pins. The chip enable is formed by the memory arbitration late in the cycle. In a trial build
-  with a gate on each macro, 581 bits were free on ``clk`` against 535 without, and the slack
-  estimate was 0.12 ns against 0.25 ns.
 
 Running in every cycle
 ----------------------
 
-These stay on the ungated clock by design.
+These take the clock in every cycle. The cost is estimated at 4.5 uW a bit, the mean of an
+ungated flip-flop in the power table of release 1.0.
 
-==========================================================  =====
-Registers (on ``clk`` unless named)                         Bits
-==========================================================  =====
-Reset synchronizers in ``u_reset_ctrl`` on ``clk``          10
-Toggle synchronizers of the codec, link and reference       6
-Request and slip synchronizers of ``u_host_port``           4
-Request synchronizer of ``u_regs``                          2
-``waiting_age`` (block wait timer)                          16
-``latency_start_age`` (latency timer, bank gate open)       16
-``cycle_count`` (block timer, gated only between blocks)    16
-Receiver shift registers and bit counts (each bit clock)    22 each
-SPI shift register (``spi_sck``)                            22
-==========================================================  =====
+=========================================================  =====  =======
+Registers                                                  Bits   uW
+=========================================================  =====  =======
+Reset synchronizers in ``u_reset_ctrl``                    10     45
+Toggle synchronizers and edge detectors of the crossings   33     150
+into ``clk`` and of the register requests
+SRAM wrappers' ``read_pending``                            8      36
+``pipe`` of ``u_seq`` (step, path and seven other bits)    30     135
+Control flags, counts and pointers of ``u_seq``,           149    670
+``u_inbuf``, ``u_host_port`` and ``u_regs`` left with
+their multiplexers
+Total                                                      230    1,035
+=========================================================  =====  =======
 
-Not done
---------
+The receivers' shift registers and bit counts run on their bit clocks, and the SPI shift
+register on ``spi_sck``, in every cycle of those clocks.
 
-- The frame data and pointers of ``u_inbuf``, ``next_triple``, the receivers' slot registers and
-  the slip counters (about 360 bits) wait on their enables being timed. This needs either the crossing resets to
-  stop appearing on the enable paths in synthesis or instantiated gates for these groups.
-- No power figure has been taken on this RTL. That needs the layout and sign-off's power run.
+
+Clock tree
+----------
+
+One tree runs from the ``clk`` pad. The library's ``default_max_fanout`` of 8 applies to every
+output, clock nets and gate outputs included, so the tree builder clusters at most eight sinks
+under a buffer, and a gate that drives more than eight flip-flops gets a tree of its own
+behind it. The root of the tree reaches the 74 gates and the 230 free flip-flops, and the eight
+SRAM clock pins through their gates, clocked about 0.85 ns ahead of the flip-flops at the slow
+corner for the macros' internal clock delay. ``make clock-tree-report`` lists each level of the
+built tree with its cells and fanout, and the path to each SRAM clock pin; the figures of the
+release build are in ``runs/power-1.rst``.

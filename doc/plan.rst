@@ -619,9 +619,12 @@ on a toggle or a reset, or held data taken one cycle after its synchronized togg
 crossings are bounded with ``set_max_delay -ignore_clock_latency`` of one core period and
 have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2_2`` whose
 select is ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
-``scan_en``, and each lane, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` has its own gate
-and is stopped while idle. The step unit's gate follows the lanes' enable. Every one of these
-gates is held open while the core is in reset (see `Resets`_).
+``scan_en``. Each lane, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` has its own
+gate and is stopped while idle, and each SRAM wrapper gates its macro's clock with the chip
+enable and its read-data register with the read. Every one of these gates is held open while
+the core is in reset (see `Resets`_). Synthesis adds a gate for every other register group
+that loads under an enable. ``clock_gating.rst`` gives the plan of what is gated and what runs
+in every cycle.
 
 The ``clk`` tree starts at its pad on the south side, 146 um east of the die centre. Its
 trunk rises through the 190 um gap between ``u_coef_ram2`` and ``u_aux_ram`` into the centre
@@ -664,7 +667,7 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously everywhere. Every reset synchronizer in ``u_reset_ctrl``
-has a single asynchronous input, either ``rst_n`` or a soft reset, and a domain is out of
+has a single asynchronous input, ``rst_n`` or a soft reset or both, and a domain is out of
 reset when all of its synchronizers are:
 
 =================  ==============  ============================================================
@@ -678,15 +681,19 @@ reset              clock           synchronizers
 ``rst_link_n``     ``link_clk``    ``u_link_sync`` and ``u_link_soft_sync``, in the same way
 ``rst_host_n``     ``host_clk``    ``u_host_sync`` and ``u_host_soft_sync``, in the same way
 ``xing_codec_n``,  ``clk``         ``u_codec_xing_sync``, ``u_link_xing_sync`` and
-``xing_link_n``,                   ``u_host_xing_sync``, each on its port end's reset
-``xing_host_n``
+``xing_link_n``,                   ``u_host_xing_sync``, each on ``rst_n`` and its port's soft
+``xing_host_n``                    resets, released after its port end
 =================  ==============  ============================================================
 
 Every synchronizer asserts at once and releases on the second rising edge of its clock after
 its input has gone high.
 
-* The port end of a crossing is released first. The core end follows two core cycles after
-  the port end's release has come through, so a crossing never runs with one end in reset.
+* The port end of a crossing is released first. The core end asserts from the same requests as
+  the port end, which are all on ``clk``, and takes the port end's release into its first stage
+  as data, so it follows two core cycles after that release has come through and a crossing
+  never runs with one end in reset. A reset from the bit-clock domain on the core end's stages
+  would leave the enables behind them untimed, and synthesis would gate none of the crossing's
+  registers.
 * The processing core releases on its own. A port whose bit clock is stopped keeps its
   crossing in reset, and the core then receives nothing from it.
 * The clock gates of the lanes, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` are held
