@@ -46,3 +46,8 @@ route-7,groute-15 through detailed routing without the ECO,detailed route,0.754,
 place-12,final RTL with the flow of groute-15; the scan hop check failed on a 1363 um SPI hop across u_spec_ram1,detail placement,,,,,,,
 route-8,clean-checkout make signoff of 5e0c0f9 with the SPI region (SIGNOFF PASS),sign-off,0.827,0.00,0.135,0,0,1899920,65285
 rtl-fix-3,clock gating for release 1.1 at 873a434; 535 flip-flops free on clk against 938,synthesis,0.25,,,,,,48738
+gate-1,release 1.0 RTL with inferred clock gates; 10.08 mW,fill + partial sign-off,1.106,0.00,0.139,,0,,
+gate-2,rtl-fix-3 and the crossing resets of rtl-fix-4; 4.880 mW,fill + partial sign-off,1.057,0.00,0.137,,0,,
+gate-3,gate-2 with a weight on power in synthesis; 4.564 mW,fill + partial sign-off,0.677,0.00,0.136,,0,,
+gate-4,gate-2 with the SRAM gates of rtl-fix-4; 4.877 mW,fill + partial sign-off,0.964,0.00,0.134,,0,,
+gate-5,gate-4 with a weight on power in synthesis; 4.627 mW,fill + partial sign-off,0.944,0.00,0.133,0,0,,
