@@ -331,10 +331,13 @@ module comber_core
     .aux_rdata (aux_rdata)
   );
 
+  // The memory clear holds every chip enable high while the core is in reset, which would clock
+  // and write all eight macros in every cycle of a held reset. The enables are cut in reset, and
+  // the clear still writes every word after the release.
   sram_512x64 u_win_ram (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (win_ce),
+    .ce      (win_ce & rst_core_n),
     .we      (win_we),
     .addr    (win_addr),
     .wdata   (win_wdata),
@@ -352,7 +355,7 @@ module comber_core
   sram_256x64 u_aux_ram (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (aux_ce),
+    .ce      (aux_ce & rst_core_n),
     .we      (aux_we),
     .addr    (aux_addr),
     .wdata   (aux_wdata),
@@ -671,7 +674,7 @@ module comber_core
   sram_512x64 u_coef_ram0 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (coef_ce[0]),
+    .ce      (coef_ce[0] & rst_core_n),
     .we      (coef_we),
     .addr    (coef_addr),
     .wdata   (coef_wdata[0]),
@@ -682,7 +685,7 @@ module comber_core
   sram_512x64 u_coef_ram1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (coef_ce[1]),
+    .ce      (coef_ce[1] & rst_core_n),
     .we      (coef_we),
     .addr    (coef_addr),
     .wdata   (coef_wdata[1]),
@@ -693,7 +696,7 @@ module comber_core
   sram_512x64 u_coef_ram2 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (coef_ce[2]),
+    .ce      (coef_ce[2] & rst_core_n),
     .we      (coef_we),
     .addr    (coef_addr),
     .wdata   (coef_wdata[2]),
@@ -704,7 +707,7 @@ module comber_core
   sram_512x32 u_spec_ram0 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (spec_ce),
+    .ce      (spec_ce & rst_core_n),
     .we      (spec_we),
     .addr    (spec_addr),
     .wdata   (spec_wdata[0]),
@@ -715,7 +718,7 @@ module comber_core
   sram_512x32 u_spec_ram1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (spec_ce),
+    .ce      (spec_ce & rst_core_n),
     .we      (spec_we),
     .addr    (spec_addr),
     .wdata   (spec_wdata[1]),
@@ -726,7 +729,7 @@ module comber_core
   sram_512x32 u_spec_ram2 (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (spec_ce),
+    .ce      (spec_ce & rst_core_n),
     .we      (spec_we),
     .addr    (spec_addr),
     .wdata   (spec_wdata[2]),
@@ -772,7 +775,7 @@ module comber_core
     sram_512x64 u_coef_ram3 (
       .clk     (clk),
       .scan_en (scan_en),
-      .ce      (coef_ce[3]),
+      .ce      (coef_ce[3] & rst_core_n),
       .we      (coef_we),
       .addr    (coef_addr),
       .wdata   (coef_wdata[3]),
@@ -783,7 +786,7 @@ module comber_core
     sram_512x32 u_spec_ram3 (
       .clk     (clk),
       .scan_en (scan_en),
-      .ce      (spec_ce),
+      .ce      (spec_ce & rst_core_n),
       .we      (spec_we),
       .addr    (spec_addr),
       .wdata   (spec_wdata[3]),
