@@ -21,6 +21,7 @@ module ports_spi_regs;
   reset_sync u_regs_sync (
     .clk       (clk),
     .arst_n    (rst_n),
+    .ready     (1'b1),
     .test_mode (1'b0),
     .rst_n_out (rst_regs_n)
   );
@@ -276,8 +277,16 @@ module ports_spi_regs;
     // reset values
     rst_n = 1'b0;
     #100;
+    if (rst_regs_n !== 1'b0) begin
+      $error("register reset is %b while rst_n is low", rst_regs_n);
+      errors++;
+    end
     rst_n = 1'b1;
     #50;
+    if (rst_regs_n !== (wrong ? 1'b0 : 1'b1)) begin
+      $error("register reset is %b after the release", rst_regs_n);
+      errors++;
+    end
     check_register(7'h01, 16'h0001, "CTRL reset");
     check_register(7'h02, 16'h0000, "SOFT_RESET reset");
     check_register(7'h04, 16'h0000, "IRQ_STATUS reset");
