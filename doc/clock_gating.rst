@@ -7,8 +7,10 @@ typical corner, against 0.1 to 0.3 uW behind a gate, and the clock tree that rea
 much again. We gate at two levels:
 
 - Unit gates. A ``clock_gate`` instance stops the clock of a whole unit or SRAM while it idles.
-  Its enable comes from flip-flops through at most a compare and an OR, because the gate sits
-  high in the tree.
+  A unit's enable comes from flip-flops through at most a compare and an OR, because the gate
+  sits high in the tree. An SRAM's macro gate takes the arbitrated chip enable, which comes
+  late in the cycle, and its gating check is timed like any other (sign-off's slack check
+  includes the gating checks).
 - Bank gates. Synthesis turns each register group that loads under an enable into a latch gate
   (``sg13g2_slgcp_1``). It runs with a weight on power, which lets it share one gate among
   small sets with their enables joined (each set then keeps its multiplexer), so that the tree
@@ -43,8 +45,8 @@ Total                    2,052        230
 
 The 1.0 column counts the release 1.0 netlist, whose seven unit gates already stopped the
 lanes, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` (4,342 flip-flops on ``clk``). Synthesis
-reports 181 gates for 4,483 bits, and the tree's root reaches 74 gates: the eleven unit gates,
-the sixteen gates of the SRAM wrappers, and 47 bank gates of the units that have no unit gate.
+reports 181 gates for 4,483 bits, and the tree's root reaches 74 gates: the eight unit gates,
+the sixteen gates of the SRAM wrappers, and 50 bank gates of the units that have no unit gate.
 
 
 What synthesis needs to gate
@@ -84,7 +86,10 @@ SRAM macro         --     ``ce``, the cycle of an access                  ``u_*_
 SRAM read data     64/32  ``read_pending``, the cycle after a read        ``u_*_ram/u_read_gate``
 =================  =====  ==============================================  =====================
 
-Each unit gate is held open while the core is in reset.
+The gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` are held
+open while the core is in reset. The SRAM gates are closed in reset, because the chip enables are
+cut while ``rst_core_n`` is low. The memory clear would otherwise hold them high from the reset
+state and write all eight macros in every cycle of a held reset.
 
 The subtractor's gate opens only in ``PH_SUB``. It covers every load of the unit for these
 reasons:

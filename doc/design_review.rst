@@ -420,3 +420,63 @@ in ``runs/rtl-fix-1.rst`` and ``runs/rtl-fix-2.rst``.
        was run from a clean checkout of the closing commit.
      - drc-extra-1 (``runs/drc-extra-1.rst``); route-8 (``runs/route-8.rst``)
      - passed: drc with the extra rules on route-8, no marker outside the kit's black boxes (87 minutes); route-8: SIGNOFF PASS, every own check passed
+
+
+Review of release 1.1
+---------------------
+
+Release 1.1 added clock gating throughout, moved the reset of each crossing's core end onto
+``clk``, and gated each SRAM macro and its read-data register. One reviewer, with only the
+requirements, the plan, the interface, the gating plan and the RTL changes, worked cases
+through them. It found the function of 1.0 kept in every case it followed: the subtractor's
+gate against every load and pulse of the unit, the held operation pipeline, ``count`` in
+``PH_IDLE``, the read-data stages of the input buffers, the held output triple, the SRAM gates
+in normal operation and in scan shift, and the crossing resets (assertion together with the
+port end, release two ``clk`` edges after it, a stopped bit clock, a random start with a
+soft-reset bit at 1, and test mode). It showed four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 13 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - G1
+     - While the core is held in reset, the sequencer sits in its clear state and holds every
+       SRAM chip enable high, so the new macro gates passed every edge and all eight macros
+       wrote word 0 in every cycle (about 59 mW by the plan's figure of 510 pJ a cycle with
+       all eight writing). Release 1.0 did the same.
+     - medium
+     - The chip enables are cut while ``rst_core_n`` is low. The clear's arbitration is
+       unchanged, so after the release it writes every word in the same cycles.
+     - the bench's reset runs (figures unchanged); no power run of a held reset
+     - passed on the RTL; the held-reset power was not measured
+   * - G2
+     - The SPI and register harness left the reset synchronizer's new ``ready`` input open, so
+       the register domain's reset was unknown after every release, and the harness passed.
+     - low
+     - ``ready`` is tied high, and the harness checks the register reset low in reset and high
+       after the release.
+     - ``make unit-tests``; the harness fails without the tie
+     - passed
+   * - G3
+     - The macro gates take the arbitrated chip enable, which comes late in the cycle, on the
+       branch clocked ahead for the SRAMs, while the gating plan asked for unit enables from
+       flip-flops.
+     - low
+     - The plan now says that the macro gates take the late chip enable and that their gating
+       checks are timed like any other.
+     - sign-off's slack check (gating checks) on the release build
+     - see ``runs/release-1.1.rst``
+   * - G4
+     - The gating plan counted eleven unit gates where the RTL has eight, the reset section
+       left ``u_sub``'s gate out, the SRAM gates were said to be open in reset, and the
+       release rule of the synchronizers did not name the crossings' core ends.
+     - low
+     - The figures and sentences were corrected against the RTL.
+     - reading against the RTL
+     - corrected

@@ -621,8 +621,8 @@ have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2
 select is ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each lane, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` has its own
 gate and is stopped while idle, and each SRAM wrapper gates its macro's clock with the chip
-enable and its read-data register with the read. Every one of these gates is held open while
-the core is in reset (see `Resets`_). Synthesis adds a gate for every other register group
+enable and its read-data register with the read. The units' gates are held open while the
+core is in reset, and the SRAMs' are closed (see `Resets`_). Synthesis adds a gate for every other register group
 that loads under an enable. ``clock_gating.rst`` gives the plan of what is gated and what runs
 in every cycle.
 
@@ -686,7 +686,8 @@ reset              clock           synchronizers
 =================  ==============  ============================================================
 
 Every synchronizer asserts at once and releases on the second rising edge of its clock after
-its input has gone high.
+its input has gone high, except the core ends of the crossings, which release two edges after
+their port end's release (below).
 
 * The port end of a crossing is released first. The core end asserts from the same requests as
   the port end, which are all on ``clk``, and takes the port end's release into its first stage
@@ -696,8 +697,9 @@ its input has gone high.
   registers.
 * The processing core releases on its own. A port whose bit clock is stopped keeps its
   crossing in reset, and the core then receives nothing from it.
-* The clock gates of the lanes, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` are held
-  open while ``rst_core_n`` is low.
+* The clock gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` are
+  held open while ``rst_core_n`` is low. The SRAM chip enables, and with them the macros' clock
+  gates, are cut while it is low.
 * ``u_spi`` has no synchronizer, because ``spi_sck`` runs only during a transfer. ``rst_n``
   alone clears its transfer state (shift register, command, ``spi_miso`` flop and request)
   and parks its edge count at 32, the end of a read, so edges are ignored until a transfer
