@@ -84,9 +84,7 @@ set_max_delay -ignore_clock_latency 8.68 -to $static_outputs
 set_false_path -hold -to $static_outputs
 
 # TEST MODE
-# test_mode selects the reset bypass and the clock muxes and is held by case analysis. It is
-# timed from clk with no setup exception, since synthesis keeps an enable multiplexer in place
-# of a clock gate behind any reset that an untimed input can select. It has no edge to hold
-# against.
+# test_mode selects the reset bypass and the clock muxes and is held by case analysis, so no
+# path starts at it. It still gets an input delay on clk, since synthesis keeps an enable
+# multiplexer in place of a clock gate behind any reset that an untimed input can select.
 set_input_delay -clock clk 0 [get_ports test_mode]
-set_false_path -hold -from [get_ports test_mode]
