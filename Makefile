@@ -150,7 +150,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: place views check-layout check-scan-hops scan-shift xcheck
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-		$(MAKE) sram-table views-readback && exit $$status
+		$(MAKE) sram-table views-readback power-breakdown clock-tree-report clock-skew-trace && exit $$status
 
 # KIT'S EXTRA DRC RULES
 # Sign-off's drc with the kit's extra rules on, which the whole run leaves out as a release of
@@ -376,13 +376,24 @@ doc/sram_table.rst: sram-table
 POWER_TABLE ?= build/signoff/comber_afc/power/instances.tsv
 POWER_DEF ?= $(BUILD)/final/comber_afc.def
 
-.PHONY: power-breakdown clock-tree-report
+.PHONY: power-breakdown clock-tree-report clock-skew-trace
 
 power-breakdown:
 	@mkdir -p $(BUILD)/power_breakdown
 	python3 scripts/power_breakdown.py $(POWER_TABLE) $(POWER_DEF) --csv $(BUILD)/power_breakdown/units.csv \
 		> $(BUILD)/power_breakdown/breakdown.txt
 	@cat $(BUILD)/power_breakdown/breakdown.txt
+
+# Sign-off's clock_skew_ns is the largest spread of arrival over one clock's sinks in any mode and
+# corner; the trace names the mode, corner and sinks that set it.
+SIGNOFF_TIMING ?= build/signoff/comber_afc/timing
+
+clock-skew-trace:
+	@mkdir -p $(BUILD)/power_breakdown
+	python3 scripts/trace_clock_skew.py $(SIGNOFF_TIMING) \
+		--figure $$(python3 -c "import json; print(json.load(open('$(SIGNOFF_TIMING)/../report.json'))['figures']['clock_skew_ns'])") \
+		> $(BUILD)/power_breakdown/clock_skew.txt
+	@tail -1 $(BUILD)/power_breakdown/clock_skew.txt
 
 clock-tree-report:
 	@mkdir -p $(BUILD)/power_breakdown
