@@ -40,10 +40,24 @@ no clock power in a cycle without ``A_MEN``, so the first gate saves little in s
 SRAM branch through it as before (``make clock-tree-report``). rtl-fix-3 had left this gate out
 after a synthesis estimate; the layout showed no loss of slack from it.
 
+Chip enables in reset
+---------------------
+
+The review of release 1.1 (G1 in ``doc/design_review.rst``) found that a held core reset kept
+all eight macros clocked and writing: the sequencer's reset state is the memory clear, whose
+arbitration holds every chip enable high, so the new macro gates never closed. The chip
+enables are now cut while ``rst_core_n`` is low, at the SRAM instances in ``comber_core``. The
+arbitration is unchanged, so after the release the clear writes every word in the same cycles
+as before. On the layout of this RTL (gate-6, the flow at 6 threads and a partial sign-off run)
+the workload drew 4.239 mW, against 4.627 on gate-5. Most of that difference comes from
+synthesis, whose choices moved with the change (197 gates for 4,562 bits against 181 for
+4,483), since the workload holds the core in reset only at its start. The power of a held
+reset was not measured, because sign-off's power runs the workload alone.
+
 Checks
 ------
 
-On the RTL of 312f9e6, the sign-off bench passed (19 of 19, latency 828 and 771 cycles,
+On the RTL of 312f9e6, and again of 66a301f, the sign-off bench passed (19 of 19, latency 828 and 771 cycles,
 ``LATENCY`` 750, block 6,859 cycles, SPI read margin 38). ``make unit-tests`` passed after the
 wrapper harness took the new ``ready`` input; it now checks that the release waits for
 ``ready``, and fails under ``+wrong``. ``make xcheck`` passed on the RTL and the netlist with
