@@ -22,6 +22,8 @@ gate-2    rtl-fix-3, rtl-fix-4 crossing resets, up to 256   4.880   1.057   0.13
 gate-3    gate-2 with a weight on power in synthesis        4.564   0.677   0.136   206/193
 gate-4    gate-2 with rtl-fix-4's SRAM gates                4.877   0.964   0.134   209/617
 gate-5    gate-4 with a weight on power in synthesis        4.627   0.944   0.133   230/205
+gate-6    gate-5 with the chip enables cut in reset (6      4.239   0.996   0.139   --/221
+          threads)
 ========  ================================================  ======  ======  ======  =========
 
 Setup is the worst slack at the slow corner and hold at the fast one, in ns, over both modes.
