@@ -164,7 +164,8 @@ foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
     }
 }
 close $table
-check [expr {[dict size $budgets] == 22}] "[dict size $budgets] ports with an input or output delay, 22 expected"
+# test_mode has an input delay on clk, for synthesis, but no path under case analysis
+check [expr {[dict size $budgets] == 23}] "[dict size $budgets] ports with an input or output delay, 23 expected"
 check [expr {$unconstrained == 1}] "$unconstrained port with no timed path (test_mode, held by case analysis)"
 
 if {$failures} {
