@@ -470,8 +470,9 @@ soft-reset bit at 1, and test mode). It showed four faults.
      - low
      - The plan now says that the macro gates take the late chip enable and that their gating
        checks are timed like any other.
-     - sign-off's slack check (gating checks) on the release build
-     - see ``runs/release-1.1.rst``
+     - sign-off's slack check (gating checks) on release-11
+     - passed: worst gating setup at an SRAM gate +2.180 ns (``u_coef_ram1``, slow), hold
+       +0.896 ns (``u_win_ram``, fast)
    * - G4
      - The gating plan counted eleven unit gates where the RTL has eight, the reset section
        left ``u_sub``'s gate out, the SRAM gates were said to be open in reset, and the
