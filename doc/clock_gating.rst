@@ -24,29 +24,29 @@ adds low, and the scan-flop stage of the layout (``flow/scan_swap.tcl``) joins i
 A register group is given a load condition only where it holds the same value as before in
 every cycle in which anything reads it.
 
-Figures below are from ``make synth`` of the release 1.1 RTL and a count of the synthesized
+Figures below are from the synthesis of release-11, the build of release 1.1, and a count of the synthesized
 netlist's flip-flops whose clock pin is driven by ``clk`` with no gate in between ("free"),
 made with the same script for each column.
 
 =======================  ===========  ===========
 Unit                     Free, 1.0    Free, 1.1
 =======================  ===========  ===========
-``u_seq``                460          99
-``u_inbuf``              361          53
+``u_seq``                460          70
+``u_inbuf``              361          47
 ``u_host_port``          192          26
-``u_regs``               255          22
+``u_regs``               255          15
 ``u_sub``                274          0
 ``u_codec_rx``           38           6
 ``u_link_rx``            38           6
 ``u_reset_ctrl``         10           10
 SRAM wrappers (8)        424          8
-Total                    2,052        230
+Total                    2,052        188
 =======================  ===========  ===========
 
 The 1.0 column counts the release 1.0 netlist, whose seven unit gates already stopped the
 lanes, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` (4,342 flip-flops on ``clk``). Synthesis
-reports 181 gates for 4,483 bits, and the tree's root reaches 74 gates: the eight unit gates,
-the sixteen gates of the SRAM wrappers, and 50 bank gates of the units that have no unit gate.
+reports 197 gates for 4,562 bits, and the tree's root reaches 79 gates: the eight unit gates,
+the sixteen gates of the SRAM wrappers, and 55 bank gates of the units that have no unit gate.
 
 
 What synthesis needs to gate
@@ -116,8 +116,8 @@ Registers                       Bits   Loads in                           Gate
 ==============================  =====  =================================  ===================
 ``pipe`` (all but step, path)   266    an operation issued or in flight   bank, ``pipe_busy``
 ``pipe`` step and path          23     every cycle                        none
-``count``                       10     every phase but ``PH_IDLE``        shared, kept mux
-``load_pipe_index``, ``_part``  10     behind a window load               bank
+``count``                       10     every phase but ``PH_IDLE``        bank
+``load_pipe_index``, ``_part``  10     behind a window load               shared, kept mux
 ``cycle_count``                 16     while busy                         bank
 block state, copy and latency   96     their events                       bank or shared
 registers
@@ -132,9 +132,9 @@ an empty pipeline is the same as shifting it. An empty operation's ``step`` and 
 fields still shift in every cycle. ``count`` holds in ``PH_IDLE``, where nothing reads it, and a
 block start clears it.
 
-Of the 99 free bits, synthesis left some registers that do load under an enable (``count``,
-``copy_word``, ``load_count``) on the free clock with their multiplexers, because it joined them
-into sets too small to pay for a gate.
+Of the 70 free bits, synthesis left some registers that do load under an enable
+(``load_pipe_index``, ``load_pipe_part``, ``load_count``) on the free clock with their
+multiplexers, because it joined them into sets too small to pay for a gate.
 
 The sequencer has no unit gate. Between blocks it serves register accesses to the weights, the
 commit copy, the end of the predictor fit and the next block's start, and an enable that covers
@@ -211,11 +211,11 @@ Reset synchronizers in ``u_reset_ctrl``                    10     45
 Toggle synchronizers and edge detectors of the crossings   33     150
 into ``clk`` and of the register requests
 SRAM wrappers' ``read_pending``                            8      36
-``pipe`` of ``u_seq`` (step, path and seven other bits)    30     135
-Control flags, counts and pointers of ``u_seq``,           149    670
+``pipe`` of ``u_seq`` (step and path)                      23     105
+Control flags, counts and pointers of ``u_seq``,           114    515
 ``u_inbuf``, ``u_host_port`` and ``u_regs`` left with
 their multiplexers
-Total                                                      230    1,035
+Total                                                      188    850
 =========================================================  =====  =======
 
 The receivers' shift registers and bit counts run on their bit clocks, and the SPI shift
@@ -228,7 +228,7 @@ Clock tree
 One tree runs from the ``clk`` pad. The library's ``default_max_fanout`` of 8 applies to every
 output, clock nets and gate outputs included, so the tree builder clusters at most eight sinks
 under a buffer, and a gate that drives more than eight flip-flops gets a tree of its own
-behind it. The root of the tree reaches the 74 gates and the 230 free flip-flops, and the eight
+behind it. The root of the tree reaches the 79 gates and the 188 free flip-flops, and the eight
 SRAM clock pins through their gates, clocked about 0.85 ns ahead of the flip-flops at the slow
 corner for the macros' internal clock delay. ``make clock-tree-report`` lists each level of the
 built tree with its cells and fanout, and the path to each SRAM clock pin; the figures of the

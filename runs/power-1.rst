@@ -57,7 +57,7 @@ What the rest is
 ----------------
 
 Of the 4.24 mW that remain, 2.11 mW are the 311 tree cells ahead of any gate. They run in
-every cycle and carry the clock from the pad to the 74 gates at the root, to the 230
+every cycle and carry the clock from the pad to the 79 gates at the root, to the 188
 flip-flops that take the clock in every cycle, and to the SRAM branch. ``make
 clock-tree-report`` shows the tree of 1.1 with 15 levels and 2,152 cells (1,280 and 14 levels
 in 1.0). Levels 4 to 10 hold 390 cells, 286 buffers and 104 gates, at a mean fanout of 1.1 to
@@ -66,8 +66,8 @@ to keep the flip-flops about 0.85 ns behind the SRAMs and to balance the short b
 small gates against the deep ones behind the unit gates; the tree builder does not report why
 it placed them. The free flip-flops (the reset and toggle
 synchronizers, the crossings' edge detectors, ``read_pending`` and the control flags that
-synthesis left with their multiplexers) cost about 1.0 mW, and the gated flip-flops the
-other 0.4 mW. The pads draw 0.09 mW, the SRAMs 0.04 mW, and leakage is 0.014 mW in all.
+synthesis left with their multiplexers) cost about 0.85 mW at 4.5 uW each, and the gated
+flip-flops the other 0.57 mW. The pads draw 0.09 mW, the SRAMs 0.04 mW, and leakage is 0.014 mW in all.
 
 What would take it lower
 ------------------------
@@ -77,10 +77,10 @@ What would take it lower
   on this delay.
 - Unit gates for ``u_seq``, ``u_inbuf``, ``u_host_port`` and ``u_regs``, with their
   synchronizers and timers on the free clock and the rest behind one gate each. The root
-  would then reach one gate for each of these units instead of their 50 bank gates, and
+  would then reach one gate for each of these units instead of their 53 bank gates, and
   their flip-flops and gates (1.04 mW together) would stop between events. The gating plan
   explains why these enables are not simple.
-- The control flags that synthesis left with a multiplexer (about 150 bits, 0.67 mW by the
+- The control flags that synthesis left with a multiplexer (114 bits, about 0.5 mW by the
   1.0 figure of 4.5 uW) would gate if their load conditions were written as their own
   registers' enables.
 - Lower-drive buffers near the root, where ``buf_16`` cells drive fanouts of 1 to 3 over long
