@@ -8,8 +8,8 @@ gets its core clock, reset and scan on the south side. Ports and registers are s
 ``interface.rst``. These notes give what the teams that bond, supply, clock and test the die
 need from the design as built.
 
-Every figure here comes from route-8, the build of release 1.0 made by ``make signoff`` from a
-clean checkout (``runs/route-8.rst``), unless another run is named. Figures marked as not
+Every figure here comes from release-11, the build of release 1.1 made by ``make signoff``
+from a clean checkout (``runs/release-1.1.rst``), unless another run is named. Figures marked as not
 measured were not measured on any run.
 
 
@@ -17,7 +17,7 @@ Die
 ---
 
 =============================  =================================================================
-item                           route-8
+item                           release-11
 =============================  =================================================================
 die, seal ring included        2,776.32 x 2,302.02 um (6.391 mm2)
 seal ring                      the kit's ring, in the outer 70 um of the die
@@ -56,18 +56,20 @@ The core voltages are those of the corners the design is signed off at, and the 
 those of the kit's pad library at the same corners.
 
 ==========================================  =================================================
-figure                                      route-8 sign-off
+figure                                      release-11 sign-off
 ==========================================  =================================================
-static IR drop, VDD                         0.176% (2.11 mV), limit 3% (36 mV)
-static IR drop, VSS                         0.144% (1.73 mV)
-power, testbench workload, typical corner   16.51 mW, of which 6.14 mW in the clock tree
+static IR drop, worst rail                  0.071% (0.854 mV), limit 3% (36 mV)
+power, testbench workload, typical corner   4.24 mW, of which 2.49 mW in the clock network
 ==========================================  =================================================
 
 Sign-off feeds the grid at the supply pads for the IR-drop check. The power figure is the whole
-die at 1.2 V and 25 C with the activity of the bench's workload run, about 14 mA from VDD. It
+die at 1.2 V and 25 C with the activity of the bench's workload run, about 3.5 mA from VDD. It
 was not split by supply, and the current drawn from IOVDD into the 10 pF board loads was not
 measured. The plan estimates 49 mA from VDD for the SRAMs alone during the memory clear, when
-all eight write every cycle for 512 core cycles.
+all eight write every cycle for 512 core cycles. Clock gates stop every unit and register group
+while it holds (``clock_gating.rst``), so the current follows the block's work: the core works
+6,859 of every 57,600 cycles. The SRAMs take no clock while the core is held in reset. The
+current of a core held in reset was not measured.
 
 
 Power-up and reset
@@ -131,8 +133,12 @@ that gives a 0.40 ns transition at the slow corner in sign-off's path report.
 
 The bit clocks are timed at 4.096 MHz only. The testbench also runs them four times as fast,
 where the port budgets below no longer fit a bit period and only the function is checked. The
-``clk`` tree has 2.376 ns of insertion delay from the pad and 0.181 ns of skew at the slow
-corner, counting the SRAMs' internal clock delay, which is an estimate (``make check-layout``).
+``clk`` tree has 2.567 ns of insertion delay from the pad and 0.232 ns of skew at the slow
+corner, over every flip-flop and SRAM clock pin behind its gate, counting the SRAMs' internal
+clock delay, which is an estimate (``make check-layout``). The tree reaches the SRAMs through
+their clock gates about 0.85 ns ahead of the flip-flops. Sign-off's ``clock_skew_ns`` of
+0.691 ns is the spread in scan shift, where ``clk`` also reaches the bit-clock flip-flops and
+the lockup latches (``make clock-skew-trace``).
 
 
 Port timing
@@ -146,18 +152,18 @@ three corners, and over the ports of the row.
 ports                               clock edge           budget  setup slack  hold slack
                                                          (ns)    (ns)         (ns)
 ==================================  ===================  ======  ===========  ==========
-``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  128.902      0.470
-``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  117.527      0.375
-``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   140.497      0.479
-``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  137.561      2.494
-``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   3.926        24.697
-``spi_miso``                        ``spi_sck`` rise     25 out  17.721       2.146
-``scan_in[3:0]``, shift             ``clk`` rise         16 in   21.174       0.206
-``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.443       2.701
+``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  129.115      0.280
+``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  117.040      0.357
+``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   140.259      0.483
+``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  137.726      2.503
+``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   4.058        24.699
+``spi_miso``                        ``spi_sck`` rise     25 out  17.692       2.170
+``scan_in[3:0]``, shift             ``clk`` rise         16 in   20.409       0.221
+``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.857       2.821
 ==================================  ===================  ======  ===========  ==========
 
 Sign-off's endpoint table holds no hold path from ``spi_mosi``, for which the timing models
-read at least 24.430 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
+read at least 24.426 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
 budget before the far end's sampling edge and holds until after it. ``rst_n``, ``scan_en``,
 ``scan_in`` in the functional mode and ``irq`` have no board budget. Each is bounded to one core
 period inside the die, and ``irq`` is a level. The functional inputs are held still in shift and
@@ -168,7 +174,7 @@ Test
 ----
 
 ==========================  ===================================================================
-item                        route-8
+item                        release-11
 ==========================  ===================================================================
 scan shift                  ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` held high, 25 MHz on
                             ``clk``
@@ -236,27 +242,31 @@ antenna diodes.
   seal ring on the outline, the fill layers and no empty cell,
 * the netlist against the RTL in the equivalence check.
 
-On route-8 the models agree with sign-off within 0.244 ns at every budgeted port, against
-slacks of 0.37 to 145 ns. The largest differences are on the TDM inputs at the slow corner, and
-the models are the more pessimistic there. On route-6 we traced them to the layout tool's timer
-and its Liberty revision, which read the final database more pessimistically than sign-off
-does (``runs/extraction-1.rst``): a slow model written from sign-off's own parasitics read
-exactly as that timer's flat timing of the database and still 0.27 ns below sign-off. Ports
-bounded by a one-period ``set_max_delay`` that leaves out clock latency (``rst_n``,
-``scan_en``, ``scan_in`` and ``scan_out`` in the functional mode, ``irq``) cannot be judged
-from the models, because a model folds the die's own clock tree into its arcs. Their slack
-reads 0.4 to 2.2 ns from sign-off's and is reported but not judged.
+On release-11 the models agree with sign-off within 0.281 ns at most budgeted ports, against
+slacks of 0.28 to 145 ns, but seven figures lie further below sign-off's: the setup of
+``codec_sdin`` and ``host_sdin`` at every corner (by up to 1.167 ns, ``host_sdin`` at the slow
+corner) and the hold of ``link_fsync`` at the slow corner (0.749 against 1.220 ns). Every one
+of them is on the safe side, and the read-back fails on them. The layout tool's timer, which
+writes the models, ends ``codec_sdin``'s worst setup path at ``u_codec_rx/hold_slot1[0]``, a
+register behind a clock gate, 0.74 ns below sign-off's worst for that port. On route-8 (1.0,
+without gates in the port domains) the models agreed within 0.244 ns. The cause was not traced
+further, and the item stands in ``signoff/pending``. Ports bounded by a one-period
+``set_max_delay`` that leaves out clock latency (``rst_n``, ``scan_en``, ``scan_in`` and
+``scan_out`` in the functional mode, ``irq``) cannot be judged from the models, because a model
+folds the die's own clock tree into its arcs, and are reported but not judged.
 
 
 Open and estimated
 ------------------
 
-* The design is signed off on route-8 (SIGNOFF PASS). The kit's extra DRC rules ran on it in a
-  separate drc run and passed (``runs/drc-extra-1.rst``). Sign-off does not look inside the
+* The design is signed off on release-11 (SIGNOFF PASS). The kit's extra DRC rules run on it
+  in a drc run of their own (``runs/release-1.1.rst``). Sign-off does not look inside the
   kit's SRAMs, pads and bond pads.
+* The timing models read seven port figures below sign-off's (see Hand-off views), on the
+  safe side; the cause is not traced.
 * Scan is checked for shift only. There are no capture patterns and no fault coverage.
-* The power figure is for the testbench's workload at the typical corner only, and the
-  current into the board loads from IOVDD was not measured.
+* The power figure is for the testbench's workload at the typical corner only. The current
+  into the board loads from IOVDD, and that of a core held in reset, were not measured.
 * No supply sequence has been specified or checked.
 * The bit clocks are timed at 4.096 MHz, and the budgets hold at that rate only.
 * The SRAMs' internal clock delay (0.85, 0.52 and 0.34 ns) is taken from their address hold
