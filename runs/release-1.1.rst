@@ -90,8 +90,10 @@ The kit's extra DRC rules, which a release of this size leaves out, run on the b
 a drc run of their own (``make drc-extra``), started with the release run; its result is
 recorded below when it ends.
 
-Continuous integration ran ``.ci/run`` (``make ci``) on a clean clone of c495401 with an empty
-``HOME`` and ``THREADS=4``: 6 passed, 0 failed, in 16 minutes.
+Continuous integration ran ``.ci/run`` (``make ci``) on a clean clone with an empty ``HOME``:
+on c495401 with ``THREADS=4``, 6 passed and 0 failed in 16 minutes, and on 3ecf116 (the
+release commit with these documents) at the default 8 threads, 6 passed and 0 failed in 9
+minutes.
 
 Not covered: scan capture patterns and fault coverage, 336 multiplier compare points of the rtl
 check that rest on random cycles, the SRAMs' internal clock delay, which is an estimate, the
