@@ -259,8 +259,8 @@ folds the die's own clock tree into its arcs, and are reported but not judged.
 Open and estimated
 ------------------
 
-* The design is signed off on release-11 (SIGNOFF PASS). The kit's extra DRC rules run on it
-  in a drc run of their own (``runs/release-1.1.rst``). Sign-off does not look inside the
+* The design is signed off on release-11 (SIGNOFF PASS). The kit's extra DRC rules ran on it
+  in a drc run of their own and passed (``runs/release-1.1.rst``). Sign-off does not look inside the
   kit's SRAMs, pads and bond pads.
 * The timing models read seven port figures below sign-off's (see Hand-off views), on the
   safe side; the cause is not traced.

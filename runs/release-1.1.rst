@@ -35,7 +35,8 @@ When the post-sign-off steps ran again, we passed ``THREADS=4`` to make. The sta
 layout tool's command line with its thread count, so every layout stage ran again at four
 threads into the same folder, while the release run below was reading it. The rebuilt
 database, final DEF and synthesized netlist are byte for byte those of the eight-thread build
-(their hashes equal those that sign-off recorded); the GDS differs in bytes. The SRAM table
+(their hashes equal those that sign-off recorded); the GDS differs in bytes but not in
+geometry (below). The SRAM table
 had been made before the rebuild, from the eight-thread database and sign-off's extraction.
 The power breakdown, the tree report and the skew trace read the final DEF and sign-off's
 tables, which are the same.
@@ -86,9 +87,17 @@ SRAM gates, gating setup, slow     +2.180 ns             positive (``u_coef_ram1
 SRAM gates, gating hold, fast      +0.896 ns             positive (``u_win_ram``)
 =================================  ====================  ===================================
 
-The kit's extra DRC rules, which a release of this size leaves out, run on the build's GDS in
-a drc run of their own (``make drc-extra``), started with the release run; its result is
-recorded below when it ends.
+The kit's extra DRC rules, which a release of this size leaves out, ran in a drc run of their
+own (``make drc-extra``, started with the release run) and passed in 58 minutes::
+
+    PASS  drc          3 of 3 items passed, 3487 s
+            note: not counted: 658 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+That run copied the GDS at its start, before the four-thread rebuild replaced it, while the
+release run copied the rebuilt one. KLayout's layout comparison, run by hand on the three
+copies that sign-off checked (the whole run's, the release run's and the extra rules'), found
+their geometry identical; a GDS of other content, compared the same way, was reported
+different.
 
 Continuous integration ran ``.ci/run`` (``make ci``) on a clean clone with an empty ``HOME``:
 on c495401 with ``THREADS=4``, 6 passed and 0 failed in 16 minutes, and on 3ecf116 (the
