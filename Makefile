@@ -3,6 +3,7 @@ include tools/xcheck.mk
 include tools/scan.mk
 include tools/unit.mk
 include tools/views.mk
+include tools/gate.mk
 
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
@@ -400,6 +401,28 @@ clock-tree-report:
 	TREE_DEF=$(POWER_DEF) openroad -no_splash -exit scripts/clock_tree_report.tcl > $(BUILD)/power_breakdown/tree.log 2>&1 \
 		|| { grep -E '^(FAIL|Error)' $(BUILD)/power_breakdown/tree.log; exit 1; }
 	@grep -v -E '^\[(INFO|WARNING)' $(BUILD)/power_breakdown/tree.log
+
+# HELD RESET POWER
+# Power at the typical corner from the activity of the held-reset run, on the final database
+# with sign-off's typical extraction, split by report group and by cell class. ACTIVITY_POWER_FILE
+# can also name sign-off's own activity file, to compare the script with sign-off's figure.
+ACTIVITY_POWER_DB ?= $(BUILD)/final/comber_afc.odb
+ACTIVITY_POWER_SPEF ?= $(SIGNOFF_PARASITICS)/$(signoff_corner_typical).spef
+ACTIVITY_POWER_FILE ?= $(HELD_RESET_OUT)/netlist/held_reset.saif
+ACTIVITY_POWER_OUT ?= $(HELD_RESET_OUT)/power
+
+.PHONY: held-reset-power
+
+held-reset-power:
+	@mkdir -p $(ACTIVITY_POWER_OUT)
+	POWER_DB=$(ACTIVITY_POWER_DB) POWER_SPEF=$(ACTIVITY_POWER_SPEF) POWER_ACTIVITY=$(ACTIVITY_POWER_FILE) \
+		POWER_FOLDER=$(ACTIVITY_POWER_OUT) $(call lay_out,scripts/activity_power.tcl,$(ACTIVITY_POWER_OUT)/power.log) \
+		|| { grep -E '^(FAIL|Error|\[ERROR)' $(ACTIVITY_POWER_OUT)/power.log || tail -5 $(ACTIVITY_POWER_OUT)/power.log; exit 1; }
+	@grep -E '^(ACTIVITY|CLOCK|ANNOTATED)' $(ACTIVITY_POWER_OUT)/power.log
+	@cat $(ACTIVITY_POWER_OUT)/report_power.txt
+	python3 scripts/power_breakdown.py $(ACTIVITY_POWER_OUT)/instances.tsv $(POWER_DEF) \
+		--csv $(ACTIVITY_POWER_OUT)/units.csv > $(ACTIVITY_POWER_OUT)/breakdown.txt
+	@cat $(ACTIVITY_POWER_OUT)/breakdown.txt
 
 # PAD LIST AND BOND DIAGRAM
 # The pad list with the bond pad positions, and the bond diagram it shows, for chip integration.
