@@ -453,8 +453,10 @@ soft-reset bit at 1, and test mode). It showed four faults.
      - medium
      - The chip enables are cut while ``rst_core_n`` is low. The clear's arbitration is
        unchanged, so after the release it writes every word in the same cycles.
-     - the bench's reset runs (figures unchanged); no power run of a held reset
-     - passed on the RTL; the held-reset power was not measured
+     - the bench's reset runs (figures unchanged); ``make held-reset`` on the final netlist
+       (``runs/held-reset-1.rst``) and its power (``runs/power-2.rst``)
+     - passed on the RTL and on the release 1.1 netlist; a held reset draws 11.18 mW,
+       because the unit gates stay open in reset
    * - G2
      - The SPI and register harness left the reset synchronizer's new ``ready`` input open, so
        the register domain's reset was unknown after every release, and the harness passed.

@@ -68,8 +68,10 @@ was not split by supply, and the current drawn from IOVDD into the 10 pF board l
 measured. The plan estimates 49 mA from VDD for the SRAMs alone during the memory clear, when
 all eight write every cycle for 512 core cycles. Clock gates stop every unit and register group
 while it holds (``clock_gating.rst``), so the current follows the block's work: the core works
-6,859 of every 57,600 cycles. The SRAMs take no clock while the core is held in reset. The
-current of a core held in reset was not measured.
+6,859 of every 57,600 cycles. The SRAMs take no clock while the core is held in reset, but the
+unit gates of the lanes and their neighbours stay open then. A core held by ``rst_n`` with the
+serial ports running draws 11.18 mW at the typical corner, about 9.3 mA from VDD and more than
+at the workload (``runs/power-2.rst``).
 
 
 Power-up and reset
@@ -265,8 +267,8 @@ Open and estimated
 * The timing models read seven port figures below sign-off's (see Hand-off views), on the
   safe side; the cause is not traced.
 * Scan is checked for shift only. There are no capture patterns and no fault coverage.
-* The power figure is for the testbench's workload at the typical corner only. The current
-  into the board loads from IOVDD, and that of a core held in reset, were not measured.
+* The power figures are for the testbench's workload and for a core held by ``rst_n``, at the
+  typical corner only. The current into the board loads from IOVDD was not measured.
 * No supply sequence has been specified or checked.
 * The bit clocks are timed at 4.096 MHz, and the budgets hold at that rate only.
 * The SRAMs' internal clock delay (0.85, 0.52 and 0.34 ns) is taken from their address hold
