@@ -60,13 +60,13 @@ module held_reset_tb;
   );
 
   // CHECK WINDOW
-  // The SRAM pin watchers read these two through their upward names.
+  // The SRAM pin watchers read checking and count themselves in watchers by upward names. The
+  // count is set at its declaration, since an initial block could clear it after they counted.
   logic checking;
-  int   watchers;
+  int   watchers = 0;
 
   initial begin
     checking = 1'b0;
-    watchers = 0;
     #(CHECK_FROM_NS);
     checking = 1'b1;
   end
