@@ -267,12 +267,12 @@ $(MODE_VIEWS): $(VIEW_FOLDER)/comber_afc_%.sdc: constraints/%.sdc
 # VIEW READ-BACK
 # Each view is read by another tool than the one that wrote it: the abstract and the timing
 # models by OpenROAD with the functional constraints, the GDS by KLayout and the netlist by the
-# equivalence check against the RTL. The port timing of the models is then compared with
-# sign-off's flat timing of the same layout, so sign-off must have run on it.
+# equivalence check against the RTL. The port timing of the models is then compared with flat
+# timing of the same layout on sign-off's parasitics and Liberty, so sign-off must have run on it.
 READBACK := $(BUILD)/views_readback
 SIGNOFF_OUT ?= build/signoff/comber_afc
 
-.PHONY: views-readback readback-timing readback-compare readback-gds readback-netlist
+.PHONY: views-readback readback-timing readback-flat readback-compare readback-gds readback-netlist
 
 views-readback: readback-gds readback-timing readback-compare readback-netlist
 
@@ -285,8 +285,21 @@ readback-timing: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(MODE_VIEWS)
 		tail -1 $(READBACK)/func_$$corner.log; \
 	done
 
-readback-compare: readback-timing
-	python3 scripts/compare_port_timing.py --readback $(READBACK) --signoff $(SIGNOFF_OUT) \
+# Sign-off's endpoint table keeps one path for each endpoint, which hides a port whose first
+# register has a worse path from elsewhere, so each port's worst path is searched on its own.
+readback-flat: $(BUILD)/final/comber_afc.gds
+	@mkdir -p $(READBACK)/flat
+	for pair in $(foreach corner,$(VIEW_CORNERS),$(corner):$(signoff_corner_$(corner))); do \
+		corner=$${pair%%:*}; \
+		FLAT_CORNER=$$corner FLAT_DEF=$(BUILD)/final/comber_afc.def FLAT_SPEF=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef \
+			FLAT_OUT=$(READBACK)/flat/func_$$corner.tsv \
+			openroad -no_splash -threads 1 -exit scripts/flat_port_timing.tcl > $(READBACK)/flat/func_$$corner.log 2>&1 \
+		|| { grep -E '^Error' $(READBACK)/flat/func_$$corner.log || tail -5 $(READBACK)/flat/func_$$corner.log; exit 1; }; \
+		tail -1 $(READBACK)/flat/func_$$corner.log; \
+	done
+
+readback-compare: readback-timing readback-flat
+	python3 scripts/compare_port_timing.py --readback $(READBACK) --signoff $(SIGNOFF_OUT) --flat $(READBACK)/flat \
 		--def $(BUILD)/final/comber_afc.def --limits signoff/comber_afc.limits.toml > $(READBACK)/compare.log 2>&1 \
 		|| { grep -E 'FAIL|DISAGREES' $(READBACK)/compare.log; exit 1; }
 	@tail -1 $(READBACK)/compare.log
