@@ -150,7 +150,26 @@ SIGNOFF_FLAGS ?=
 
 signoff: place views check-layout check-scan-hops scan-shift xcheck
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-		$(MAKE) sram-table views-readback power-breakdown clock-tree-report clock-skew-trace && exit $$status
+		$(MAKE) --no-print-directory signoff-closing; closing=$$?; \
+		if [ $$status -eq 0 ]; then echo "pass  signoff run"; else echo "FAIL  signoff run (exit $$status)"; fi; \
+		[ $$status -eq 0 ] && [ $$closing -eq 0 ]
+
+# CLOSING STEPS
+# The steps that read the output of the whole sign-off run. Each runs in a make of its own, so
+# that one failure does not skip the rest, and the target fails if any of them failed.
+CLOSING_STEPS := sram-table views-readback power-breakdown clock-tree-report clock-skew-trace
+
+signoff-closing:
+	@results=; failed=0; \
+	for step in $(CLOSING_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			results="$$results  pass  $$step\n"; \
+		else \
+			results="$$results  FAIL  $$step\n"; failed=1; \
+		fi; \
+	done; \
+	printf 'closing steps:\n%b' "$$results"; \
+	exit $$failed
 
 # KIT'S EXTRA DRC RULES
 # Sign-off's drc with the kit's extra rules on, which the whole run leaves out as a release of
@@ -186,7 +205,7 @@ xcheck-netlist: $(NETLIST)
 ci:
 	scripts/ci.sh check-cases signoff-function ci-flow equiv signoff-early xcheck
 
-.PHONY: drc-extra equiv signoff signoff-function signoff-early check-cases xcheck xcheck-rtl xcheck-netlist ci
+.PHONY: drc-extra equiv signoff signoff-closing signoff-function signoff-early check-cases xcheck xcheck-rtl xcheck-netlist ci
 
 # CLOCK TREE AND ROUTING STAGES
 # From the clock tree on, each stage times the slow and fast corners together.
