@@ -236,24 +236,21 @@ antenna diodes.
 * the abstract and each model in OpenROAD, with a board netlist that instantiates the die and
   the functional constraints, checking the outline, the 28 signal pins on their bond pads and
   the supplies, that LEF and Liberty agree, and the slack of each port against its budget,
-* the port slacks of the models against sign-off's flat timing of the same layout, read from
-  the sign-off run's folder (``SIGNOFF_OUT``, by default ``build/signoff/comber_afc``),
+* the port slacks of the models against flat timing of the same layout, searched port by port
+  in OpenROAD with the parasitics and Liberty of the sign-off run (``SIGNOFF_OUT``, by default
+  ``build/signoff/comber_afc``), once these figures have been checked against sign-off's own,
 * the GDS in KLayout: the one top cell ``comber_afc``, its outline against the DEF's die, the
   seal ring on the outline, the fill layers and no empty cell,
 * the netlist against the RTL in the equivalence check.
 
-On release-11 the models agree with sign-off within 0.281 ns at most budgeted ports, against
-slacks of 0.28 to 145 ns, but seven figures lie further below sign-off's: the setup of
-``codec_sdin`` and ``host_sdin`` at every corner (by up to 1.167 ns, ``host_sdin`` at the slow
-corner) and the hold of ``link_fsync`` at the slow corner (0.749 against 1.220 ns). Every one
-of them is on the safe side, and the read-back fails on them. The layout tool's timer, which
-writes the models, ends ``codec_sdin``'s worst setup path at ``u_codec_rx/hold_slot1[0]``, a
-register behind a clock gate, 0.74 ns below sign-off's worst for that port. On route-8 (1.0,
-without gates in the port domains) the models agreed within 0.244 ns. The cause was not traced
-further, and the item stands in ``signoff/pending``. Ports bounded by a one-period
-``set_max_delay`` that leaves out clock latency (``rst_n``, ``scan_en``, ``scan_in`` and
-``scan_out`` in the functional mode, ``irq``) cannot be judged from the models, because a model
-folds the die's own clock tree into its arcs, and are reported but not judged.
+On release-11 the models agree with that flat timing within 0.131 ns at every budgeted port
+and corner, against slacks of 0.28 to 145 ns (``runs/views-2.rst``). Sign-off's own endpoint
+table keeps one path for each endpoint, so it does not show the worst paths of ``codec_sdin``,
+``host_sdin`` and ``link_fsync``, whose end registers have worse paths from elsewhere. Read
+against that table, seven figures of release 1.1 seemed up to 1.167 ns too low. Ports bounded
+by a one-period ``set_max_delay`` that leaves out clock latency (``rst_n``, ``scan_en``,
+``scan_in`` and ``scan_out`` in the functional mode, ``irq``) cannot be judged from the models,
+because a model folds the die's own clock tree into its arcs, and are reported but not judged.
 
 
 Open and estimated
@@ -262,8 +259,6 @@ Open and estimated
 * The design is signed off on release-11 (SIGNOFF PASS). The kit's extra DRC rules ran on it
   in a drc run of their own and passed (``runs/release-1.1.rst``). Sign-off does not look inside the
   kit's SRAMs, pads and bond pads.
-* The timing models read seven port figures below sign-off's (see Hand-off views), on the
-  safe side; the cause is not traced.
 * Scan is checked for shift only. There are no capture patterns and no fault coverage.
 * The power figure is for the testbench's workload at the typical corner only. The current
   into the board loads from IOVDD, and that of a core held in reset, were not measured.
