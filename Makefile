@@ -151,7 +151,26 @@ SIGNOFF_FLAGS ?=
 
 signoff: place views check-layout check-scan-hops scan-shift xcheck
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-		$(MAKE) sram-table views-readback power-breakdown clock-tree-report clock-skew-trace && exit $$status
+		$(MAKE) --no-print-directory signoff-closing; closing=$$?; \
+		if [ $$status -eq 0 ]; then echo "pass  signoff run"; else echo "FAIL  signoff run (exit $$status)"; fi; \
+		[ $$status -eq 0 ] && [ $$closing -eq 0 ]
+
+# CLOSING STEPS
+# The steps that read the output of the whole sign-off run. Each runs in a make of its own, so
+# that one failure does not skip the rest, and the target fails if any of them failed.
+CLOSING_STEPS := sram-table views-readback power-breakdown clock-tree-report clock-skew-trace
+
+signoff-closing:
+	@results=; failed=0; \
+	for step in $(CLOSING_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			results="$$results  pass  $$step\n"; \
+		else \
+			results="$$results  FAIL  $$step\n"; failed=1; \
+		fi; \
+	done; \
+	printf 'closing steps:\n%b' "$$results"; \
+	exit $$failed
 
 # KIT'S EXTRA DRC RULES
 # Sign-off's drc with the kit's extra rules on, which the whole run leaves out as a release of
@@ -187,7 +206,7 @@ xcheck-netlist: $(NETLIST)
 ci:
 	scripts/ci.sh check-cases signoff-function ci-flow equiv signoff-early xcheck
 
-.PHONY: drc-extra equiv signoff signoff-function signoff-early check-cases xcheck xcheck-rtl xcheck-netlist ci
+.PHONY: drc-extra equiv signoff signoff-closing signoff-function signoff-early check-cases xcheck xcheck-rtl xcheck-netlist ci
 
 # CLOCK TREE AND ROUTING STAGES
 # From the clock tree on, each stage times the slow and fast corners together.
@@ -268,12 +287,12 @@ $(MODE_VIEWS): $(VIEW_FOLDER)/comber_afc_%.sdc: constraints/%.sdc
 # VIEW READ-BACK
 # Each view is read by another tool than the one that wrote it: the abstract and the timing
 # models by OpenROAD with the functional constraints, the GDS by KLayout and the netlist by the
-# equivalence check against the RTL. The port timing of the models is then compared with
-# sign-off's flat timing of the same layout, so sign-off must have run on it.
+# equivalence check against the RTL. The port timing of the models is then compared with flat
+# timing of the same layout on sign-off's parasitics and Liberty, so sign-off must have run on it.
 READBACK := $(BUILD)/views_readback
 SIGNOFF_OUT ?= build/signoff/comber_afc
 
-.PHONY: views-readback readback-timing readback-compare readback-gds readback-netlist
+.PHONY: views-readback readback-timing readback-flat readback-compare readback-gds readback-netlist
 
 views-readback: readback-gds readback-timing readback-compare readback-netlist
 
@@ -286,8 +305,21 @@ readback-timing: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(MODE_VIEWS)
 		tail -1 $(READBACK)/func_$$corner.log; \
 	done
 
-readback-compare: readback-timing
-	python3 scripts/compare_port_timing.py --readback $(READBACK) --signoff $(SIGNOFF_OUT) \
+# Sign-off's endpoint table keeps one path for each endpoint, which hides a port whose first
+# register has a worse path from elsewhere, so each port's worst path is searched on its own.
+readback-flat: $(BUILD)/final/comber_afc.gds
+	@mkdir -p $(READBACK)/flat
+	for pair in $(foreach corner,$(VIEW_CORNERS),$(corner):$(signoff_corner_$(corner))); do \
+		corner=$${pair%%:*}; \
+		FLAT_CORNER=$$corner FLAT_DEF=$(BUILD)/final/comber_afc.def FLAT_SPEF=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef \
+			FLAT_OUT=$(READBACK)/flat/func_$$corner.tsv \
+			openroad -no_splash -threads 1 -exit scripts/flat_port_timing.tcl > $(READBACK)/flat/func_$$corner.log 2>&1 \
+		|| { grep -E '^Error' $(READBACK)/flat/func_$$corner.log || tail -5 $(READBACK)/flat/func_$$corner.log; exit 1; }; \
+		tail -1 $(READBACK)/flat/func_$$corner.log; \
+	done
+
+readback-compare: readback-timing readback-flat
+	python3 scripts/compare_port_timing.py --readback $(READBACK) --signoff $(SIGNOFF_OUT) --flat $(READBACK)/flat \
 		--def $(BUILD)/final/comber_afc.def --limits signoff/comber_afc.limits.toml > $(READBACK)/compare.log 2>&1 \
 		|| { grep -E 'FAIL|DISAGREES' $(READBACK)/compare.log; exit 1; }
 	@tail -1 $(READBACK)/compare.log
