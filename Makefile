@@ -142,14 +142,15 @@ SIGNOFF_CORES ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Every stage to the GDS and the views, our own checks of the layout, the scan chains, the SRAM
-# table and the reset, then every check of the sign-off command in one run.
+# Every stage to the GDS and the views, our own checks of the layout, the scan chains, the SRAMs
+# in a held reset, the SRAM table and the reset, then every check of the sign-off command in one
+# run.
 # The SRAM table reads the parasitics that this run extracts, and the read-back of the views
 # compares their port timing with its figures, so both come last.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: place views check-layout check-scan-hops scan-shift xcheck
+signoff: place views check-layout check-scan-hops scan-shift held-reset xcheck
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) --no-print-directory signoff-closing; closing=$$?; \
 		if [ $$status -eq 0 ]; then echo "pass  signoff run"; else echo "FAIL  signoff run (exit $$status)"; fi; \
@@ -158,7 +159,7 @@ signoff: place views check-layout check-scan-hops scan-shift xcheck
 # CLOSING STEPS
 # The steps that read the output of the whole sign-off run. Each runs in a make of its own, so
 # that one failure does not skip the rest, and the target fails if any of them failed.
-CLOSING_STEPS := sram-table views-readback power-breakdown clock-tree-report clock-skew-trace
+CLOSING_STEPS := sram-table views-readback power-breakdown clock-tree-report clock-skew-trace held-reset-power
 
 signoff-closing:
 	@results=; failed=0; \
