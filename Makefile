@@ -117,11 +117,46 @@ doc/figures/congestion_%.png: $(CONGESTION_BUILD)/global_route/global_route.def 
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/congestion_picture.tcl > $(BUILD)/pictures/congestion_$*.log 2>&1
 	@grep 'overflow markers' $(BUILD)/pictures/congestion_$*.log
 
-# The small picture of the routed design, committed with this rule.
-doc/figures/routed.png: $(BUILD)/final/comber_afc.gds flow/picture.tcl
+# LAYOUT PICTURES
+# The placement by unit, the clk tree and the routed signal wires of the final DEF, and the small
+# routed picture that the README shows, all committed with these rules. The pictures of another
+# build take PICTURE_BUILD=FOLDER, a folder that holds final/comber_afc.def, and PICTURE_RUN
+# names the run in each picture. The final DEF is written with the GDS.
+PICTURE_BUILD ?= $(BUILD)
+PICTURE_RUN ?= $(PICTURE_BUILD)
+PICTURE_DEF = $(PICTURE_BUILD)/final/comber_afc.def
+LAYOUT_FIGURES := doc/figures/placement_units.png doc/figures/clock_tree.png doc/figures/routed_wires.png \
+	doc/figures/routed.png
+
+# $(call draw_layout,SCRIPT,LOG,EXTRA)
+draw_layout = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(1) -rd def=$(PICTURE_DEF) -rd output=$@ \
+	-rd run=$(PICTURE_RUN) $(3) > $(2) 2>&1 || { grep -E '^(FAIL|ERROR)' $(2) || tail -3 $(2); exit 1; }
+
+.PHONY: layout-pictures
+
+layout-pictures: $(LAYOUT_FIGURES)
+
+$(BUILD)/final/comber_afc.def: $(BUILD)/final/comber_afc.gds ;
+
+doc/figures/placement_units.png: $(PICTURE_DEF) scripts/picture_units.py scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
-	PICTURE_DEF=$(BUILD)/final/comber_afc.def PICTURE_PNG=$@ PICTURE_RESOLUTION=6 QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/readme_routed.log 2>&1
+	$(call draw_layout,scripts/picture_units.py,$(BUILD)/pictures/placement_units.log)
+	@tail -1 $(BUILD)/pictures/placement_units.log
+
+doc/figures/clock_tree.png: $(PICTURE_DEF) scripts/picture_clock.py scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	$(call draw_layout,scripts/picture_clock.py,$(BUILD)/pictures/clock_tree.log)
+	@tail -1 $(BUILD)/pictures/clock_tree.log
+
+doc/figures/routed_wires.png: $(PICTURE_DEF) scripts/picture_routing.py scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	$(call draw_layout,scripts/picture_routing.py,$(BUILD)/pictures/routed_wires.log)
+	@tail -1 $(BUILD)/pictures/routed_wires.log
+
+doc/figures/routed.png: $(PICTURE_DEF) scripts/picture_routing.py scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	$(call draw_layout,scripts/picture_routing.py,$(BUILD)/pictures/readme_routed.log,-rd scale=0.165)
+	@tail -1 $(BUILD)/pictures/readme_routed.log
 
 clean-flow:
 	rm -rf $(BUILD)
