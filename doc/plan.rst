@@ -516,6 +516,34 @@ after the reset changes (place-12). The first routed run (route-2, in ``runs/``)
 and hold at sign-off's extraction; it placed at a target density of 0.50, since at 0.60 the
 cells crowded the centre band and global routing overflowed.
 
+The picture below shows the final placement of release-11 coloured by unit. Synthesis keeps
+the hierarchy only in the names of registers, clock gates and RTL nets, which cover 9,671 of
+the 59,023 standard cells. Every other cell takes the unit of its nearest named neighbours in
+the netlist, so the edges between units are approximate and the counts differ from those of
+the units synthesized alone (`Cell count`_). 475 cells reach no named cell through nets of 24
+pins or fewer and are drawn grey.
+
+.. figure:: figures/placement_units.png
+   :width: 100%
+   :alt: final placement of release-11 with every standard cell coloured by its unit and the eight SRAMs named
+
+   Placement by unit, release-11, final DEF (``make doc/figures/placement_units.png``).
+
+The lanes take the east half of the core. Lane 0 lies between the north stacks, lane 1 in the
+east of the centre band below ``u_spec_ram1``, and lane 2 above ``u_aux_ram``. ``u_xform`` holds
+the middle of the centre band between them, and ``u_pem``, ``u_inbuf`` and ``u_regs`` gather
+beside ``u_win_ram`` on the west side. Placement has no fences apart from the SPI region, and
+it did not follow the plan everywhere:
+
+* The host port lies in the south band west of the die centre. None of its 317 named cells
+  stands east of x = 1,750 um, and their mean position is x = 1,012 um, about 1.6 mm from the
+  host pads on the east edge.
+* The beamformer sits in the centre band west of ``u_xform`` (mean x = 1,096 um), not on
+  the east side.
+
+Sign-off passed release-11 with both placed there, port budgets included, and the released
+layout stays as it is.
+
 The SRAMs block Metal1 to Metal4. Signals route on Metal1 to Metal5.
 
 Global routing
@@ -553,6 +581,32 @@ found, both outside the router's settings (groute-5 to groute-15 in ``runs/``):
 With both mended, one or two tracks were left at the corners of the spectrum banks. The
 blockages beyond the halo corners and the Metal1 figure in the halos took those away, and
 global routing now ends without overflow.
+
+Routed wires
+~~~~~~~~~~~~
+
+Detailed routing of release-11 laid 4.34 m of signal and clock wire, which agrees with the
+wire length of sign-off's report (4,337,889 um). Metal3 carries the most:
+
+=======  ===========
+layer    length (mm)
+=======  ===========
+Metal1   136
+Metal2   960
+Metal3   1,391
+Metal4   1,032
+Metal5   819
+=======  ===========
+
+The picture leaves out the power grid, the rails and the vias. Below Metal5 only the pin
+connections enter the SRAMs (0.2 mm of Metal2), while 10.3 mm of Metal5 crosses them. The
+inset shows single wires at their width.
+
+.. figure:: figures/routed_wires.png
+   :width: 100%
+   :alt: routed signal wires of release-11 coloured by layer, with the pads and the eight SRAMs named
+
+   Routed signal wires by layer, release-11, final DEF (``make doc/figures/routed_wires.png``).
 
 Pad ring
 ~~~~~~~~
@@ -633,6 +687,21 @@ The insertion delay is at most 3.5 ns from the pad. The skew is at most 0.6 ns o
 flip-flop and SRAM clock pin, counting each macro's internal clock delay. On the first
 routed run (route-2) the tree check read 2.41, 1.51 and 0.98 ns of insertion and 0.24, 0.15
 and 0.10 ns of skew at the slow, typical and fast corners.
+
+The picture below follows the ``clk`` tree of release-11 from the pad output through every
+buffer, clock gate and clock mux to the sinks. It has 2,152 cells: 1,927 buffers, of which
+214 lie ahead of the gates, 221 clock gates and the four clock muxes. The wires ahead of the
+gates (32.6 mm) rise from the pad through the gap between ``u_coef_ram2`` and ``u_aux_ram``
+and branch to gates all over the core, among them a cluster of 62 ``u_xform`` gates near the
+die centre. Behind the gates lie 254.2 mm of wire and 6,206 sinks, while 188 flip-flops hang on
+the tree ahead of any gate. Each SRAM clock pin is reached behind its wrapper's gate. The
+338 flip-flops and latches behind the clock muxes take ``clk`` only in shift mode.
+
+.. figure:: figures/clock_tree.png
+   :width: 100%
+   :alt: clk tree of release-11 from its pad over a faint placement, with buffers, clock gates, clock muxes, sinks and SRAM clock pins marked
+
+   The ``clk`` tree from its pad, release-11, final DEF (``make doc/figures/clock_tree.png``).
 
 The Liberty views give no clock latency for the macros. We take a macro's internal clock
 delay as the hold time of its address inputs at the smallest input slew in the view, the
