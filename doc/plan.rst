@@ -517,11 +517,12 @@ and hold at sign-off's extraction; it placed at a target density of 0.50, since 
 cells crowded the centre band and global routing overflowed.
 
 The picture below shows the final placement of release-11 coloured by unit. Synthesis keeps
-the hierarchy only in the names of registers, clock gates and RTL nets, which cover 9,671 of
-the 59,023 standard cells. Every other cell takes the unit of its nearest named neighbours in
-the netlist, so the edges between units are approximate and the counts differ from those of
-the units synthesized alone (`Cell count`_). 475 cells reach no named cell through nets of 24
-pins or fewer and are drawn grey.
+the hierarchy only in the names of registers, clock gates, the SRAM wrappers' tie cells and
+RTL nets. With the clock tree's buffers and the scan lockup latches, which the layout names,
+that places 9,671 of the 59,023 standard cells. Every other cell takes the unit of
+its nearest named neighbours in the netlist, so the edges between units are approximate and
+the counts differ from those of the units synthesized alone (`Cell count`_). 475 cells reach
+no named cell through nets that join 24 cells or fewer, and they are drawn grey.
 
 .. figure:: figures/placement_units.png
    :width: 100%
@@ -535,9 +536,9 @@ the middle of the centre band between them, and ``u_pem``, ``u_inbuf`` and ``u_r
 beside ``u_win_ram`` on the west side. Placement has no fences apart from the SPI region, and
 it did not follow the plan everywhere:
 
-* The host port lies in the south band west of the die centre. None of its 317 named cells
-  stands east of x = 1,750 um, and their mean position is x = 1,012 um, about 1.6 mm from the
-  host pads on the east edge.
+* The host port lies west of the die centre. 194 of its 317 named cells stand in the channel
+  between ``u_coef_ram2`` and ``u_spec_ram2`` or in the gap east of it, and none east of
+  x = 1,750 um. Their mean position (x = 1,012 um) is about 1.4 mm west of the host pads.
 * The beamformer sits in the centre band west of ``u_xform`` (mean x = 1,096 um), not on
   the east side.
 
