@@ -1,0 +1,205 @@
+#include "sim.hpp"
+
+Simulator::Simulator(const Design& design) : design(design)
+{
+    net.assign(design.nets.size(), UNKNOWN);
+    for (size_t i = 0; i < design.nets.size(); i++)
+        if (design.nets[i].constant >= 0)
+            net[i] = design.nets[i].constant ? ONE : ZERO;
+    state.assign(design.states, UNKNOWN);
+}
+
+void Simulator::clear_state()
+{
+    std::fill(state.begin(), state.end(), UNKNOWN);
+}
+
+V Simulator::pin(const Instance& instance, int pin) const
+{
+    if (force.pin == pin && force.instance >= 0 && &design.instances[force.instance] == &instance &&
+        !instance.type->pins[pin].output)
+        return force.value;
+    int index = instance.nets[pin];
+    return index < 0 ? UNKNOWN : net[index];
+}
+
+V Simulator::evaluate(const Expr& expr, const Instance& instance) const
+{
+    V stack[16];
+    int top = 0;
+    const int pins = static_cast<int>(instance.type->pins.size());
+    for (const auto& step : expr.code) {
+        switch (step.first) {
+        case PUSH:
+            stack[top++] = step.second < pins ? pin(instance, step.second) : state[instance.state + step.second - pins];
+            break;
+        case CONST0:
+            stack[top++] = ZERO;
+            break;
+        case CONST1:
+            stack[top++] = ONE;
+            break;
+        case NOT:
+            stack[top - 1] = invert(stack[top - 1]);
+            break;
+        case AND:
+            top--;
+            stack[top - 1] = {stack[top - 1].one & stack[top].one, stack[top - 1].zero | stack[top].zero};
+            break;
+        case OR:
+            top--;
+            stack[top - 1] = {stack[top - 1].one | stack[top].one, stack[top - 1].zero & stack[top].zero};
+            break;
+        case XOR: {
+            top--;
+            V a = stack[top - 1], b = stack[top];
+            stack[top - 1] = {(a.one & b.zero) | (a.zero & b.one), (a.one & b.one) | (a.zero & b.zero)};
+            break;
+        }
+        }
+    }
+    return stack[0];
+}
+
+void Simulator::evaluate(int index)
+{
+    const Instance& instance = design.instances[index];
+    const CellType& type = *instance.type;
+    if (type.kind == Kind::MACRO) {
+        for (int output : instance.macro_outputs)
+            net[output] = UNKNOWN;
+        return;
+    }
+    for (size_t p = 0; p < type.pins.size(); p++) {
+        if (!type.pins[p].output || instance.nets[p] < 0)
+            continue;
+        V value = evaluate(type.pins[p].function, instance);
+        if (force.instance == index && force.pin == static_cast<int>(p))
+            value = force.value;
+        net[instance.nets[p]] = value;
+    }
+}
+
+void Simulator::evaluate_all()
+{
+    for (int index : design.order)
+        evaluate(index);
+}
+
+// LEVEL-SENSITIVE STATE
+// Asynchronous set and reset act as levels, latches follow their data while enabled, and a
+// clock gate's latch follows its enables while its clock is low.
+namespace {
+
+void apply_set_reset(Choice& q, Choice& qn, V clear, V preset, const char* both, V old_q, V old_qn)
+{
+    uint64_t none = maybe0(clear) & maybe0(preset);
+    uint64_t cleared = maybe1(clear) & maybe0(preset);
+    uint64_t set = maybe0(clear) & maybe1(preset);
+    uint64_t either = maybe1(clear) & maybe1(preset);
+    auto letter = [](char c) { return c == 'L' ? ZERO : c == 'H' ? ONE : UNKNOWN; };
+    q.add(none, old_q);
+    qn.add(none, old_qn);
+    q.add(cleared, ZERO);
+    qn.add(cleared, ONE);
+    q.add(set, ONE);
+    qn.add(set, ZERO);
+    q.add(either, letter(both[0]));
+    qn.add(either, letter(both[1]));
+}
+
+}  // namespace
+
+bool Simulator::update_levels()
+{
+    bool changed = false;
+    for (int index : design.sequential) {
+        const Instance& instance = design.instances[index];
+        const CellType& type = *instance.type;
+        V* node = &state[instance.state];
+        V clear = type.clear.empty() ? ZERO : evaluate(type.clear, instance);
+        V preset = type.preset.empty() ? ZERO : evaluate(type.preset, instance);
+        if (type.kind == Kind::FLOP) {
+            Choice q, qn;
+            apply_set_reset(q, qn, clear, preset, type.clear_preset, node[0], node[1]);
+            changed |= q.value != node[0] || qn.value != node[1];
+            node[0] = q.value;
+            node[1] = qn.value;
+        } else if (type.kind == Kind::LATCH) {
+            V enable = evaluate(type.enable, instance);
+            V data = evaluate(type.data_in, instance);
+            Choice open_q, open_qn;
+            open_q.add(maybe1(enable), data);
+            open_qn.add(maybe1(enable), invert(data));
+            open_q.add(maybe0(enable), node[0]);
+            open_qn.add(maybe0(enable), node[1]);
+            Choice q, qn;
+            apply_set_reset(q, qn, clear, preset, type.clear_preset, open_q.value, open_qn.value);
+            changed |= q.value != node[0] || qn.value != node[1];
+            node[0] = q.value;
+            node[1] = qn.value;
+        } else {
+            Choice next;
+            for (const StateRow& row : type.table) {
+                uint64_t possible = ~0ull;
+                for (size_t k = 0; k < row.inputs.size(); k++) {
+                    V value = pin(instance, type.table_inputs[k]);
+                    if (row.inputs[k] == 'L')
+                        possible &= maybe0(value);
+                    else if (row.inputs[k] == 'H')
+                        possible &= maybe1(value);
+                }
+                next.add(possible, row.next == 'L' ? ZERO : row.next == 'H' ? ONE : node[0]);
+            }
+            changed |= next.value != node[0];
+            node[0] = next.value;
+        }
+    }
+    return changed;
+}
+
+void Simulator::settle()
+{
+    for (int round = 0; round < 100; round++) {
+        evaluate_all();
+        if (!update_levels())
+            return;
+    }
+    fail("the state does not settle within 100 rounds");
+}
+
+// CAPTURE EDGE
+// Every flop samples its clock and next state before the edge, then the whole netlist is
+// evaluated with the clock high and the flops whose clock rose take their next state.
+void Simulator::clock_edge(int clock_port)
+{
+    std::vector<V> before, next;
+    for (int index : design.sequential) {
+        const Instance& instance = design.instances[index];
+        if (instance.type->kind != Kind::FLOP)
+            continue;
+        before.push_back(evaluate(instance.type->clocked_on, instance));
+        next.push_back(evaluate(instance.type->next_state, instance));
+    }
+    set_input(clock_port, ONE);
+    evaluate_all();
+    size_t k = 0;
+    for (int index : design.sequential) {
+        const Instance& instance = design.instances[index];
+        if (instance.type->kind != Kind::FLOP)
+            continue;
+        V after = evaluate(instance.type->clocked_on, instance);
+        uint64_t rise = maybe0(before[k]) & maybe1(after);
+        uint64_t hold = ~(before[k].zero & after.one);
+        V* node = &state[instance.state];
+        Choice q, qn;
+        q.add(rise, next[k]);
+        qn.add(rise, invert(next[k]));
+        q.add(hold, node[0]);
+        qn.add(hold, node[1]);
+        node[0] = q.value;
+        node[1] = qn.value;
+        k++;
+    }
+    settle();
+}
