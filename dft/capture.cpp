@@ -154,14 +154,6 @@ void check_clocks(const Simulator& simulator, const ScanSetup& setup)
 }
 
 // PATTERN FILES
-namespace {
-
-struct Pattern {
-    int number;
-    std::vector<std::string> chains;
-    std::string inputs;
-};
-
 std::vector<Pattern> read_patterns(const std::string& path, const ScanSetup& setup, const Design& design,
                                    std::vector<int>& input_order)
 {
@@ -241,6 +233,32 @@ std::vector<Pattern> read_patterns(const std::string& path, const ScanSetup& set
     return patterns;
 }
 
+void pattern_words(const std::vector<Pattern>& patterns, size_t first, const ScanSetup& setup,
+                   const std::vector<int>& input_order, std::vector<std::vector<V>>& chain_values,
+                   std::vector<V>& input_values)
+{
+    size_t count = std::min<size_t>(64, patterns.size() - first);
+    auto word = [&](auto bit_of) {
+        V value = UNKNOWN;
+        for (size_t k = 0; k < count; k++) {
+            if (bit_of(patterns[first + k]) == '1')
+                value.one |= 1ull << k;
+            else
+                value.zero |= 1ull << k;
+        }
+        return value;
+    };
+    chain_values.assign(setup.chain_flops.size(), {});
+    for (size_t chain = 0; chain < setup.chain_flops.size(); chain++)
+        for (size_t position = 0; position < setup.chain_flops[chain].size(); position++)
+            chain_values[chain].push_back(word([&](const Pattern& p) { return p.chains[chain][position]; }));
+    input_values.clear();
+    for (size_t i = 0; i < input_order.size(); i++)
+        input_values.push_back(word([&](const Pattern& p) { return p.inputs[i]; }));
+}
+
+namespace {
+
 char letter(V value, int bit)
 {
     if (value.one >> bit & 1)
@@ -270,28 +288,13 @@ int run_capture(const Design& design, const Chains& chains, const Options& optio
         size_t count = std::min<size_t>(64, patterns.size() - first);
 
         // Load and apply the inputs with clk low
-        std::vector<std::vector<V>> values(setup.chain_flops.size());
-        for (size_t chain = 0; chain < setup.chain_flops.size(); chain++) {
-            values[chain].assign(setup.chain_flops[chain].size(), ZERO);
-            for (size_t k = 0; k < count; k++) {
-                const std::string& bits = patterns[first + k].chains[chain];
-                for (size_t position = 0; position < bits.size(); position++) {
-                    uint64_t bit = 1ull << k;
-                    V& value = values[chain][position];
-                    if (bits[position] == '1')
-                        value.one |= bit, value.zero &= ~bit;
-                }
-            }
-        }
+        std::vector<std::vector<V>> values;
+        std::vector<V> inputs;
+        pattern_words(patterns, first, setup, input_order, values, inputs);
         setup.load(simulator, values);
         setup.apply_fixed(simulator, ZERO);
-        for (size_t i = 0; i < input_order.size(); i++) {
-            V value = ZERO;
-            for (size_t k = 0; k < count; k++)
-                if (patterns[first + k].inputs[i] == '1')
-                    value.one |= 1ull << k, value.zero &= ~(1ull << k);
-            simulator.set_input(input_order[i], value);
-        }
+        for (size_t i = 0; i < input_order.size(); i++)
+            simulator.set_input(input_order[i], inputs[i]);
         simulator.settle();
         if (!traced) {
             check_clocks(simulator, setup);

@@ -6,11 +6,12 @@
 #include <vector>
 
 struct Options {
-    std::string command, netlist, chains, patterns, out, fault_list;
+    std::string command, netlist, chains, patterns, out, fault_list, pattern_file;
     std::vector<std::string> libraries;
     unsigned long long seed = 1;
     int sample = 0;
     int threads = 1;
+    int verify = 0;
 };
 
 // SCAN SETUP
@@ -37,5 +38,20 @@ struct ClockTrace {
 
 ClockTrace trace_clock(const Simulator& simulator, int flop);
 void check_clocks(const Simulator& simulator, const ScanSetup& setup);
+
+// PATTERN FILES
+struct Pattern {
+    int number;
+    std::vector<std::string> chains;
+    std::string inputs;
+};
+
+std::vector<Pattern> read_patterns(const std::string& path, const ScanSetup& setup, const Design& design,
+                                   std::vector<int>& input_order);
+
+// Chain and input words of up to 64 patterns from first on. Bits past the last pattern are X.
+void pattern_words(const std::vector<Pattern>& patterns, size_t first, const ScanSetup& setup,
+                   const std::vector<int>& input_order, std::vector<std::vector<V>>& chain_values,
+                   std::vector<V>& input_values);
 
 int run_capture(const Design& design, const Chains& chains, const Options& options);

@@ -554,5 +554,8 @@ std::unique_ptr<CellType> Library::build(const Group& group)
             if (operand < static_cast<int>(cell->pins.size()))
                 inputs.insert(operand);
     cell->combinational_inputs.assign(inputs.begin(), inputs.end());
+    cell->reads_combinationally.assign(cell->pins.size(), 0);
+    for (int pin : inputs)
+        cell->reads_combinationally[pin] = 1;
     return cell;
 }

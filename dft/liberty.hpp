@@ -54,6 +54,7 @@ struct CellType {
     std::vector<int> table_inputs;      // pin indices
     std::vector<StateRow> table;
     std::vector<int> combinational_inputs;  // pins that some output function reads
+    std::vector<char> reads_combinationally;    // the same, by pin
 
     int pin(const std::string& name) const;
     int operand(const std::string& name) const;

@@ -1,4 +1,5 @@
 #include "capture.hpp"
+#include "faults.hpp"
 
 #include <cstdio>
 #include <cstdlib>
@@ -10,7 +11,9 @@ void usage()
 {
     fprintf(stderr,
             "usage: netsim capture --netlist NETLIST.v --chains chains.txt --patterns P.txt --out E.txt [--lib FILE]...\n"
-);
+            "       netsim faults --netlist NETLIST.v --chains chains.txt --out REPORT [--patterns N] [--seed N]\n"
+            "                     [--pattern-file P.txt] [--sample N] [--threads N] [--verify N] [--report-faults FILE]\n"
+            "                     [--lib FILE]...\n");
     exit(2);
 }
 
@@ -43,6 +46,10 @@ int main(int argc, char** argv)
             options.sample = std::stoi(value);
         else if (option == "--report-faults")
             options.fault_list = value;
+        else if (option == "--pattern-file")
+            options.pattern_file = value;
+        else if (option == "--verify")
+            options.verify = std::stoi(value);
         else if (option == "--threads")
             options.threads = std::stoi(value);
         else
@@ -78,5 +85,7 @@ int main(int argc, char** argv)
             usage();
         return run_capture(design, chains, options);
     }
+    if (options.command == "faults")
+        return run_faults(design, chains, options);
     usage();
 }

@@ -369,6 +369,9 @@ void Design::levelize()
         fail("combinational loop: " + std::to_string(instances.size() - order.size()) +
              " instances cannot be ordered, such as " + example);
     }
+    rank.assign(instances.size(), 0);
+    for (size_t position = 0; position < order.size(); position++)
+        rank[order[position]] = static_cast<int>(position);
 }
 
 // SCAN CHAINS

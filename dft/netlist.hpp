@@ -34,6 +34,7 @@ struct Design {
     std::vector<Instance> instances;
     std::vector<int> inputs, outputs;       // port nets in declaration order
     std::vector<int> order;                 // instances in evaluation order
+    std::vector<int> rank;                  // position of each instance in order
     std::vector<int> sequential;            // flops, latches and clock gates
     std::unordered_map<std::string, int> net_index, instance_index;
     int states = 0;
