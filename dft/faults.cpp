@@ -218,6 +218,7 @@ struct Stimulus {
     std::vector<std::vector<V>> chains;
     std::vector<V> inputs;          // free inputs in port order, then the scan inputs
     V scan_enable = ZERO;
+    V reset = ONE;
     uint64_t valid = ~0ull;
 };
 
@@ -238,6 +239,7 @@ void apply(Simulator& simulator, const ScanSetup& setup, const Stimulus& stimulu
 {
     setup.load(simulator, stimulus.chains);
     setup.apply_fixed(simulator, stimulus.scan_enable);
+    simulator.set_input(setup.reset, stimulus.reset);
     for (size_t i = 0; i < setup.free_inputs.size(); i++)
         simulator.set_input(setup.free_inputs[i], stimulus.inputs[i]);
     if (stimulus.scan_enable == ONE)
@@ -263,6 +265,8 @@ void simulate_good(Simulator& good, const ScanSetup& setup, const Stimulus& stim
     block.valid = stimulus.valid;
 }
 
+inline uint64_t unequal(V good, V faulty) { return (good.one ^ faulty.one) | (good.zero ^ faulty.zero); }
+
 // FAULTY MACHINES
 // Three copies follow the fault through the inputs with clk low, the clock high before the
 // flops change, and the settled state after the edge.
@@ -281,6 +285,14 @@ public:
         low.start_tracking(good.before_edge, good.loaded, good.load);
         high.start_tracking(good.clock_high, good.loaded, good.loaded);
         after.start_tracking(good.after_edge, good.settled, good.captured);
+    }
+
+    void hold_pin(const CellType* type, int pin)
+    {
+        for (Simulator* machine : {&low, &high, &after}) {
+            machine->held_type = type;
+            machine->held_pin = pin;
+        }
     }
 
     uint64_t simulate(const Site& site, int value)
@@ -303,9 +315,12 @@ public:
             low.check_level(site.instance);
         low.propagate(true);
         uint64_t detected = 0;
+        potential = 0;
         for (int n : low.touched_nets)
-            if (output_net[n])
+            if (output_net[n]) {
                 detected |= differs(block->before_edge[n], low.net[n]);
+                potential |= unequal(block->before_edge[n], low.net[n]);
+            }
 
         // Clock high, flops not yet changed
         for (int s : low.touched_states) {
@@ -361,14 +376,19 @@ public:
             after.check_level(site.instance);
         after.propagate(true);
         for (int s : after.touched_states)
-            if (observed_state[s])
+            if (observed_state[s]) {
                 detected |= differs(block->settled[s], after.state[s]);
+                potential |= unequal(block->settled[s], after.state[s]);
+            }
 
         low.restore();
         high.restore();
         after.restore();
+        potential &= ~detected;
         return detected;
     }
+
+    uint64_t potential = 0;     // patterns where the fault shows only against an X
 
 private:
     const Design& design;
@@ -383,7 +403,8 @@ private:
 // STRUCTURE
 // What a net can reach: the data, clock or enable of a flop or an output port in capture, the
 // scan path alone, or a macro.
-enum Reach : uint8_t { DATA = 1, CLOCK = 2, ENABLE = 4, SHIFT = 8, MACRO = 16 };
+enum Reach : uint8_t { DATA = 1, CLOCK = 2, ENABLE = 4, SHIFT = 8, MACRO_DATA = 16, MACRO_CONTROL = 32 };
+constexpr uint8_t MACRO = MACRO_DATA | MACRO_CONTROL;
 
 uint8_t pin_reach(const Design& design, const std::vector<uint8_t>& net_reach, int index, int pin)
 {
@@ -392,7 +413,7 @@ uint8_t pin_reach(const Design& design, const std::vector<uint8_t>& net_reach, i
     const std::string& name = type.pins[pin].name;
     switch (type.kind) {
     case Kind::MACRO:
-        return MACRO;
+        return name == "A_DIN" ? MACRO_DATA : MACRO_CONTROL;
     case Kind::EMPTY:
         return 0;
     case Kind::FLOP:
@@ -402,13 +423,13 @@ uint8_t pin_reach(const Design& design, const std::vector<uint8_t>& net_reach, i
     case Kind::LATCH:
         return SHIFT;
     case Kind::CLOCK_GATE: {
-        if (!type.reads_combinationally[pin])
-            return ENABLE;
         uint8_t reach = 0;
         for (size_t output = 0; output < type.pins.size(); output++)
             if (type.pins[output].output && instance.nets[output] >= 0)
                 reach |= net_reach[instance.nets[output]];
-        return (reach & (DATA | CLOCK | ENABLE)) ? static_cast<uint8_t>(CLOCK) : reach;
+        if (reach & (DATA | CLOCK | ENABLE))
+            return type.reads_combinationally[pin] ? CLOCK : ENABLE;
+        return reach;
     }
     case Kind::COMBINATIONAL: {
         uint8_t reach = 0;
@@ -431,17 +452,25 @@ std::vector<uint8_t> net_reach(const Design& design, const std::vector<int>& sca
         for (const Fanout& load : design.nets[n].fanout)
             reach[n] |= pin_reach(design, reach, load.instance, load.pin);
     };
-    for (auto position = design.order.rbegin(); position != design.order.rend(); ++position) {
-        const Instance& instance = design.instances[*position];
-        for (size_t pin = 0; pin < instance.nets.size(); pin++)
-            if (instance.type->pins[pin].output && instance.nets[pin] >= 0)
-                fill(instance.nets[pin]);
-        for (int n : instance.macro_outputs)
+    // A clock gate's enable can come later in the order than the gate, so the walk is repeated
+    // until the gates' outputs are known to their enables.
+    for (int round = 0;; round++) {
+        std::vector<uint8_t> before = reach;
+        for (auto position = design.order.rbegin(); position != design.order.rend(); ++position) {
+            const Instance& instance = design.instances[*position];
+            for (size_t pin = 0; pin < instance.nets.size(); pin++)
+                if (instance.type->pins[pin].output && instance.nets[pin] >= 0)
+                    fill(instance.nets[pin]);
+            for (int n : instance.macro_outputs)
+                fill(n);
+        }
+        for (int n : design.inputs)
             fill(n);
+        if (reach == before)
+            return reach;
+        if (round == 10)
+            fail("the reach of the nets does not settle");
     }
-    for (int n : design.inputs)
-        fill(n);
-    return reach;
 }
 
 // Held ports and tie cells behind each net
@@ -595,6 +624,8 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
 
     // Capture with random fill, then one shift cycle for the faults left
     std::vector<char> detected(2 * list.sites.size(), 0), shifted(2 * list.sites.size(), 0);
+    std::vector<char> reset_hits(2 * list.sites.size(), 0), masked(2 * list.sites.size(), 0);
+    std::vector<char> open_hits(2 * list.sites.size(), 0);
     std::vector<char> seen0(design.nets.size(), 0), seen1(design.nets.size(), 0);
     std::vector<int> first_pattern(2 * list.sites.size(), -1);
     Simulator good(design);
@@ -624,6 +655,8 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
                         hits[fault] = 1;
                         if (first >= 0)
                             first_pattern[fault] = first + __builtin_ctzll(bits);
+                    } else if (first >= 0 && (workers[t]->potential & block.valid)) {
+                        masked[fault] = 1;
                     }
                 }
             });
@@ -660,6 +693,33 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
         run_block(block, shifted, detected, -1);
     }
 
+    // Capture with rst_n random as well, an extension of the protocol that is reported apart
+    for (int b = 0; b < shift_blocks; b++) {
+        Stimulus stimulus = random_stimulus(setup, ZERO, seed);
+        stimulus.reset = random_word(seed);
+        Block block;
+        simulate_good(good, setup, stimulus, block);
+        run_block(block, reset_hits, detected, -1);
+    }
+
+    // Capture with the test enable of every clock gate held at 1, a design change reported apart
+    const CellType* gate_type = nullptr;
+    for (int index : design.sequential)
+        if (design.instances[index].type->kind == Kind::CLOCK_GATE)
+            gate_type = design.instances[index].type;
+    if (gate_type && gate_type->pin("SCE") >= 0) {
+        good.held_type = gate_type;
+        good.held_pin = gate_type->pin("SCE");
+        for (auto& worker : workers)
+            worker->hold_pin(good.held_type, good.held_pin);
+        for (int b = 0; b < shift_blocks; b++) {
+            Block block;
+            simulate_good(good, setup, random_stimulus(setup, ZERO, seed), block);
+            run_block(block, open_hits, detected, -1);
+        }
+        good.held_type = nullptr;
+    }
+
     // Classes of the faults left
     std::vector<int> scan_outputs;
     for (int n : design.outputs)
@@ -679,8 +739,11 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
         uint8_t where = output ? reach[net] : pin_reach(design, reach, site.instance, site.pin);
         bool excited = value ? seen0[net] : seen1[net];
         uint8_t from = sources[net];
+        if (where == MACRO_DATA)
+            return "SRAM shadow: observed only by a macro's write data";
         if ((where & ~MACRO) == 0)
-            return where ? "SRAM shadow: observed only by a macro" : "unobserved (no load)";
+            return where ? "SRAM shadow: observed only by a macro's address, mask or enables"
+                         : "unobserved (no load)";
         if ((where & (DATA | CLOCK | ENABLE)) == 0)
             return "scan path: read only in shift";
         if (!seen0[net] && !seen1[net])
@@ -699,6 +762,8 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
         }
         if ((from & BIT_CLOCK) && (where & DATA) == 0)
             return "bit clock path, deselected in test mode";
+        if (masked[fault])
+            return "masked by X: differs only where one machine is X";
         if (type.kind == Kind::CLOCK_GATE && !type.reads_combinationally[site.pin])
             return "clock gate enable pin";
         if ((where & (DATA | CLOCK)) == 0)
@@ -723,7 +788,9 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
     fprintf(out, "netlist %s\n", options.netlist.c_str());
     fprintf(out, "chains %s\n", options.chains.c_str());
-    fprintf(out, "patterns %d random, seed %llu, shift cycles %d\n", pattern_count, options.seed, shift_blocks * 64);
+    fprintf(out, "patterns %d%s, seed %llu, shift cycles %d, reset captures %d, captures with gates open %d\n",
+            pattern_count, options.pattern_file.empty() ? " random" : "", options.seed, shift_blocks * 64,
+            shift_blocks * 64, shift_blocks * 64);
     fprintf(out, "sites %zu\nfaults %zu\ncollapsed %zu\nsimulated %zu\n", list.sites.size(), 2 * list.sites.size(),
             list.classes.size(), simulated.size());
     fprintf(out, "detected %zu\ncoverage %.2f%%\n", hits, 100.0 * hits / simulated.size());
@@ -736,6 +803,18 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
             100.0 * (hits + shift_hits) / simulated.size());
     fprintf(out, "coverage_uncollapsed_with_shift %.2f%%\n",
             100.0 * (weighted_hits + weighted_shift) / weighted_total);
+    size_t reset_count = 0;
+    for (int fault : simulated)
+        reset_count += reset_hits[fault];
+    size_t any = 0;
+    for (int fault : simulated)
+        any += detected[fault] || shifted[fault] || reset_hits[fault];
+    fprintf(out, "reset_capture_detected %zu\ncoverage_with_shift_and_reset %.2f%%\n", reset_count,
+            100.0 * any / simulated.size());
+    size_t open_count = 0;
+    for (int fault : simulated)
+        open_count += open_hits[fault];
+    fprintf(out, "gates_open_detected %zu\n", open_count);
     fprintf(out, "seconds %.0f\nthreads %d\n", seconds, threads);
 
     std::map<std::string, std::vector<int>> classes;
@@ -749,13 +828,16 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
                std::to_string(fault % 2);
     };
     for (const auto& entry : classes) {
-        size_t weighted = 0, by_shift = 0;
+        size_t weighted = 0, by_shift = 0, by_reset = 0, by_open = 0;
         for (int fault : entry.second) {
             weighted += list.class_size[fault];
             by_shift += shifted[fault];
+            by_reset += reset_hits[fault];
+            by_open += open_hits[fault];
         }
-        fprintf(out, "class \"%s\" %zu uncollapsed %zu shift_detected %zu\n", entry.first.c_str(), entry.second.size(),
-                weighted, by_shift);
+        fprintf(out, "class \"%s\" %zu uncollapsed %zu shift_detected %zu reset_capture_detected %zu "
+                "gates_open_detected %zu\n", entry.first.c_str(), entry.second.size(), weighted, by_shift, by_reset,
+                by_open);
         std::vector<int> examples = entry.second;
         std::mt19937_64 generator(options.seed);
         std::shuffle(examples.begin(), examples.end(), generator);

@@ -23,6 +23,8 @@ V Simulator::pin(const Instance& instance, int pin) const
     if (force.pin == pin && force.instance >= 0 && &design.instances[force.instance] == &instance &&
         !instance.type->pins[pin].output)
         return force.value;
+    if (instance.type == held_type && pin == held_pin)
+        return ONE;
     int index = instance.nets[pin];
     return index < 0 ? UNKNOWN : net[index];
 }

@@ -55,6 +55,8 @@ public:
     std::vector<V> state;
     std::vector<V> hold;            // what each state keeps while nothing sets, clears or opens it
     Force force;
+    const CellType* held_type = nullptr;    // one pin of every cell of this type held at 1
+    int held_pin = -1;
 
     void set_input(int port, V value) { net[design.inputs[port]] = value; }
     V pin(const Instance& instance, int pin) const;
