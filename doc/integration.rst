@@ -191,7 +191,32 @@ high and every functional input still. Every output but ``scan_out`` can toggle 
 data. The SPI target cannot be used in test mode.
 
 ``make scan-shift`` shifted 8,426 cycles through each chain of the routed netlist with no wrong
-bit. No capture pattern has been generated and no fault coverage computed.
+bit.
+
+A capture pattern loads the chains, then drops ``scan_en`` and applies the functional inputs
+while ``clk`` is low. One rising edge of ``clk`` captures, ``clk`` falls, and the chains are
+unloaded with ``scan_en`` high while the next pattern loads. ``test_mode`` and ``rst_n`` stay
+high and the bit clocks and ``spi_sck`` stay low throughout. The outputs are sampled before the
+edge. An input that asserts an asynchronous reset acts before the edge, so ``spi_cs_n`` high
+clears the SPI target. The SRAM read data is unknown in a capture, and the read data
+flip-flops of an SRAM whose read gate is enabled must be masked on the tester.
+
+``make netsim`` builds our own netlist simulator into ``build/netsim``. It evaluates the netlist
+from the kit's Liberty functions, and ``netsim capture`` gives the expected captured state and
+outputs of a pattern file. ``make fault-coverage`` simulates single stuck-at faults on every
+standard-cell pin under the same protocol, with random chain and input fill.
+
+================================================  ===============================================
+stuck-at coverage, 4,096 random patterns          release-11, 265,409 faults after collapsing
+================================================  ===============================================
+capture patterns                                  79.84%
+with one shift cycle                              88.67%
+with one shift cycle and captures in reset        90.93%
+================================================  ===============================================
+
+No ATPG stands behind these figures. ``runs/fault-coverage-1.rst`` gives the classes of the
+faults left, which are mainly the scan path, ``SCE`` and reset pins tied in capture, the logic
+around the SRAMs and random-pattern resistant logic, with what each fix would cost.
 
 
 Hand-off views
@@ -264,7 +289,8 @@ Open and estimated
   kit's SRAMs, pads and bond pads.
 * The timing models read seven port figures below sign-off's (see Hand-off views), on the
   safe side; the cause is not traced.
-* Scan is checked for shift only. There are no capture patterns and no fault coverage.
+* There are no deterministic capture patterns. The stuck-at figure comes from random patterns
+  in our own simulator, and the SRAMs' surroundings are not observable in capture.
 * The power figure is for the testbench's workload at the typical corner only. The current
   into the board loads from IOVDD, and that of a core held in reset, were not measured.
 * No supply sequence has been specified or checked.
