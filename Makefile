@@ -3,6 +3,7 @@ include tools/xcheck.mk
 include tools/scan.mk
 include tools/unit.mk
 include tools/views.mk
+include tools/dft.mk
 include dft/dft.mk
 
 BUILD ?= build/flow
