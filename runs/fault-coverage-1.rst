@@ -158,11 +158,19 @@ Checks
     DFT SELFTEST FAIL: 1 of the hand results differ
     make: *** [dft/dft.mk:19: fault-selftest-broken] Error 1
 
+* ``make fault-selftest-models`` loads, captures and unloads the same hand-made case in the
+  gate-level simulator with the kit's cell models, and its 16 lines agree with the hand results.
+  Against a copy of the hand results with two chain lines changed it fails::
+
+    mismatch: line 10 by hand 'chain 0 11', kit models 'chain 0 01'
+    mismatch: line 14 by hand 'chain 0 11', kit models 'chain 0 01'
+    DFT MODELS FAIL: the kit's cell models differ from the hand results
+
 Not checked
 -----------
 
-* The simulator's capture has not been compared with the gate-level simulator here. The capture
-  test compares the two on the same patterns.
+* Our simulator's capture was compared with the gate-level simulator and the kit's cell models
+  on the hand-made case only (below). The capture test compares the two on the full netlist.
 * The shift cycle takes the load and unload as intact, and the lockup latches are only
   evaluated, not timed. Transition, bridging and SRAM array faults are not in the list, nor are
   the pads.
