@@ -666,9 +666,16 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
     };
 
     std::vector<char> none(2 * list.sites.size(), 0);
+    std::vector<int> gates;
+    for (int index : design.sequential)
+        if (design.instances[index].type->kind == Kind::CLOCK_GATE)
+            gates.push_back(index);
+    std::vector<int> gate_open(gates.size(), 0);
     for (int b = 0; b < blocks; b++) {
         Block block;
         simulate_good(good, setup, stimuli[b], block);
+        for (size_t g = 0; g < gates.size(); g++)
+            gate_open[g] += __builtin_popcountll(block.loaded[design.instances[gates[g]].state].one & block.valid);
         for (size_t n = 0; n < design.nets.size(); n++) {
             seen0[n] |= (block.before_edge[n].zero | block.clock_high[n].zero) != 0;
             seen1[n] |= (block.before_edge[n].one | block.clock_high[n].one) != 0;
@@ -816,6 +823,16 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
         open_count += open_hits[fault];
     fprintf(out, "gates_open_detected %zu\n", open_count);
     fprintf(out, "seconds %.0f\nthreads %d\n", seconds, threads);
+
+    // Gates that random fill seldom opens keep their flops from capturing
+    int seldom = 0;
+    for (size_t g = 0; g < gates.size(); g++)
+        if (gate_open[g] * 64 < pattern_count) {
+            fprintf(out, "gate %s open in %d of %d patterns\n", design.instances[gates[g]].name.c_str(), gate_open[g],
+                    pattern_count);
+            seldom++;
+        }
+    fprintf(out, "gates_seldom_open %d of %zu\n", seldom, gates.size());
 
     std::map<std::string, std::vector<int>> classes;
     for (int fault : simulated)

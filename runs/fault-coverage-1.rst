@@ -100,8 +100,9 @@ X, never excited (tied or not), then by what it reaches.
   registers behind clock gates whose functional enable random fill rarely asserts. Examples are
   ``u_host_port/next_triple[29]/Q`` stuck at 0, ``u_host_port/first_triple[24]/Q`` stuck at 0,
   ``_041857_/A2`` (``a21oi``) stuck at 1 and ``_041957_/B`` (``nor2``, never excited) stuck at 1.
-  2,332 of them fall once the gates are held open, so about a quarter sit behind rarely enabled
-  gates.
+  2,332 of them fall once the gates are held open, so over a quarter sit behind rarely enabled
+  gates. Random fill opened 31 of the 221 gates in fewer than one pattern in 64, and five never
+  (``u_pem/clockgate$_12`` to ``$_15`` and ``u_pem/u_div/clockgate$_1``).
 * Tied by ``rst_n``: the ``RESET_B`` pins stuck at 1 and the reset tree, since ``rst_n`` is held
   high (``u_bf/front_hold[0]/RESET_B``).
 * SRAM shadow: logic that only the macros observe (the address, byte mask, enable and write data
