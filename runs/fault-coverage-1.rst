@@ -3,13 +3,14 @@ fault-coverage-1: stuck-at coverage of release-11 with random patterns
 
 We simulated single stuck-at faults on the final netlist of release-11 (``views/comber_afc.v``
 and ``scan_stitch/chains.txt``, copied into our build folder) with our own netlist simulator at
-commit 9180580::
+commit d741722::
 
     make fault-coverage
 
 That is ``netsim faults`` with 4,096 random patterns (random chain and input fill, seed 1) on 3
-threads. It took 95 s, of which the whole-simulation check of 1,000 faults was most. No ATPG
-was used, and every figure below comes from this run unless another is named.
+threads. It took 106 s, of which the whole-simulation check of 1,000 faults was most. Runs at
+9180580 gave the same figures. No ATPG was used, and every figure below comes from this run
+unless another is named.
 
 Method
 ------
