@@ -119,7 +119,7 @@ What would raise the figure
 ---------------------------
 
 The cell counts come from the netlist (416 read data bits, 71 address bits, 320 byte mask bits
-that are not tied and 24 enables over the eight macros, and 221 clock gates). Only the first two
+that are not tied and 24 enables over the eight macros, and 221 clock gates). The first three
 rows were simulated. The others are upper bounds from the class counts. The macros' BIST pins
 are tied on all eight, and a memory BIST would test the arrays, which this fault list does not
 hold, so it raises none of these classes.
@@ -137,10 +137,16 @@ SRAM bypass, read data from write data in test mode   416 ``mux2``         up to
 address, mask and enables folded into the bypass      about 415 ``xor2``   up to 6,128
 deterministic patterns for the rest                   no cells             up to 8,690 (random-pattern
                                                                            resistant)
+observation test points on the resistant nodes        one scan flop, or    part of 8,197 (the faults sit
+                                                      one ``xor2`` into a  on 4,804 nets, points not
+                                                      shared one, each     chosen)
 ====================================================  ===================  ==============================
 
-The design changes come to about 850 cells, 1.4% of the instances. They touch the RTL and the
-scan-cell wiring, so we leave them for a later release. The chains stay as they are.
+Deterministic patterns cost no cells and come first, so we have not chosen test points. The
+address, mask and enables could also go to an observation register of one scan flop for each
+of the 415 macro input bits. The design changes above come to about 850 cells, 1.4% of the
+instances. They touch the RTL and the scan-cell wiring, so we leave them for a later release.
+The chains stay as they are.
 
 Checks
 ------
