@@ -39,7 +39,7 @@ SRAM pins are left out. It was collapsed by equivalence only:
   value,
 * flops, latches and clock gates are not collapsed inside.
 
-Every class was simulated. Each was tried on every block until it was detected.
+Every class was simulated, on each block of 64 patterns until one block detected it.
 
 Results
 -------
@@ -53,12 +53,12 @@ also detected by one shift cycle                 23,446 (88.67%)       (88.47%)
 also detected by captures with ``rst_n`` random  5,999 (90.93%)
 ===============================================  ====================  =====================
 
-The first row is the figure. The shift cycle is a capture with ``scan_en`` = 1 and random
+The capture row is the figure. The shift cycle is a capture with ``scan_en`` = 1 and random
 ``scan_in`` (256 patterns), so every flop takes its scan data. It stands in for the chain flush
 of a tester program, with the load and unload taken as intact. The reset captures (256
 patterns) are not part of the protocol and show what adding them would give. Neither is counted
-in the figure. The same run on 16,384 patterns gave 81.16%, so the random patterns have nearly
-run out.
+in the figure. A run on 16,384 patterns with the same seed gave 81.16%, so the random patterns
+have nearly run out.
 
 Faults left
 -----------
