@@ -4,6 +4,8 @@ include tools/scan.mk
 include tools/unit.mk
 include tools/views.mk
 include tools/gate.mk
+include tools/dft.mk
+include dft/dft.mk
 
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
