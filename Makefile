@@ -242,7 +242,7 @@ xcheck-netlist: $(NETLIST)
 
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh check-cases signoff-function ci-flow equiv signoff-early xcheck
+	scripts/ci.sh check-cases signoff-function ci-flow equiv fault-sample signoff-early xcheck
 
 .PHONY: drc-extra equiv signoff signoff-closing signoff-function signoff-early check-cases xcheck xcheck-rtl xcheck-netlist ci
 
