@@ -25,3 +25,36 @@ scan-shift:
 # missing file can never be taken for the expected failure.
 scan-shift-broken:
 	$(call shift_chains,$(BUILD)/scan_shift/broken,--break-chain $(SCAN_BROKEN_FLOP))
+
+# SCAN CAPTURE CHECK
+# Random patterns are loaded through the chains, captured once with scan_en low and unloaded.
+# Every unloaded bit is compared with the state that our own netlist simulator computes from
+# the kit's Liberty functions. Bits that it leaves unknown are counted and not compared. The
+# reference's path must match the rule that builds it from dft/.
+CAPTURE_REFERENCE ?= build/netsim/netsim
+CAPTURE_PATTERNS ?= 64
+CAPTURE_SEED ?= 1
+
+# Pattern, chain and position of the expected bit that the broken run flips
+CAPTURE_BROKEN_BIT ?= 5:2:800
+
+# $(call capture_chains,OUT_DIR,OPTIONS)
+capture_chains = python3 tests/scan/run_scan_capture.py --command "$(SCAN_COMMAND)" \
+	--netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --patterns $(CAPTURE_PATTERNS) \
+	--seed $(CAPTURE_SEED) --out $(1) $(2)
+
+.PHONY: scan-capture scan-capture-broken scan-capture-shift
+
+scan-capture: $(CAPTURE_REFERENCE)
+	$(call capture_chains,$(BUILD)/scan_capture/routed,--reference $(CAPTURE_REFERENCE))
+
+# The same run with one expected bit flipped. This target fails when the check works, and is
+# not turned into a pass for the same reason as scan-shift-broken.
+scan-capture-broken: $(CAPTURE_REFERENCE)
+	$(call capture_chains,$(BUILD)/scan_capture/broken,--reference $(CAPTURE_REFERENCE) \
+		--flip $(CAPTURE_BROKEN_BIT))
+
+# The harness alone: scan_en stays high in the capture cycle, and the unload must show the load
+# moved by one position.
+scan-capture-shift:
+	$(call capture_chains,$(BUILD)/scan_capture/shift,--shift-capture)
