@@ -147,16 +147,28 @@ in the capture cycle, so the unload must show the load moved by one position, wi
 same netlist it compared all 430,592 bits, 215,366 of them changed by the extra shift, with
 none wrong and no unknown output (149 s).
 
+Timing of the capture cycle
+---------------------------
+
+The simulation has no delays, so the capture cycle's timing rests on static analysis. With
+``test_mode`` high and ``scan_en`` low every flop is clocked by ``clk``, also those behind the
+clock muxes, and the paths of the crossings have ``clk`` at both ends. Sign-off's shift mode
+already times these paths at 40 ns. The kit's Liberty gives the scan flops' D setup and hold
+checks with no condition on SCE, so the case analysis of ``scan_en`` to 1 leaves them in.
+
+We confirmed this once by hand. Sign-off's slack check ran on a copy of the configuration in
+which the shift mode read the shift constraints with ``scan_en`` set to 0, on the release-11
+DEF (``--only slack``, 3 min, not committed). It passed 36 of 36 items, with the shift mode's
+worst figures unchanged: setup +1.021 ns at the slow corner (from ``host_fsync``, bounded to
+one core period) and hold +0.139 ns at the fast corner (on a scan input). A report of the D pins alone, on sign-off's fast extraction, gave
+the same worst hold slack of +0.17 ns with ``scan_en`` at 1 and at 0. The flops behind the
+clock muxes read +0.17 ns (host port), +0.20 ns (codec port), +0.19 ns (link port) and
++0.24 ns (SPI target).
+
 Not covered
 -----------
 
-- The simulation has no delays. It checks the capture logic and the chain order, and leaves
-  timing to static analysis.
-- No constraint mode times the capture cycle. With ``test_mode`` high and ``scan_en`` low, the
-  paths between the ``clk`` flops and the flops behind the clock muxes have ``clk`` at both
-  ends. The functional mode times them between different clocks with their hold cut, and in
-  the shift mode the flops take their scan inputs, so their hold in capture is checked nowhere.
-  A capture mode with its own sign-off entry would cover them. It was not written here.
 - The macros, their inputs and the logic that only the macros observe are not tested by
   capture. The BIST port is tied off.
 - The inputs are random, and there is no fault coverage figure in this run.
+- ``make scan-capture`` needs the routed netlist, so it runs after the layout and not in CI.
