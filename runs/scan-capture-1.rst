@@ -7,8 +7,8 @@ random patterns through ``scan_in[3:0]``, gives one capture cycle and unloads th
 simulator computes from the kit's Liberty functions, with the state loaded directly and no
 shifting. The run used the routed netlist of release-11 (``views/comber_afc.v``, sha256
 ``e7b10209...``) and its ``scan_stitch/chains.txt``, both copied into our own build folder. The
-reference was the netlist simulator of commit 95ced08 (``dft/``), built with the g++ line of its
-own make rule. The simulator ran the kit's cell, pad and SRAM models without specify paths, as
+reference was the netlist simulator of commit 60ce4f6 (``dft/``), built with the g++ line of its
+own make rule. The earlier build of commit 95ced08 wrote the same expected states. The simulator ran the kit's cell, pad and SRAM models without specify paths, as
 the shift check does.
 
 Protocol
@@ -51,7 +51,7 @@ Results
     bits loaded wrong (flop state before capture against the pattern): 0
     bits unloaded wrong (scan_out against the flop state after capture): 0
     bits captured wrong (against the expected state): 0
-    CAPTURE PASS (build/flow/views/comber_afc.v, 64 patterns, reference, simulator 185 s, 534 MB, ...)
+    CAPTURE PASS (build/flow/views/comber_afc.v, 64 patterns, reference, simulator 180 s, 536 MB, ...)
 
 =======================================  ===========================================================
 figure                                   scan-capture-1 (64 patterns, seed 1)
@@ -62,9 +62,9 @@ bits that the capture changed            79,575 of those compared
 bits masked (reference unknown)          14,048, in 416 flops, all SRAM read registers
 outputs compared before the edge         512 (8 a pattern), none wrong and none unknown
 load and unload inside the netlist       no wrong bit
-run time                                 3 min 8 s for ``make scan-capture``, of which the
-                                         simulator took 185 s and the reference 2 s
-memory                                   547 MB peak for ``make scan-capture``, 106 MB for the
+run time                                 3 min 3 s for ``make scan-capture``, of which the
+                                         simulator took 180 s and the reference 2 s
+memory                                   549 MB peak for ``make scan-capture``, 106 MB for the
                                          reference alone
 =======================================  ===========================================================
 
@@ -73,7 +73,7 @@ A second run of 192 patterns with seed 2, started by hand with the same runner
 capture) and 1,536 outputs with none wrong. It masked 41,984 bits in the same 416 read
 registers and took 490 s in the simulator, with a peak of 543 MB.
 
-Run time and memory vary between runs on the shared machine. Four runs of 64 patterns against
+Run time and memory vary between runs on the shared machine. Five runs of 64 patterns against
 the reference took 145 to 185 s in the simulator with 3 threads and peaked at 529 to 635 MB.
 
 Masked bits
