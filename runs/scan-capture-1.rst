@@ -73,7 +73,7 @@ A second run of 192 patterns with seed 2, started by hand with the same runner
 capture) and 1,536 outputs with none wrong. It masked 41,984 bits in the same 416 read
 registers and took 490 s in the simulator, with a peak of 543 MB.
 
-Run time and memory vary between runs on the shared machine. Five runs of 64 patterns against
+Run time and memory vary between runs on the shared machine. Six runs of 64 patterns against
 the reference took 145 to 185 s in the simulator with 3 threads and peaked at 529 to 635 MB.
 
 Masked bits
@@ -133,7 +133,7 @@ chain 2, position 800, ``u_core/u_xform/buffer[5][31]``) and fails as it must::
     flipped expected bit: pattern 5 chain 2 position 800 u_core/u_xform/buffer[5][31]$_DFFE_PN0P_, 0 to 1
     bits captured wrong (against the expected state): 1
       pattern 5 chain 2 position 800 u_core/u_xform/buffer[5][31]$_DFFE_PN0P_: 0, expected 1
-    CAPTURE FAIL (build/flow/views/comber_afc.v, 64 patterns, reference, simulator 166 s, 620 MB, ...)
+    CAPTURE FAIL (build/flow/views/comber_afc.v, 64 patterns, reference, simulator 158 s, 538 MB, ...)
     make: *** [tools/scan.mk:54: scan-capture-broken] Error 1
 
 In one run by hand the simulator read a netlist in which one gate of the link input pointer
