@@ -179,15 +179,15 @@ SIGNOFF_CORES ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Every stage to the GDS and the views, our own checks of the layout, the scan chains, the SRAMs
-# in a held reset, the SRAM table and the reset, then every check of the sign-off command in one
+# Every stage to the GDS and the views, our own checks of the layout, the scan chains and a
+# capture, the stuck-at coverage, the SRAMs in a held reset, the SRAM table and the reset, then every check of the sign-off command in one
 # run.
 # The SRAM table reads the parasitics that this run extracts, and the read-back of the views
 # compares their port timing with its figures, so both come last.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: place views check-layout check-scan-hops scan-shift held-reset xcheck
+signoff: place views check-layout check-scan-hops scan-shift scan-capture fault-coverage held-reset xcheck
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) --no-print-directory signoff-closing; closing=$$?; \
 		if [ $$status -eq 0 ]; then echo "pass  signoff run"; else echo "FAIL  signoff run (exit $$status)"; fi; \

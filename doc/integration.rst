@@ -199,9 +199,19 @@ A capture pattern loads the chains, then drops ``scan_en`` and applies the funct
 while ``clk`` is low. One rising edge of ``clk`` captures, ``clk`` falls, and the chains are
 unloaded with ``scan_en`` high while the next pattern loads. ``test_mode`` and ``rst_n`` stay
 high and the bit clocks and ``spi_sck`` stay low throughout. The outputs are sampled before the
-edge. An input that asserts an asynchronous reset acts before the edge, so ``spi_cs_n`` high
-clears the SPI target. The SRAM read data is unknown in a capture, and the read data
-flip-flops of an SRAM whose read gate is enabled must be masked on the tester.
+edge. An input that asserts an asynchronous reset would act before the edge, but in test mode
+none does, because the SPI target's clear on ``spi_cs_n`` is masked by ``test_mode``. The SRAM
+read data is unknown in a capture, and the read data flip-flops of an SRAM whose read gate is
+enabled must be masked on the tester.
+
+``make scan-capture`` loads 64 random patterns (seed 1) into the routed netlist, captures once
+at 25 MHz and unloads. On release-11 it compared 416,544 unloaded bits and 512 outputs with our
+netlist simulator, and none was wrong (``runs/scan-capture-1.rst``, 3 minutes, 0.55 GB). The
+read data flip-flops of an SRAM are masked whenever its ``read_pending`` flip-flop is loaded
+with 1 (14,048 bits in 416 flip-flops). During shift the SRAMs are clocked on every edge and
+access at random, so their contents are not kept through scan test. The lockup latches pass the
+captured bit in the low phase after the capture edge. Sign-off's shift mode also times the
+capture cycle's data paths, because the scan flops check D with no condition on ``scan_en``.
 
 ``make netsim`` builds our own netlist simulator into ``build/netsim``. It evaluates the netlist
 from the kit's Liberty functions, and ``netsim capture`` gives the expected captured state and

@@ -57,3 +57,4 @@ release-11,clean-checkout make signoff of c495401 (SIGNOFF PASS; view read-back 
 drc-extra-2,sign-off drc with the kit extra rules on the release-11 GDS (PASS; 58 min),drc,,,,,0,,
 views-2,views of release-11 written again from its final database; read-back against flat port timing on sign-off parasitics (PASS; 99 figures within 0.131 ns),views,,,,,,,
 fault-coverage-1,make fault-coverage on the release-11 netlist (4096 random patterns; 79.84% of 265409 collapsed stuck-at faults; 88.67% with one shift cycle),fault simulation,,,,,,,
+scan-capture-1,make scan-capture on the release-11 netlist (64 patterns; 416544 bits compared and none wrong; 14048 masked in the SRAM read registers),scan capture,,,,,,,
