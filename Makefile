@@ -179,9 +179,9 @@ SIGNOFF_CORES ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Every stage to the GDS and the views, our own checks of the layout, the scan chains and a
-# capture, the stuck-at coverage, the SRAMs in a held reset, the SRAM table and the reset, then every check of the sign-off command in one
-# run.
+# Every stage to the GDS and the views, our own checks of the layout, the scan chains, a scan
+# capture, the stuck-at coverage, the SRAMs in a held reset and the reset, then every check of
+# the sign-off command in one run.
 # The SRAM table reads the parasitics that this run extracts, and the read-back of the views
 # compares their port timing with its figures, so both come last.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
