@@ -577,6 +577,8 @@ module comber_afc_tb;
     int     read;
     int     written;
     int     fill;
+    int     level;
+    int     prior;
     int     slips;
     int     q;
     bit     fresh;
@@ -608,6 +610,8 @@ module comber_afc_tb;
     fresh = 1;
     fresh_after = plan_core_ps;
     read = 0;
+    level = 0;
+    prior = 0;
     slips = 0;
     last = plan_core_ps;
     for (int n = 0; n < plan_blocks; n++) begin
@@ -638,6 +642,10 @@ module comber_afc_tb;
       last = t;
       if (!ready) begin
         fresh = 1;
+        prior = 0;
+        for (int i = 0; i < count; i++)
+          if (crossed[i] < t)
+            prior++;
         for (int i = 0; i < BLOCK_SAMPLES; i++) begin
           word = (port == 1) ? case_link[plan_slot][n * BLOCK_SAMPLES + i] : {case_ref[plan_slot][n * BLOCK_SAMPLES + i], 16'h0};
           if (word !== '0)
@@ -653,27 +661,44 @@ module comber_afc_tb;
         if (crossed[i] < t)
           written++;
       end
+      // The fill level is counted as the interface gives it, held between -64 and 63, and the
+      // read pointer follows from it. A block with no new frame reads ahead of the writes.
       fresh_read = fresh;
-      if (fresh) begin
+      fill = level + written - prior;
+      if (fill > 63)
+        fill = 63;
+      if (written == prior) begin
+        read = written;
+        if (!fresh) begin
+          slips++;
+          if (!plan_quiet)
+            note($sformatf("plan: block %0d has no new %s frame and reads zeros", n, label));
+        end
+        fresh = 1;
+      end
+      else if (fresh) begin
         read = written - BLOCK_SAMPLES;
         fresh = 0;
       end
       else begin
-        fill = written - read;
+        read = written - fill;
         if (fill < 16 || fill > 18) begin
-          read += (fill < 16) ? -1 : 1;
+          read += (fill >= 32) ? fill - BLOCK_SAMPLES : (fill < 16) ? -1 : 1;
           slips++;
           if (!plan_quiet)
-            note($sformatf("plan: block %0d %s a %s frame (fill level %0d)", n,
-                           fill < 16 ? "repeats" : "drops", label, fill));
+            note($sformatf("plan: block %0d %s (%s fill level %0d)", n,
+                           fill >= 32 ? "takes the newest frames" : fill < 16 ? "repeats a frame" : "drops a frame",
+                           label, fill));
         end
-        if (fill > 32)
-          plan_error($sformatf("the %s buffer overflows at block %0d", label, n));
       end
+      prior = written;
+      level = written - read - BLOCK_SAMPLES;
+      if (level < -64)
+        level = -64;
       for (int i = 0; i < BLOCK_SAMPLES; i++) begin
         q = read + i;
         word = (port == 1) ? case_link[plan_slot][n * BLOCK_SAMPLES + i] : {case_ref[plan_slot][n * BLOCK_SAMPLES + i], 16'h0};
-        if (q < 0) begin
+        if (q < 0 || q >= written) begin
           if (word !== '0)
             plan_error($sformatf("block %0d sample %0d reads an unwritten %s frame, so the case must have 0",
                                  n, i, label));

@@ -31,6 +31,7 @@ module tdm_port #(
   logic [15:0] rear [FRAMES];
   bit          stray [FRAMES];     // a one or an unknown outside the data slots
   bit          unsynced [FRAMES];  // frame sent without its frame sync
+  bit          paused [FRAMES];    // bit clock stopped for the frame's 128 edges
   int          frames_done = 0;
 
   logic [127:0] shift_beam;
@@ -60,7 +61,23 @@ module tdm_port #(
 
   // Frame f is launched and its bit b is sampled before the clock stops.
   function automatic bit sent(int f, int b);
-    return bit_ps(f, b) < stop_ps && bit_ps(f, -1) >= start_ps;
+    return bit_ps(f, b) < stop_ps && bit_ps(f, -1) >= start_ps && !(f >= 0 && f < FRAMES && paused[f]);
+  endfunction
+
+  // A paused frame takes its 128 edges away, so the far end sees the frames around it back to
+  // back and the next frame's first bit goes out on the last edge before the pause.
+  function automatic bit edge_paused(longint k);
+    longint b;
+    b = k - first;
+    return b >= 0 && b / 128 < FRAMES && paused[int'(b / 128)];
+  endfunction
+
+  function automatic longint edge_after(longint k);
+    longint next;
+    next = k + 1;
+    while (edge_paused(next))
+      next++;
+    return next;
   endfunction
 
   // Stop just after bit b of frame f has been sampled.
@@ -78,6 +95,7 @@ module tdm_port #(
       words[f] = {filler(f, 0), filler(f, 1)};
       stray[f] = 0;
       unsynced[f] = 0;
+      paused[f] = 0;
     end
     epoch++;
     running = 1;
@@ -118,6 +136,8 @@ module tdm_port #(
       seen = epoch;
       now = now_ps();
       k = (now <= start_ps) ? 0 : (now - start_ps + period_ps - 1) / period_ps;
+      while (edge_paused(k))
+        k++;
       t = edge_ps(k);
       if (t >= stop_ps) begin
         fsync = 0;
@@ -133,7 +153,7 @@ module tdm_port #(
       sample(k);
       bclk = 1;
       #(period_ps / 8000.0);
-      launch(k + 1);
+      launch(edge_after(k));
       #((period_ps / 2 - period_ps / 8) / 1000.0);
       bclk = 0;
     end
