@@ -279,6 +279,27 @@ def case_quiet():
     return signals, settings, blocks, position
 
 
+def case_floor():
+    # The link sends one frame a block from block 2 to block 7, nothing in block 8, then every
+    # frame again. Block 2 repeats the last frame of block 1 and takes the one new frame, and
+    # blocks 3 to 8 read ahead of the writes, so their contralateral samples are 0.
+    blocks = 11
+    signals = basic_signals(59, blocks)
+    for signal in (signals[2], signals[3]):
+        signal[BLOCK * 2] = signal[BLOCK * 2 - 1]
+        signal[BLOCK * 2 + 2:BLOCK * 9] = [0] * (BLOCK * 7 - 2)
+    return signals, default_settings([[], [], [1.0], [1.0]]), blocks
+
+
+def write_edge_cases(check_only):
+    signals, settings, blocks = case_floor()
+    check_tap_rule(settings.weights)
+    outputs = run(signals, settings, blocks)
+    first_samples_nonzero("floor", outputs)
+    if not check_only:
+        write_case("floor", signals, settings, outputs)
+
+
 def first_samples_nonzero(name, outputs):
     for n, block in enumerate(outputs):
         if not any(part[0] for part in block):
@@ -396,6 +417,8 @@ def main():
         raise SystemExit("quiet: the full-scale front sample does not saturate")
     if not options.check_only:
         write_case("quiet", signals, settings, quiet)
+
+    write_edge_cases(options.check_only)
 
     ratios = check_cancellation()
     print("cancellation: front %.1f dB to %.1f dB, rear %.1f dB to %.1f dB" % (ratios[0] + ratios[1]))
