@@ -85,15 +85,17 @@ module comber_afc_tb;
   real    period_ns = 8.68;
   longint clk_ps = 8680;
 
+  bit     shift_clock = 0;             // 25 MHz for scan shift
+
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
       clk_ps = longint'(period_ns * 1000.0);
     #(clk_ps / 4000.0);
     forever begin
       clk = 1;
-      #(clk_ps / 2000.0);
+      #((shift_clock ? 20000 : clk_ps / 2) / 1000.0);
       clk = 0;
-      #((clk_ps - clk_ps / 2) / 1000.0);
+      #((shift_clock ? 20000 : clk_ps - clk_ps / 2) / 1000.0);
     end
   end
 
@@ -1011,7 +1013,7 @@ module comber_afc_tb;
   function automatic real watchdog_ns(string name);
     if (name == "adapt")
       return 8.0e6;
-    if (name == "frozen" || name == "overrun")
+    if (name == "frozen" || name == "overrun" || name == "framing")
       return 5.0e6;
     return (name == "workload") ? 4.0e6 : 3.0e6;
   endfunction
@@ -2185,6 +2187,7 @@ module comber_afc_tb;
     expect_reg(ADDR_BLOCK_COUNT, 16'(case_blocks[0]), 16'hFFFF, "BLOCK_COUNT");
     check_output_slips(frame_of_event(case_blocks[0] - 1) + 17, "host frames 1/20 fast");
     final_output_check();
+    run_codec_gap();
   endtask
 
   // BEAMFORMER WEIGHTS
@@ -2305,6 +2308,7 @@ module comber_afc_tb;
     wait_frames(frame_of_event(blocks - 1) + 16);
     expect_reg(ADDR_BLOCK_COUNT, 16'(blocks), 16'hFFFF, "BLOCK_COUNT");
     final_output_check();
+    run_latency_range();
   endtask
 
   // OVERRUN
@@ -2631,6 +2635,7 @@ module comber_afc_tb;
     expect_reg(ADDR_BLOCK_COUNT, 16'(case_blocks[1]), 16'hFFFF, "BLOCK_COUNT after the core reset");
     expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF with the host bit period 8 ps long");
     final_output_check();
+    run_fill_floor();
   endtask
 
   // TEST MODE
@@ -2996,6 +3001,343 @@ module comber_afc_tb;
     change_setting(ADDR_WEIGHT_ADDR, 16'd6);
     expect_settings("settings after a read of WEIGHT_IM finished on clk and a write of DELTA");
     expect_weight(5, shadow[5], "weight 5 after a read of WEIGHT_IM finished on clk");
+    run_shift_entry();
+  endtask
+
+  // SEGMENTS AFTER A CORE RESET
+  // The bit clocks stop, the core is reset and cleared, and the checker starts again.
+  task automatic clear_core(output longint release_write);
+    u_codec.stop(now_ps() + 1000);
+    u_link.stop(now_ps() + 1000);
+    u_host.stop(now_ps() + 1000);
+    reg_write(ADDR_SOFT_RESET, 16'h0008);
+    reg_write(ADDR_SOFT_RESET, 16'h0000);
+    release_write = now_ps();
+    forget_weights();
+    wait_status(16'h000F, 16'h0007, 20000000, "memory clear with the bit clocks stopped");
+  endtask
+
+  task automatic commit_case(input int slot, input string what);
+    write_settings(slot);
+    write_weights(slot, 0, 0, WEIGHTS - 1);
+    reg_write(ADDR_COMMIT, 16'h0001);
+    if (now_ps() > event_ps[0] - cycles(200))
+      fail($sformatf("bench: the weights were not committed before block 0 (%s)", what));
+  endtask
+
+  // CODEC GAP
+  // The codec bit clock stops for 20 frames after pair 6 of block 2 while the link and host
+  // run on. Block 2 then finds 36 frames in each input buffer and takes the newest 16, and
+  // block 3 finds 16 again. The host port repeats the last triple of block 1 through the gap.
+  localparam int GAP_FIRST = 2 * 16 + 7;  // codec frame of pair 39
+  localparam int GAP_FRAMES = 20;
+  localparam int GAP_BLOCKS = 4;
+
+  task automatic run_codec_gap();
+    bit ok;
+    longint period;
+    longint release_write;
+    longint codec_start;
+    load_case(0, "slip", ok);
+    if (!ok)
+      return;
+    period = bit_period(61035);
+    clear_core(release_write);
+
+    // STREAMS WITH THE GAP
+    host_late_frames = 0;
+    codec_start = now_ps() + config_ps(0, 0) + 2000000 + 5 * 128 * period + 371;
+    start_streams(codec_start, period, period, period, (25 * period) / 3, 0);
+    for (int f = GAP_FIRST; f < GAP_FIRST + GAP_FRAMES; f++)
+      u_codec.paused[f] = 1;
+    core_released(release_write);
+    make_plan(0, GAP_BLOCKS);
+    if (plan_errors > 0)
+      return;
+    if (pair_frame[GAP_FIRST - 1] != GAP_FIRST - 1 || pair_frame[GAP_FIRST] != GAP_FIRST + GAP_FRAMES)
+      fail("bench: the codec gap does not fall after pair 6 of block 2");
+    if (link_slips != 1 || ref_slips != 1)
+      fail($sformatf("bench: the codec gap plans %0d link and %0d reference slips, expected one each",
+                     link_slips, ref_slips));
+    u_codec.stop_after(pair_frame[GAP_BLOCKS * BLOCK_SAMPLES - 1], 32);
+    reset_checker();
+    add_banks(1);
+    commit_case(0, "codec gap");
+
+    // FLAGS BEFORE AND AFTER THE GAP
+    wait_until(event_ps[1] + cycles(3000));
+    clear_irq(16'h000F);
+    expect_reg(ADDR_IRQ_STATUS, 16'h0000, 16'h0006, "IRQ_STATUS before the codec gap");
+    wait_until(event_ps[2] + cycles(LATENCY_BOUND + 200));
+    expect_reg(ADDR_SLIP_LINK, 16'h0001, 16'hFFFF, "SLIP_LINK after the codec gap");
+    expect_reg(ADDR_SLIP_REF, 16'h0001, 16'hFFFF, "SLIP_REF after the codec gap");
+    expect_reg(ADDR_IRQ_STATUS, 16'h0004, 16'h0006, "IRQ_STATUS after the codec gap");
+
+    // END
+    check_output_slips(frame_of_event(GAP_BLOCKS - 1) + 17, "after a codec gap of 20 frames");
+    if (output_slips < GAP_FRAMES)
+      fail($sformatf("bench: the host port saw only %0d repeated triples over a codec gap of %0d frames",
+                     output_slips, GAP_FRAMES));
+    expect_reg(ADDR_SLIP_LINK, 16'h0001, 16'hFFFF, "SLIP_LINK at the end");
+    expect_reg(ADDR_SLIP_REF, 16'h0001, 16'hFFFF, "SLIP_REF at the end");
+    expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT after the codec gap");
+    expect_reg(ADDR_IRQ_STATUS, 16'h0004, 16'h0006, "IRQ_STATUS at the end");
+    expect_reg(ADDR_BLOCK_COUNT, 16'(GAP_BLOCKS), 16'hFFFF, "BLOCK_COUNT at the end");
+    final_output_check();
+  endtask
+
+  // FILL LEVEL AT ITS FLOOR
+  // From block 2 to block 7 the link sends one frame a block, so its fill level falls by 14 a
+  // block and is held at -64 from the step of block 6 on. Block 8 gets no link frame, reads
+  // zeros and makes block 9 take the newest 16 frames, after which the level is 16 again.
+  localparam int FLOOR_BLOCKS = 11;
+  localparam int FLOOR_LINK_SLIPS = 7;    // blocks 2 to 8
+
+  task automatic run_fill_floor();
+    bit ok;
+    longint period;
+    longint release_write;
+    longint codec_start;
+    int link_frame;
+    load_case(0, "floor", ok);
+    if (!ok)
+      return;
+    if (case_blocks[0] != FLOOR_BLOCKS) begin
+      fail($sformatf("case floor: needs %0d blocks", FLOOR_BLOCKS));
+      return;
+    end
+    period = bit_period(61035);
+    clear_core(release_write);
+
+    // ONE LINK FRAME A BLOCK, THEN NONE
+    // Block n takes link frames 16 n + 3 to 16 n + 18 at this phase, and frame 16 n + 11 is the
+    // one sent for it.
+    host_late_frames = 0;
+    codec_start = now_ps() + config_ps(0, 0) + 2000000 + 5 * 128 * period + 371;
+    start_streams(codec_start, period, period, period, (25 * period) / 3, 0);
+    for (int n = 2; n <= 8; n++)
+      for (int i = 3; i < 19; i++) begin
+        link_frame = 16 * n + i;
+        u_link.paused[link_frame] = (n == 8 || i != 11);
+      end
+    core_released(release_write);
+    make_plan(0, FLOOR_BLOCKS);
+    if (plan_errors > 0)
+      return;
+    if (link_slips != FLOOR_LINK_SLIPS || ref_slips != 0)
+      fail($sformatf("bench: the floor run plans %0d link and %0d reference slips, expected %0d and 0",
+                     link_slips, ref_slips, FLOOR_LINK_SLIPS));
+    u_codec.stop_after(pair_frame[FLOOR_BLOCKS * BLOCK_SAMPLES - 1], 32);
+    reset_checker();
+    add_banks(1);
+    commit_case(0, "fill level floor");
+
+    // END
+    wait_frames(frame_of_event(FLOOR_BLOCKS - 1) + 16);
+    expect_reg(ADDR_SLIP_LINK, 16'(FLOOR_LINK_SLIPS), 16'hFFFF, "SLIP_LINK after the link fill level floor");
+    expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF beside the link fill level floor");
+    expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT beside the link fill level floor");
+    expect_reg(ADDR_BLOCK_COUNT, 16'(FLOOR_BLOCKS), 16'hFFFF, "BLOCK_COUNT after the link fill level floor");
+    expect_reg(ADDR_IRQ_STATUS, 16'h0004, 16'h0006, "IRQ_STATUS after the link fill level floor");
+    final_output_check();
+  endtask
+
+  // LATENCY RANGE
+  // Register weight reads and frame writes are placed in the two groups of auxiliary memory
+  // reads that have no slack: the words of the reference and contralateral front at cycles 1
+  // to 18 after the take, and the codec pairs after cycle 519. The aims below count core cycles
+  // from the capture of the block's last codec bit, about 6 cycles ahead of the take. A weight
+  // read reaches the memory about 6 cycles after SPI edge 8, and a frame about 6 cycles after
+  // the bit that crosses.
+  localparam longint WEIGHT_EDGE8_ONE = 12;    // weight read at about 18
+  localparam longint WEIGHT_EDGE8_TWO = 534;   // weight read at about 540
+  localparam int     LINK_OFFSET_BITS = 75;    // link write at about 535 and 536
+  localparam int     HOST_SHIFT_BITS = 41;     // reference write at about 530
+
+  task automatic latency_segment(input int blocks, input bit frames_in_reads, input int first_one,
+                                 input int first_two);
+    bit ok;
+    longint period;
+    longint release_write;
+    longint codec_start;
+    logic [15:0] value;
+    logic [15:0] latency [4];
+    int expected;
+    int load;
+    string what;
+    period = bit_period(61035);
+    clear_core(release_write);
+
+    // STREAMS
+    codec_start = now_ps() + config_ps(0, 0) + 2000000 + 5 * 128 * period + 371;
+    if (frames_in_reads)
+      start_streams(codec_start, period, period, period, LINK_OFFSET_BITS * period + period / 3,
+                    HOST_SHIFT_BITS * period);
+    else
+      start_streams(codec_start, period, period, period, (25 * period) / 3, 0);
+    core_released(release_write);
+    make_plan(0, blocks);
+    if (plan_errors > 0)
+      return;
+    u_codec.stop_after(pair_frame[blocks * BLOCK_SAMPLES - 1], 32);
+    reset_checker();
+    add_banks(1);
+    commit_case(0, "latency range");
+
+    // WEIGHT READS IN THE CRITICAL READS
+    for (int n = 0; n < blocks; n++) begin
+      expected = LATENCY_LOW + (n >= first_one) + (n >= first_two) + (frames_in_reads ? 3 : 0);
+      what = $sformatf("block %0d, weight reads %0d, frame writes %0d", n, (n >= first_one) + (n >= first_two),
+                       frames_in_reads ? 3 : 0);
+      if (n >= first_one || n >= first_two) begin
+        reg_write(ADDR_WEIGHT_ADDR, 16'd0);
+        reg_read(ADDR_ID, value);
+      end
+      if (n >= first_one)
+        read_guarded(event_ps[n] + cycles(WEIGHT_EDGE8_ONE), read_guard + READ_GUARD_BUSY - READ_GUARD,
+                     ADDR_WEIGHT_RE, shadow[0][31:16], {"weight read in the first critical reads, ", what});
+      if (n >= first_two) begin
+        reg_read(ADDR_ID, value);
+        read_guarded(event_ps[n] + cycles(WEIGHT_EDGE8_TWO), read_guard + READ_GUARD_BUSY - READ_GUARD,
+                     ADDR_WEIGHT_RE, shadow[0][31:16], {"weight read in the second critical reads, ", what});
+      end
+      weight_address = 0;
+      wait_until(event_ps[n] + cycles(LATENCY_BOUND + 200));
+      read_latency(latency[n]);
+      if (latency[n] != expected)
+        fail($sformatf("LATENCY is %0d, expected %0d for %s", latency[n], expected, what));
+    end
+
+    // LATENCY AT THE HOST PORT
+    wait_frames(frame_of_event(blocks - 1) + 16);
+    for (int n = 0; n < blocks; n++) begin
+      check_earliest_load(n, n, latency[n], "latency range");
+      load = earliest_load_cycles(n, latency[n]);
+      note($sformatf("latency range: block %0d, LATENCY %0d, earliest host load %0d core cycles after the capture",
+                     n, latency[n], load));
+      if (load > LATENCY_BOUND)
+        fail($sformatf("latency range: block %0d can reach the transmit register only %0d core cycles after its capture",
+                       n, load));
+    end
+    expect_reg(ADDR_SLIP_LINK, 16'h0000, 16'hFFFF, "SLIP_LINK in the latency range run");
+    expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF in the latency range run");
+    expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT in the latency range run");
+    final_output_check();
+  endtask
+
+  // Blocks at 751 and 752 with the frame writes elsewhere, then 753 to 755 with them inside.
+  task automatic run_latency_range();
+    bit ok;
+    load_case(0, "overrun", ok);
+    if (!ok)
+      return;
+    latency_segment(2, 0, 0, 1);
+    latency_segment(3, 1, 1, 2);
+  endtask
+
+  // SCAN SHIFT IN MID-TRANSFER
+  // Block 0 runs in operation. During the codec frames of block 1, with the host frames and a
+  // read on the SPI running, the chip goes into scan shift at 25 MHz for longer than a chain,
+  // leaves it, and is reset. Two blocks after the reset must come out as the model gives them.
+  // scan_out is not judged, because only the netlist has chains.
+  localparam int SHIFT_CYCLES = 1700;       // more than the 1,682 flops of a chain
+
+  task automatic run_shift_entry();
+    bit ok;
+    longint period;
+    longint codec_start;
+    longint ready;
+    longint entry;
+    longint release_time;
+    logic [15:0] latency;
+    logic [15:0] block_cycles;
+    load_case(0, "overrun", ok);
+    if (!ok)
+      return;
+    power_up();
+    period = bit_period(61035);
+
+    // BLOCK 0 IN OPERATION
+    host_late_frames = 0;
+    u_codec.cut_from = 1 << 30;
+    ready = now_ps() + config_ps(0, 0) + 10000000;
+    codec_start = now_ps() + 5 * 128 * period;
+    if (codec_start + (4 + 15 * 128 + 31) * period < ready)
+      codec_start = ready - (4 + 15 * 128 + 31) * period;
+    codec_start += 371;
+    core_released(0);
+    find_phases(0, 1, codec_start, period, period, period, 1, ok);
+    if (!ok)
+      return;
+    reset_checker();
+    add_bank(0, 0, 1);
+    entry = event_ps[0] + cycles(5000);
+    check_until_ps = entry;
+    configure(0);
+    if (now_ps() > event_ps[0] - cycles(200))
+      fail("bench: the weights were not committed before block 0 of the scan shift run");
+
+    // READ OF STATUS CUT AT EDGE 12 BY THE SHIFT
+    wait_until(entry - 12 * u_spi.period_ps() - 100000);
+    begin_on_sck({1'b0, ADDR_STATUS, 16'h0000}, 12, "read of STATUS before the scan shift");
+    if (u_codec.running == 0 || u_host.running == 0 || u_link.running == 0)
+      fail("bench: a serial port had stopped before the scan shift");
+
+    // SCAN SHIFT
+    wait_until(clk_rise_after(now_ps()) + (3 * clk_ps) / 4);
+    note("scan shift entered");
+    u_codec.stop(now_ps());
+    u_link.stop(now_ps());
+    u_host.stop(now_ps());
+    test_mode = 1;
+    scan_en = 1;
+    shift_clock = 1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = 4'($urandom);
+    end
+
+    // SHIFT LEFT, THEN RST_N
+    @(negedge clk);
+    scan_en = 0;
+    @(negedge clk);
+    test_mode = 0;
+    shift_clock = 0;
+    note("scan shift left");
+    repeat (4) @(negedge clk);
+    rst_n = 0;
+    #100;
+    u_spi.cs_n = 1;
+    u_spi.mosi = 0;
+    #100;
+    rst_n = 1;
+    release_time = now_ps();
+    u_spi.released_ps = now_ps();
+    forget_settings();
+    final_output_check();
+    wait_status(16'h0008, 16'h0000, 20000000, "memory clear after the scan shift and rst_n");
+    check_reset_values("after the scan shift and rst_n");
+
+    // TWO BLOCKS AFTER THE RESET
+    ready = now_ps() + config_ps(0, 0) + 2000000;
+    codec_start = ready + 5 * 128 * period + 371;
+    core_released(release_time);
+    find_phases(0, 2, codec_start, period, period, period, 1, ok);
+    if (!ok)
+      return;
+    u_codec.stop_after(pair_frame[2 * BLOCK_SAMPLES - 1], 32);
+    reset_checker();
+    add_banks(1);
+    configure(0);
+    if (now_ps() > event_ps[0] - cycles(200))
+      fail("bench: the weights were not committed before block 0 after the scan shift");
+    wait_frames(frame_of_event(1) + 16);
+    expect_reg(ADDR_BLOCK_COUNT, 16'd2, 16'hFFFF, "BLOCK_COUNT after the scan shift");
+    expect_reg(ADDR_SLIP_LINK, 16'h0000, 16'hFFFF, "SLIP_LINK after the scan shift");
+    expect_reg(ADDR_SLIP_REF, 16'h0000, 16'hFFFF, "SLIP_REF after the scan shift");
+    expect_reg(ADDR_OVERRUN_COUNT, 16'h0000, 16'hFFFF, "OVERRUN_COUNT after the scan shift");
+    report_timing(latency, block_cycles);
+    final_output_check();
   endtask
 
 endmodule
