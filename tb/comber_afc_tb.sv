@@ -3187,7 +3187,7 @@ module comber_afc_tb;
     // WEIGHT READS IN THE CRITICAL READS
     for (int n = 0; n < blocks; n++) begin
       expected = LATENCY_LOW + (n >= first_one) + (n >= first_two) + (frames_in_reads ? 3 : 0);
-      what = $sformatf("block %0d, weight reads %0d, frame writes %0d", n, (n >= first_one) + (n >= first_two),
+      what = $sformatf("block %0d, weight reads %0d, frame writes %0d", n, int'(n >= first_one) + int'(n >= first_two),
                        frames_in_reads ? 3 : 0);
       if (n >= first_one || n >= first_two) begin
         reg_write(ADDR_WEIGHT_ADDR, 16'd0);
