@@ -25,3 +25,25 @@ scan-shift:
 # missing file can never be taken for the expected failure.
 scan-shift-broken:
 	$(call shift_chains,$(BUILD)/scan_shift/broken,--break-chain $(SCAN_BROKEN_FLOP))
+
+# BENCH RUN ON A NETLIST
+# One run of the top-level testbench on a netlist, with the kit's cell and SRAM models, from an
+# unknown state and without specify paths. The scan shift case of test=test_mode shifts the
+# chains only in a netlist. BENCH_NETLIST names another build's netlist.
+BENCH_NETLIST ?= $(BUILD)/views/comber_afc.v
+BENCH_TEST ?= test_mode
+BENCH_OUT ?= $(BUILD)/bench_netlist
+KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_io/verilog/sg13g2_io.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,512x64 512x32 256x64,sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v))
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: bench-netlist
+
+bench-netlist:
+	@mkdir -p $(BENCH_OUT)
+	poppy sim $(KIT_MODELS) $(BENCH_NETLIST) $(BENCH_FILES) --top comber_afc_tb --seed 1 -nospecify --threads 3 \
+		+test=$(BENCH_TEST) +period_ns=8.68 > $(BENCH_OUT)/$(BENCH_TEST).log 2>&1; status=$$?; \
+		grep -E '^(ERROR|BENCH)|scan shift|compared' $(BENCH_OUT)/$(BENCH_TEST).log | head -30; \
+		test $$status -eq 0 && test "$$(tail -n 1 $(BENCH_OUT)/$(BENCH_TEST).log)" = 'BENCH PASS'
