@@ -55,3 +55,4 @@ gate-6,gate-5 with the chip enables cut in reset and the test_mode hold exceptio
 signoff-11,make signoff of 23fd5a3 (gate-5 RTL): 28 checks passed; exceptions failed on the test_mode hold exception and record on the 1.0 figures,sign-off,0.978,0.00,0.142,0,0,939240,
 release-11,clean-checkout make signoff of c495401 (SIGNOFF PASS; view read-back of the models failed),sign-off,0.996,0.00,0.139,0,0,926714,59033
 drc-extra-2,sign-off drc with the kit extra rules on the release-11 GDS (PASS; 58 min),drc,,,,,0,,
+cases-1,bench cases for a codec gap and LATENCY 751 to 755 and the fill-level floor and scan shift in mid-transfer; test=framing fails on the floor,bench,,,,,,,
