@@ -90,6 +90,16 @@ The RTL was not changed. The run stays in as a failing, listed miss (``signoff/p
 a fix needs the read-ahead case in ``written_lanes``, or a read position held with the fill
 level, as an RTL change with this run as its reason.
 
+Note that sign-off's coverage and mutant checks need every run to pass first, so both now stop
+at ``test=framing`` and give no figure (``build/signoff/cases_cov`` and ``cases_mut``)::
+
+    error run: with no mutant on, run test=framing of comber_afc_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, ...
+
+Both stand in ``signoff/pending`` with their 1.1 figures until the RTL is fixed.
+On a copy of this commit without the floor segment, coverage gave 99.29% of lines and 98.17% of
+branches, the 1.1 figures. The mutant check was not run on such a copy, since it takes about
+half an hour on eight threads.
+
 Checks seen failing
 -------------------
 
