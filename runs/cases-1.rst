@@ -126,6 +126,15 @@ entered (``comber_core``)
 final netlist of release 1.1
 =============================================  ======================  ===========================
 
+The first errors of the three failing runs::
+
+    test=slip +fault:      ERROR at 1628.873 us: latency: host frame 73, loaded 1024.1 core cycles after the capture of block 2, does not start its output (z 0005 e_f fe1f e_r fe00, expected z f797 e_f fe47 e_r fe03)
+                           37 errors, BENCH FAIL
+    test=weights +fault:   ERROR at 2039.048 us: LATENCY is 750, expected 753 for block 0, weight reads 0, frame writes 3
+                           3 errors, BENCH FAIL
+    test=test_mode +fault: ERROR at 920.273 us: host frame 2: z 07b6 e_f 0acd e_r 0535, expected zeros
+                           1 errors, BENCH FAIL
+
 The unit that was not caught ends its block during the 1,700 shift cycles, since the RTL keeps
 running on ``clk`` in shift, so its state is idle by the time ``rst_n`` falls.
 
