@@ -3156,7 +3156,6 @@ module comber_afc_tb;
 
   task automatic latency_segment(input int blocks, input bit frames_in_reads, input int first_one,
                                  input int first_two);
-    bit ok;
     longint period;
     longint release_write;
     longint codec_start;
