@@ -11,6 +11,7 @@ module frame_pointer (
   output logic [5:0] taken_base,
   output logic [5:0] taken_position,  // write position at the taken block's event
   output logic [5:0] taken_filled,    // readable frames at that event, 0 in reset
+  output logic [4:0] taken_count,     // frames of the taken block written by its event
   output logic       slip_pulse
 );
 
@@ -40,7 +41,9 @@ module frame_pointer (
   // positions not yet written, so its samples are zero. The first block after the crossing
   // leaves reset or after such a gap takes the newest 16 without a slip.
   // F is counted in its own register and saturates at -64 and 63, because the six-bit positions
-  // can't tell F = 40 after a codec gap from F = -24.
+  // can't tell F = 40 after a codec gap from F = -24. For the same reason the count of the
+  // block's frames already written comes from F, since a block that reads 32 or more frames
+  // ahead of the writer would otherwise find old frames at its positions.
   logic              fresh;
   logic [5:0]        read_position;
   logic signed [6:0] fill;
@@ -53,6 +56,8 @@ module frame_pointer (
   logic [5:0]        waiting_base;
   logic [5:0]        waiting_position;
   logic [5:0]        waiting_filled;
+  logic [4:0]        count;
+  logic [4:0]        waiting_count;
 
   assign fill_low  = fill < 7'sd16;
   assign fill_high = fill > 7'sd18;
@@ -63,18 +68,23 @@ module frame_pointer (
     if (stopped) begin
       base      = write_position;
       fill_left = -7'sd16;
+      count     = 5'd0;
     end else if (fresh || fill_over) begin
       base      = write_position - 6'd16;
       fill_left = 7'sd0;
+      count     = 5'd16;
     end else if (fill_low) begin
       base      = read_position - 6'd1;
       fill_left = (fill < -7'sd49) ? -7'sd64 : fill - 7'sd15;
+      count     = (fill < 7'sd0) ? 5'd0 : 5'(fill + 7'sd1);
     end else if (fill_high) begin
       base      = read_position + 6'd1;
       fill_left = fill - 7'sd17;
+      count     = 5'd16;
     end else begin
       base      = read_position;
       fill_left = fill - 7'sd16;
+      count     = 5'd16;
     end
   end
 
@@ -87,9 +97,11 @@ module frame_pointer (
       waiting_base     <= 6'd0;
       waiting_position <= 6'd0;
       waiting_filled   <= 6'd0;
+      waiting_count    <= 5'd0;
       taken_base       <= 6'd0;
       taken_position   <= 6'd0;
       taken_filled     <= 6'd0;
+      taken_count      <= 5'd0;
       slip_pulse       <= 1'b0;
     end else begin
       slip_pulse <= block_event & ~fresh & ready & (stopped | fill_low | fill_high);
@@ -117,11 +129,13 @@ module frame_pointer (
         waiting_base     <= base;
         waiting_position <= write_position;
         waiting_filled   <= ready ? filled : 6'd0;
+        waiting_count    <= count;
       end
       if (take) begin
         taken_base     <= waiting_base;
         taken_position <= waiting_position;
         taken_filled   <= waiting_filled;
+        taken_count    <= waiting_count;
       end
     end
   end

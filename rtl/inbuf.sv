@@ -108,10 +108,12 @@ module inbuf
   logic [5:0] link_base;
   logic [5:0] link_taken_position;
   logic [5:0] link_taken_filled;
+  logic [4:0] link_taken_count;
   logic [5:0] ref_position;
   logic [5:0] ref_base;
   logic [5:0] ref_taken_position;
   logic [5:0] ref_taken_filled;
+  logic [4:0] ref_taken_count;
 
   assign link_write = link_ready & link_valid;
   assign ref_write  = ref_ready & ref_valid;
@@ -128,6 +130,7 @@ module inbuf
     .taken_base     (link_base),
     .taken_position (link_taken_position),
     .taken_filled   (link_taken_filled),
+    .taken_count    (link_taken_count),
     .slip_pulse     (slip_link_pulse)
   );
 
@@ -143,6 +146,7 @@ module inbuf
     .taken_base     (ref_base),
     .taken_position (ref_taken_position),
     .taken_filled   (ref_taken_filled),
+    .taken_count    (ref_taken_count),
     .slip_pulse     (slip_ref_pulse)
   );
 
@@ -253,14 +257,17 @@ module inbuf
   assign link_word  = link_base[5:2] + read_word;
 
   // Lanes of positions among the last 32 written since the crossing left reset, as counted at
-  // the block event
+  // the block event, and among the block's frames written by then
   function automatic logic [3:0] written_lanes(input logic [5:0] position, input logic [5:0] filled,
+                                               input logic [5:0] base, input logic [4:0] count,
                                                input logic [3:0] word);
     logic [5:0] distance;
+    logic [5:0] index;
     logic [3:0] lanes;
     for (int lane = 0; lane < 4; lane++) begin
       distance    = position - {word, 2'(lane)};
-      lanes[lane] = (distance != 6'd0) && (distance <= filled);
+      index       = {word, 2'(lane)} - base;
+      lanes[lane] = (distance != 6'd0) && (distance <= filled) && (index < 6'(count));
     end
     return lanes;
   endfunction
@@ -269,15 +276,15 @@ module inbuf
     case (read_signal)
       BUF_REF: begin
         read_addr  = AUX_REF_BASE + {5'd0, ref_word[2:0]};
-        read_lanes = written_lanes(ref_taken_position, ref_taken_filled, ref_word);
+        read_lanes = written_lanes(ref_taken_position, ref_taken_filled, ref_base, ref_taken_count, ref_word);
       end
       BUF_LINK_FRONT: begin
         read_addr  = AUX_LINK_FRONT_BASE + {5'd0, link_word[2:0]};
-        read_lanes = written_lanes(link_taken_position, link_taken_filled, link_word);
+        read_lanes = written_lanes(link_taken_position, link_taken_filled, link_base, link_taken_count, link_word);
       end
       BUF_LINK_REAR: begin
         read_addr  = AUX_LINK_REAR_BASE + {5'd0, link_word[2:0]};
-        read_lanes = written_lanes(link_taken_position, link_taken_filled, link_word);
+        read_lanes = written_lanes(link_taken_position, link_taken_filled, link_base, link_taken_count, link_word);
       end
       default: begin
         read_addr  = AUX_MIC_BASE + {3'd0, taken_half, read_word};
