@@ -384,7 +384,9 @@ Codec positions count pairs modulo 32, so a block's 16 pairs fill one half of th
 while the next block's pairs fill the other. Link and reference positions count frames
 modulo 64 in ``frame_pointer``, which keeps 32 of them. The fill level ``F`` is a register of
 its own, from -64 to 63, because a six-bit difference of positions cannot tell the 40 frames
-that a codec gap leaves from a deficit of 24. Reference and link samples are
+that a codec gap leaves from a deficit of 24. For the same reason each pointer keeps, at the
+block event, the count of the block's frames already written, taken from ``F``, and a block
+reads a lane only within that count. Reference and link samples are
 written with a lane mask, and a block reads five words of each signal from the word that
 holds its first frame and realigns them to four. The weight index is ``w = 17 j + k`` for
 input ``j`` and bin ``k``. The commit copies the 34 shadow words into the three coefficient
