@@ -59,6 +59,9 @@ must be 0 wherever the rule reads ahead of the writes.
 The fill level floor fails
 --------------------------
 
+The RTL was corrected afterwards (``runs/rtl-fix-5.rst``), and the case now passes. This
+record keeps the failure as it was found.
+
 The RTL takes the same slips as the interface (the fill levels in the plan's notes and the
 RTL's own, which a monitor bound for this investigation printed, agree block by block), but from
 block 4 to block 6 it reads old link frames where the interface gives 0::
