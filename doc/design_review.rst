@@ -331,9 +331,11 @@ in ``runs/rtl-fix-1.rst`` and ``runs/rtl-fix-2.rst``.
      - low
      - The transmitter's reads go after the input buffer's, and the interface gives 750 to 755
        with its derivation.
-     - every read of ``LATENCY`` in the bench is checked against 750 to 755
-     - passed (750 in every run); no run places a weight access or a frame write in the
-       critical reads
+     - every read of ``LATENCY`` in the bench is checked against 750 to 755; the latency
+       case of ``test=weights`` places weight reads and frame writes in both groups of
+       critical reads and checks the exact figure that the interface's rule gives
+     - passed; 751 to 755 each seen as predicted, the earliest host load 779 cycles
+       (``runs/cases-1.rst``)
    * - V1
      - A codec reset in a block's last frame, or a codec gap of a whole block, with the link
        and host running gave a fill level of 32 or more, and the read pointer stepped back for
