@@ -345,7 +345,8 @@ in ``runs/rtl-fix-1.rst`` and ``runs/rtl-fix-2.rst``.
        takes the newest 16 frames with one slip.
      - input buffer harness, phase of codec gaps (a reset in the frame of pair 15, gaps of one
        and five blocks)
-     - passed; the top-level bench has no codec gap with the link and host running
+     - passed; the codec gap case of ``test=slip`` stops the codec clock for 20 frames with
+       the link and host running (``runs/cases-1.rst``)
    * - V2
      - A frozen block skipped the prewhitened delay line and the bin power, so the first 23
        adapted blocks after a freeze paired partitions with slots written before it.
