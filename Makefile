@@ -166,6 +166,95 @@ drc-extra: $(BUILD)/final/comber_afc.gds
 signoff-early: $(BUILD)/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place/detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
+# MUTANT PROOFS
+# Survivors of sign-off's mutant check that no port sequence can show are proved equal to the
+# design on the module that holds them, each with the top of both sides, the clocks, the reset,
+# the inputs held at 0 and the kit models that it needs. scan_en is held as in the equivalence
+# of the flow, which covers operation and capture. The controls are mutants that the bench
+# catches, and every proof must find their difference.
+MUTANT_PROOFS := pem_468 sram_512x64_30 tdm_rx_22 pem_995 tdm_rx_84
+MUTANT_CONTROLS := pem_616 tdm_rx_30 sram_512x64_30_inverted
+MUTANT_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+MUTANT_TOP_pem_468 := pem
+MUTANT_CLOCKS_pem_468 := clk
+MUTANT_RESET_pem_468 := rst_n
+MUTANT_HOLD_pem_468 := scan_en
+MUTANT_EXPOSE_pem_468 := phase step_item
+MUTANT_INVARIANT_pem_468 := !(phase == 9 && step_item != 0)
+
+MUTANT_TOP_sram_512x64_30 := sram_512x64
+MUTANT_TOP2_sram_512x64_30 := sram_512x64_mutant
+MUTANT_CLOCKS_sram_512x64_30 := clk
+MUTANT_HOLD_sram_512x64_30 := scan_en
+MUTANT_MODEL_sram_512x64_30 := $(MUTANT_SRAM_MODEL)
+
+MUTANT_TOP_tdm_rx_22 := host_port
+MUTANT_CLOCKS_tdm_rx_22 := clk host_bclk
+MUTANT_RESET_tdm_rx_22 := rst_host_n rst_xing_n
+
+MUTANT_TOP_pem_995 := comber_core
+MUTANT_CLOCKS_pem_995 := clk codec_bclk link_bclk host_bclk spi_sck
+MUTANT_RESET_pem_995 := rst_n
+MUTANT_HOLD_pem_995 := scan_en
+
+MUTANT_TOP_tdm_rx_84 := tdm_rx
+MUTANT_TOP2_tdm_rx_84 := tdm_rx_link
+MUTANT_CLOCKS_tdm_rx_84 := clk bclk
+MUTANT_RESET_tdm_rx_84 := rst_port_n rst_xing_n
+MUTANT_WRAPPER_tdm_rx_84 := tests/mutants/slow_bit_clock.sv
+
+MUTANT_TOP_pem_616 := pem
+MUTANT_CLOCKS_pem_616 := clk
+MUTANT_RESET_pem_616 := rst_n
+MUTANT_HOLD_pem_616 := scan_en
+
+MUTANT_TOP_tdm_rx_30 := host_port
+MUTANT_CLOCKS_tdm_rx_30 := clk host_bclk
+MUTANT_RESET_tdm_rx_30 := rst_host_n rst_xing_n
+
+MUTANT_TOP_sram_512x64_30_inverted := sram_512x64
+MUTANT_CLOCKS_sram_512x64_30_inverted := clk
+MUTANT_HOLD_sram_512x64_30_inverted := scan_en
+MUTANT_MODEL_sram_512x64_30_inverted := $(MUTANT_SRAM_MODEL)
+
+# The same miter in Yosys, proved by ABC's reachability from a start of zeros with every clock
+# edge and reset free. It stands in where the equivalence checker finds no relation between
+# the registers of the two sides. An invariant of the design, where one is given, is proved
+# first and then assumed. The prediction-error unit's reset mutant needs the sequencer beside
+# it and has no miter.
+MUTANT_MITERS := pem_468 sram_512x64_30 tdm_rx_22 tdm_rx_84
+MUTANT_MITER_DIR := build/mutants/miter
+MUTANT_MITER_S ?= 600
+
+mutant-miters: $(addprefix mutant-miter-,$(MUTANT_MITERS))
+
+mutant-miter-%:
+	python3 scripts/prove_mutant.py $* $(MUTANT_TOP_$*) $(addprefix --top2 ,$(MUTANT_TOP2_$*)) \
+		$(addprefix --hold ,$(MUTANT_HOLD_$*)) $(addprefix --model ,$(MUTANT_MODEL_$*)) \
+		$(addprefix --wrapper ,$(MUTANT_WRAPPER_$*)) $(addprefix --expose ,$(MUTANT_EXPOSE_$*)) \
+		$(if $(MUTANT_INVARIANT_$*),--invariant "$(MUTANT_INVARIANT_$*)") \
+		--seconds $(MUTANT_MITER_S) --out $(MUTANT_MITER_DIR)/$*
+
+# Passes only when the miter of every control finds the difference (exit 1). The link receiver's
+# mutant is among them without its wrapper: with the bit clock free to outrun the core clock, or
+# the core end of the crossing reset alone, its difference shows.
+mutant-miter-controls:
+	@for mutant in $(MUTANT_CONTROLS); do \
+		$(MAKE) --no-print-directory mutant-miter-$$mutant > /dev/null 2>&1; \
+		grep -qx "$$mutant: exit 1" $(MUTANT_MITER_DIR)/$$mutant/status.txt \
+			|| { echo "$$mutant: the miter did not find the difference"; exit 1; }; \
+		echo "$$mutant: difference found, as expected"; \
+	done
+	@python3 scripts/prove_mutant.py tdm_rx_84 tdm_rx --top2 tdm_rx_link --seconds $(MUTANT_MITER_S) \
+		--out $(MUTANT_MITER_DIR)/tdm_rx_84_free > /dev/null 2>&1; \
+		grep -qx "tdm_rx_84: exit 1" $(MUTANT_MITER_DIR)/tdm_rx_84_free/status.txt \
+			|| { echo "tdm_rx_84 with free clocks and resets: the miter did not find the difference"; exit 1; }; \
+		echo "tdm_rx_84 with free clocks and resets: difference found, as expected"
+
+.PHONY: mutant-miters mutant-miter-controls
+
 # TEST CASES
 # The committed cases must be what the model writes.
 check-cases:
