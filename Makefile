@@ -3,6 +3,7 @@ include tools/xcheck.mk
 include tools/scan.mk
 include tools/unit.mk
 include tools/views.mk
+include tools/mutants.mk
 
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
@@ -219,6 +220,8 @@ MUTANT_CLOCKS_sram_512x64_30_inverted := clk
 MUTANT_HOLD_sram_512x64_30_inverted := scan_en
 MUTANT_MODEL_sram_512x64_30_inverted := $(MUTANT_SRAM_MODEL)
 
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
 # The same miter in Yosys, proved by ABC's reachability from a start of zeros with every clock
 # edge and reset free. It stands in where the equivalence checker finds no relation between
 # the registers of the two sides. An invariant of the design, where one is given, is proved
@@ -253,7 +256,7 @@ mutant-miter-controls:
 			|| { echo "tdm_rx_84 with free clocks and resets: the miter did not find the difference"; exit 1; }; \
 		echo "tdm_rx_84 with free clocks and resets: difference found, as expected"
 
-.PHONY: mutant-miters mutant-miter-controls
+.PHONY: mutant-proofs mutant-miters mutant-miter-controls
 
 # TEST CASES
 # The committed cases must be what the model writes.
