@@ -48,8 +48,8 @@ cells = str(root / "tests/mutants/cells.v")
 models = [str(pathlib.Path(model).resolve()) for model in args.model]
 
 
-# The kit's models are read by Yosys's own reader, since the SystemVerilog reader takes a module
-# under celldefine for a box.
+# The kit's models are read by Yosys's own reader, because the SystemVerilog reader left the
+# SRAM macro as a box.
 def read(files, top, name):
     if args.wrapper:
         files = files + [str(pathlib.Path(args.wrapper).resolve())]
