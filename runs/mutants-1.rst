@@ -160,8 +160,10 @@ and 3,663 after 900 s. The miter proved the invariant (``phase == STORE`` implie
 meets it. Signal correspondence, with the invariant as a constraint, should then pair every
 register of the two sides. It paired almost none, and ``pdr`` was undecided after 600 s in frame
 13 with 2,467 of 2,474 flip-flops left. A miter of the unit against itself behaves the same
-(2,474 flip-flops, 2,467 after ``&scorr``), so the pairing fails in the miter of this unit, not
-because of the mutant. We did not find the cause.
+(2,474 flip-flops, 2,467 after ``&scorr``, also with two-step induction), so the pairing fails
+in the miter of this unit, not because of the mutant. The same check on ``host_port`` against
+itself merges all 1,186 flip-flops. The unit differs from it in its clock gate and its small
+memories, and we did not find the cause.
 
 Mutant 93, ``pw_done_q`` without its reset
 ------------------------------------------
