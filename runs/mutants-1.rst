@@ -165,6 +165,12 @@ in the miter of this unit, not because of the mutant. The same check on ``host_p
 itself merges all 1,186 flip-flops. The unit differs from it in its clock gate and its small
 memories, and we did not find the cause.
 
+The invariant's proof and the case above do show the mutant equal to the design by induction:
+both start from the same reset state, and in any state that meets the invariant the mutated
+``use_factor`` equals the design's, so every next state and output is the same and meets the
+invariant again. That last step rests on reading the RTL, not on a tool, so the mutant stays
+listed as a survivor whose proof is partly by hand.
+
 Mutant 93, ``pw_done_q`` without its reset
 ------------------------------------------
 
