@@ -8,8 +8,8 @@ gets its core clock, reset and scan on the south side. Ports and registers are s
 ``interface.rst``. These notes give what the teams that bond, supply, clock and test the die
 need from the design as built.
 
-Every figure here comes from release-11, the build of release 1.1 made by ``make signoff``
-from a clean checkout (``runs/release-1.1.rst``), unless another run is named. Figures marked as not
+Every figure here comes from release-12, the build of release 1.2 made by ``make signoff``
+from a clean checkout (``runs/release-1.2.rst``), unless another run is named. Figures marked as not
 measured were not measured on any run.
 
 
@@ -17,7 +17,7 @@ Die
 ---
 
 =============================  =================================================================
-item                           release-11
+item                           release-12
 =============================  =================================================================
 die, seal ring included        2,776.32 x 2,302.02 um (6.391 mm2)
 seal ring                      the kit's ring, in the outer 70 um of the die
@@ -56,10 +56,10 @@ The core voltages are those of the corners the design is signed off at, and the 
 those of the kit's pad library at the same corners.
 
 ==========================================  =================================================
-figure                                      release-11 sign-off
+figure                                      release-12 sign-off
 ==========================================  =================================================
-static IR drop, worst rail                  0.071% (0.854 mV), limit 3% (36 mV)
-power, testbench workload, typical corner   4.24 mW, of which 2.49 mW in the clock network
+static IR drop, worst rail                  0.092% (1.101 mV), limit 3% (36 mV)
+power, testbench workload, typical corner   4.18 mW, of which 2.44 mW in the clock network
 ==========================================  =================================================
 
 Sign-off feeds the grid at the supply pads for the IR-drop check. The power figure is the whole
@@ -135,11 +135,11 @@ that gives a 0.40 ns transition at the slow corner in sign-off's path report.
 
 The bit clocks are timed at 4.096 MHz only. The testbench also runs them four times as fast,
 where the port budgets below no longer fit a bit period and only the function is checked. The
-``clk`` tree has 2.567 ns of insertion delay from the pad and 0.232 ns of skew at the slow
+``clk`` tree has 2.630 ns of insertion delay from the pad and 0.284 ns of skew at the slow
 corner, over every flip-flop and SRAM clock pin behind its gate, counting the SRAMs' internal
 clock delay, which is an estimate (``make check-layout``). The tree reaches the SRAMs through
 their clock gates about 0.85 ns ahead of the flip-flops. Sign-off's ``clock_skew_ns`` of
-0.691 ns is the spread in scan shift, where ``clk`` also reaches the bit-clock flip-flops and
+0.728 ns is the spread in scan shift, where ``clk`` also reaches the bit-clock flip-flops and
 the lockup latches (``make clock-skew-trace``).
 
 
@@ -154,18 +154,18 @@ three corners, and over the ports of the row.
 ports                               clock edge           budget  setup slack  hold slack
                                                          (ns)    (ns)         (ns)
 ==================================  ===================  ======  ===========  ==========
-``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  129.115      0.280
-``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  117.040      0.357
-``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   140.259      0.483
-``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  137.726      2.503
-``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   4.058        24.699
-``spi_miso``                        ``spi_sck`` rise     25 out  17.692       2.170
-``scan_in[3:0]``, shift             ``clk`` rise         16 in   20.409       0.221
-``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.857       2.821
+``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  127.939      0.381
+``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  116.872      0.287
+``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   140.649      0.453
+``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  137.648      2.513
+``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   4.042        24.491
+``spi_miso``                        ``spi_sck`` rise     25 out  17.746       2.176
+``scan_in[3:0]``, shift             ``clk`` rise         16 in   20.682       0.132
+``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.840       2.644
 ==================================  ===================  ======  ===========  ==========
 
 Sign-off's endpoint table holds no hold path from ``spi_mosi``, for which the timing models
-read at least 24.426 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
+read at least 24.479 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
 budget before the far end's sampling edge and holds until after it. ``rst_n``, ``scan_en``,
 ``scan_in`` in the functional mode and ``irq`` have no board budget. Each is bounded to one core
 period inside the die, and ``irq`` is a level. The functional inputs are held still in shift and
@@ -176,15 +176,15 @@ Test
 ----
 
 ==========================  ===================================================================
-item                        release-11
+item                        release-12
 ==========================  ===================================================================
 scan shift                  ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` held high, 25 MHz on
                             ``clk``
 capture                     ``test_mode`` = 1, ``scan_en`` = 0, on ``clk``
-chains                      four, ``scan_in[i]`` to ``scan_out[i]``, of 1,682 flip-flops each
+chains                      four, ``scan_in[i]`` to ``scan_out[i]``, of 1,687 flip-flops each
 lockup latches              one a chain, where it passes from a bit-clock or ``spi_sck``
                             domain to the ``clk`` flip-flops
-one load                    1,682 shift cycles, 67.3 us at 25 MHz
+one load                    1,687 shift cycles, 67.5 us at 25 MHz
 ==========================  ===================================================================
 
 In test mode the bit clocks and ``spi_sck`` are replaced by ``clk``, the soft resets are
@@ -192,7 +192,7 @@ masked and every reset follows ``rst_n``. While the chains shift, the tester mus
 high and every functional input still. Every output but ``scan_out`` can toggle with the scan
 data. The SPI target cannot be used in test mode.
 
-``make scan-shift`` shifted 8,426 cycles through each chain of the routed netlist with no wrong
+``make scan-shift`` shifted 8,451 cycles through each chain of the routed netlist with no wrong
 bit.
 
 A capture pattern loads the chains, then drops ``scan_en`` and applies the functional inputs
@@ -205,10 +205,10 @@ read data is unknown in a capture, and the read data flip-flops of an SRAM whose
 enabled must be masked on the tester.
 
 ``make scan-capture`` loads 64 random patterns (seed 1) into the routed netlist, captures once
-at 25 MHz and unloads. On release-11 it compared 416,544 unloaded bits and 512 outputs with our
-netlist simulator, and none was wrong (``runs/scan-capture-1.rst``, 3 minutes, 0.55 GB). The
+at 25 MHz and unloads. On release-12 it compared 418,400 unloaded bits and 512 outputs with our
+netlist simulator, and none was wrong (the method is in ``runs/scan-capture-1.rst``). The
 read data flip-flops of an SRAM are masked whenever its ``read_pending`` flip-flop is loaded
-with 1 (14,048 bits in 416 flip-flops). During shift the SRAMs are clocked on every edge and
+with 1 (13,472 bits in 416 flip-flops). During shift the SRAMs are clocked on every edge and
 access at random, so their contents are not kept through scan test. The lockup latches pass the
 captured bit in the low phase after the capture edge. Sign-off's shift mode also times the
 capture cycle's data paths, because the scan flops check D with no condition on ``scan_en``.
@@ -219,11 +219,11 @@ outputs of a pattern file. ``make fault-coverage`` simulates single stuck-at fau
 standard-cell pin under the same protocol, with random chain and input fill.
 
 ================================================  ===============================================
-stuck-at coverage, 4,096 random patterns          release-11, 265,409 faults after collapsing
+stuck-at coverage, 4,096 random patterns          release-12, 267,326 faults after collapsing
 ================================================  ===============================================
-capture patterns                                  79.84%
-with one shift cycle                              88.67%
-with one shift cycle and captures in reset        90.93%
+capture patterns                                  79.86%
+with one shift cycle                              88.60%
+with one shift cycle and captures in reset        90.85%
 ================================================  ===============================================
 
 No ATPG stands behind these figures. ``runs/fault-coverage-1.rst`` gives the classes of the
@@ -280,8 +280,8 @@ antenna diodes.
   seal ring on the outline, the fill layers and no empty cell,
 * the netlist against the RTL in the equivalence check.
 
-On release-11 the models agree with that flat timing within 0.131 ns at every budgeted port
-and corner, against slacks of 0.28 to 145 ns (``runs/views-2.rst``). Sign-off's own endpoint
+On release-12 the models agree with that flat timing within 0.198 ns at every budgeted port
+and corner, against slacks of 0.29 to 145 ns (``runs/views-2.rst``). Sign-off's own endpoint
 table keeps one path for each endpoint, so it does not show the worst paths of ``codec_sdin``,
 ``host_sdin`` and ``link_fsync``, whose end registers have worse paths from elsewhere. Read
 against that table, seven figures of release 1.1 seemed up to 1.167 ns too low. Ports bounded
@@ -293,8 +293,8 @@ because a model folds the die's own clock tree into its arcs, and are reported b
 Open and estimated
 ------------------
 
-* The design is signed off on release-11 (SIGNOFF PASS). The kit's extra DRC rules ran on it
-  in a drc run of their own and passed (``runs/release-1.1.rst``). Sign-off does not look inside the
+* The design is signed off on release-12 (SIGNOFF PASS). The kit's extra DRC rules ran on it
+  in a drc run of their own and passed (``runs/release-1.2.rst``). Sign-off does not look inside the
   kit's SRAMs, pads and bond pads.
 * There are no deterministic capture patterns. The stuck-at figure comes from random patterns
   in our own simulator, and the SRAMs' surroundings are not observable in capture.

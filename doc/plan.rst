@@ -518,19 +518,19 @@ after the reset changes (place-12). The first routed run (route-2, in ``runs/``)
 and hold at sign-off's extraction; it placed at a target density of 0.50, since at 0.60 the
 cells crowded the centre band and global routing overflowed.
 
-The picture below shows the final placement of release-11 coloured by unit. Synthesis keeps
+The picture below shows the final placement of release-12 coloured by unit. Synthesis keeps
 the hierarchy only in the names of registers, clock gates, the SRAM wrappers' tie cells and
 RTL nets. With the clock tree's buffers and the scan lockup latches, which the layout names,
-that places 9,671 of the 59,023 standard cells. Every other cell takes the unit of
+that places 9,827 of the 60,543 standard cells. Every other cell takes the unit of
 its nearest named neighbours in the netlist, so the edges between units are approximate and
-the counts differ from those of the units synthesized alone (`Cell count`_). 475 cells reach
+the counts differ from those of the units synthesized alone (`Cell count`_). 474 cells reach
 no named cell through nets that join 24 cells or fewer, and they are drawn grey.
 
 .. figure:: figures/placement_units.png
    :width: 100%
-   :alt: final placement of release-11 with every standard cell coloured by its unit and the eight SRAMs named
+   :alt: final placement of release-12 with every standard cell coloured by its unit and the eight SRAMs named
 
-   Placement by unit, release-11, final DEF (``make doc/figures/placement_units.png``).
+   Placement by unit, release-12, final DEF (``make doc/figures/placement_units.png``).
 
 The lanes take the east half of the core. Lane 0 lies between the north stacks, lane 1 in the
 east of the centre band below ``u_spec_ram1``, and lane 2 above ``u_aux_ram``. ``u_xform`` holds
@@ -538,13 +538,12 @@ the middle of the centre band between them, and ``u_pem``, ``u_inbuf`` and ``u_r
 beside ``u_win_ram`` on the west side. Placement has no fences apart from the SPI region, and
 it did not follow the plan everywhere:
 
-* The host port lies west of the die centre. 194 of its 317 named cells stand in the channel
-  between ``u_coef_ram2`` and ``u_spec_ram2`` or in the gap east of it, and none east of
-  x = 1,750 um. Their mean position (x = 1,012 um) is about 1.4 mm west of the host pads.
-* The beamformer sits in the centre band west of ``u_xform`` (mean x = 1,096 um), not on
+* The host port lies west of the die centre. None of its 317 named cells stands east of
+  x = 1,500 um, and their mean position (x = 976 um) is about 1.5 mm west of the host pads.
+* The beamformer sits in the centre band west of ``u_xform`` (mean x = 1,121 um), not on
   the east side.
 
-Sign-off passed release-11 with both placed there, port budgets included, and the released
+Sign-off passed release-11 and release-12 with both placed there, port budgets included, and the released
 layout stays as it is.
 
 The SRAMs block Metal1 to Metal4. Signals route on Metal1 to Metal5.
@@ -588,28 +587,28 @@ global routing now ends without overflow.
 Routed wires
 ~~~~~~~~~~~~
 
-Detailed routing of release-11 laid 4.34 m of signal and clock wire, which agrees with the
-wire length of sign-off's report (4,337,889 um). Metal3 carries the most:
+Detailed routing of release-12 laid 4.40 m of signal and clock wire, which agrees with the
+wire length of sign-off's report (4,402,709 um). Metal3 carries the most:
 
 =======  ===========
 layer    length (mm)
 =======  ===========
-Metal1   136
-Metal2   960
-Metal3   1,391
-Metal4   1,032
-Metal5   819
+Metal1   140
+Metal2   968
+Metal3   1,419
+Metal4   1,051
+Metal5   824
 =======  ===========
 
 The picture leaves out the power grid, the rails and the vias. Below Metal5 only the pin
-connections enter the SRAMs (0.2 mm of Metal2), while 10.3 mm of Metal5 crosses them. The
+connections enter the SRAMs, while Metal5 crosses them. The
 inset shows single wires at their width.
 
 .. figure:: figures/routed_wires.png
    :width: 100%
-   :alt: routed signal wires of release-11 coloured by layer, with the pads and the eight SRAMs named
+   :alt: routed signal wires of release-12 coloured by layer, with the pads and the eight SRAMs named
 
-   Routed signal wires by layer, release-11, final DEF (``make doc/figures/routed_wires.png``).
+   Routed signal wires by layer, release-12, final DEF (``make doc/figures/routed_wires.png``).
 
 Pad ring
 ~~~~~~~~
@@ -691,20 +690,20 @@ flip-flop and SRAM clock pin, counting each macro's internal clock delay. On the
 routed run (route-2) the tree check read 2.41, 1.51 and 0.98 ns of insertion and 0.24, 0.15
 and 0.10 ns of skew at the slow, typical and fast corners.
 
-The picture below follows the ``clk`` tree of release-11 from the pad output through every
-buffer, clock gate and clock mux to the sinks. It has 2,152 cells: 1,927 buffers, of which
-214 lie ahead of the gates, 221 clock gates and the four clock muxes. The wires ahead of the
-gates (32.6 mm) rise from the pad through the gap between ``u_coef_ram2`` and ``u_aux_ram``
-and branch to gates all over the core, among them a cluster of 62 ``u_xform`` gates near the
-die centre. Behind the gates lie 254.2 mm of wire and 6,206 sinks, while 188 flip-flops hang on
+The picture below follows the ``clk`` tree of release-12 from the pad output through every
+buffer, clock gate and clock mux to the sinks. It has 2,287 cells: 2,062 buffers, of which
+175 lie ahead of the gates, 221 clock gates and the four clock muxes. The wires ahead of the
+gates (33.2 mm) rise from the pad through the gap between ``u_coef_ram2`` and ``u_aux_ram``
+and branch to gates all over the core, among them a cluster of ``u_xform`` gates near the
+die centre. Behind the gates lie 272.4 mm of wire and 6,226 sinks, while 188 flip-flops hang on
 the tree ahead of any gate. Each SRAM clock pin is reached behind its wrapper's gate. The
 338 flip-flops and latches behind the clock muxes take ``clk`` only in shift mode.
 
 .. figure:: figures/clock_tree.png
    :width: 100%
-   :alt: clk tree of release-11 from its pad over a faint placement, with buffers, clock gates, clock muxes, sinks and SRAM clock pins marked
+   :alt: clk tree of release-12 from its pad over a faint placement, with buffers, clock gates, clock muxes, sinks and SRAM clock pins marked
 
-   The ``clk`` tree from its pad, release-11, final DEF (``make doc/figures/clock_tree.png``).
+   The ``clk`` tree from its pad, release-12, final DEF (``make doc/figures/clock_tree.png``).
 
 The Liberty views give no clock latency for the macros. We take a macro's internal clock
 delay as the hold time of its address inputs at the smallest input slew in the view, the
