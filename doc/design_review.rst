@@ -458,8 +458,8 @@ soft-reset bit at 1, and test mode). It showed four faults.
        unchanged, so after the release it writes every word in the same cycles.
      - the bench's reset runs (figures unchanged); ``make held-reset`` on the final netlist
        (``runs/held-reset-1.rst``) and its power (``runs/power-2.rst``)
-     - passed on the RTL and on the release 1.1 netlist; a held reset draws 11.18 mW,
-       because the unit gates stay open in reset
+     - passed on the RTL and on the netlists of release 1.1 and 1.2; a held reset draws
+       11.18 mW on both, because the unit gates stay open in reset
    * - G2
      - The SPI and register harness left the reset synchronizer's new ``ready`` input open, so
        the register domain's reset was unknown after every release, and the harness passed.
