@@ -31,7 +31,7 @@ View                             Size         Read back by, result
     read-back of the abstract and the typical model passed
     read-back of the abstract and the fast model passed
     pass  99 port figures compared with sign-off
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence of the netlist view and the RTL: EQUIVALENT (exit 0)
 
 Port timing. The models' port slacks agree with sign-off's flat timing of the same layout
 within 0.244 ns at every port with a board budget (worst ``host_fsync`` setup at slow, 140.253
