@@ -59,3 +59,11 @@ views-2,views of release-11 written again from its final database; read-back aga
 fault-coverage-1,make fault-coverage on the release-11 netlist (4096 random patterns; 79.84% of 265409 collapsed stuck-at faults; 88.67% with one shift cycle),fault simulation,,,,,,,
 scan-capture-1,make scan-capture on the release-11 netlist (64 patterns; 416544 bits compared and none wrong; 14048 masked in the SRAM read registers),scan capture,,,,,,,
 cases-1,bench cases for a codec gap and LATENCY 751 to 755 and the fill-level floor and scan shift in mid-transfer; test=framing fails on the floor,bench,,,,,,,
+rtl-fix-5,input buffers read zeros for frames 32 or more ahead of the writer; test=framing floor case passes,RTL and bench,,,,,,,
+mutants-1,the five mutant survivors: no port sequence shows them; miters prove 24 and 20 and 101 under a clock model,mutants,,,,,,,
+held-reset-1,SRAM pins of the release-11 netlist with rst_n held (8 of 8 macros without clock edge or enable),gate-level simulation,,,,,,,
+power-2,power of a held reset on release-11 from the gate-level activity (11.18 mW typical),power,,,,,,,
+pictures-1,layout pictures of release-11: placement by unit and clk tree and routed wires,pictures,,,,,,,
+release-12,clean-checkout make signoff of ae5f799 with --record (SIGNOFF PASS; every own check and closing step passed),sign-off,1.047,0.00,0.130,0,0,940066,60553
+drc-extra-3,sign-off drc with the kit extra rules on the release-12 GDS (PASS; 863 rules; 35 min),drc,,,,,0,,
+release-1.2,signoff run --release on release-12 (SIGNOFF PASS; 30 checks with the record; 35 min),release run,1.047,0.00,0.130,0,0,940066,60553
