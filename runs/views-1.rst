@@ -31,7 +31,9 @@ View                             Size         Read back by, result
     read-back of the abstract and the typical model passed
     read-back of the abstract and the fast model passed
     pass  99 port figures compared with sign-off
-    equivalence of the netlist view and the RTL: EQUIVALENT (exit 0)
+
+The equivalence check of the netlist view against the RTL ended with the verdict EQUIVALENT
+(exit 0).
 
 Port timing. The models' port slacks agree with sign-off's flat timing of the same layout
 within 0.244 ns at every port with a board budget (worst ``host_fsync`` setup at slow, 140.253
