@@ -149,7 +149,13 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` (``make ci``) on a clean clone of ae5f799 with an empty ``HOME``, ``THREADS=4``
-and ``SIGNOFF_CORES=4`` gave 7 passed and 0 failed in 23 minutes, beside a layout run.
+and ``SIGNOFF_CORES=4`` gave 7 passed and 0 failed in 23 minutes, beside a layout run. The
+same on a clean clone of the release commit (tag ``v1.2``), on an otherwise idle machine, gave
+7 passed and 0 failed in 11 minutes::
+
+    7 passed, 0 failed
+
+    real    10m51.712s
 
 Not covered
 -----------
