@@ -12,10 +12,10 @@ def = "$build/final/comber_afc.def"
 gds = "$build/final/comber_afc.gds"
 
 # POWER
-# Release 1.1 goal: sign-off's power at the workload (test=workload) at the typical corner.
+# Release 1.3 goal: sign-off's power at the workload (test=workload) at the typical corner.
 [[goal]]
 figure = "power_mw"
-max = 5.0
+max = 3.5
 
 # MODES
 [[mode]]
