@@ -566,8 +566,10 @@ clock-tree-report:
 
 # HELD RESET POWER
 # Power at the typical corner from the activity of the held-reset run, on the final database
-# with sign-off's typical extraction, split by report group and by cell class. ACTIVITY_POWER_FILE
-# can also name sign-off's own activity file, to compare the script with sign-off's figure.
+# with sign-off's typical extraction, split by report group and by cell class. It fails above
+# the release 1.3 target of 2.5 mW. ACTIVITY_POWER_FILE can also name sign-off's own activity
+# file, to compare the script with sign-off's figure.
+HELD_RESET_POWER_LIMIT ?= 2.5
 ACTIVITY_POWER_DB ?= $(BUILD)/final/comber_afc.odb
 ACTIVITY_POWER_SPEF ?= $(SIGNOFF_PARASITICS)/$(signoff_corner_typical).spef
 ACTIVITY_POWER_FILE ?= $(HELD_RESET_OUT)/netlist/held_reset.saif
@@ -585,6 +587,13 @@ held-reset-power:
 	python3 scripts/power_breakdown.py $(ACTIVITY_POWER_OUT)/instances.tsv $(POWER_DEF) \
 		--csv $(ACTIVITY_POWER_OUT)/units.csv > $(ACTIVITY_POWER_OUT)/breakdown.txt
 	@cat $(ACTIVITY_POWER_OUT)/breakdown.txt
+	@total=$$(awk '$$1 == "Total" && NF == 6 { printf "%.3f", $$5 * 1000 }' $(ACTIVITY_POWER_OUT)/report_power.txt); \
+		[ -n "$$total" ] || { echo "FAIL  no total in $(ACTIVITY_POWER_OUT)/report_power.txt"; exit 1; }; \
+		if awk -v total=$$total -v limit=$(HELD_RESET_POWER_LIMIT) 'BEGIN { exit !(total <= limit) }'; then \
+			echo "pass  held-reset power $$total mW, limit $(HELD_RESET_POWER_LIMIT) mW"; \
+		else \
+			echo "FAIL  held-reset power $$total mW, above the limit of $(HELD_RESET_POWER_LIMIT) mW"; exit 1; \
+		fi
 
 # PAD LIST AND BOND DIAGRAM
 # The pad list with the bond pad positions, and the bond diagram it shows, for chip integration.

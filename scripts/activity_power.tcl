@@ -31,11 +31,11 @@ read_spef $spef
 # ACTIVITY
 # The simulator writes its SAIF file per net of the flat netlist and leaves the cell models out.
 # read_saif finds no pins in it, and OpenROAD's stops at the first escaped name, so the file is
-# read here and each net's toggles and time at 1 are set on its port or on every pin of the net. Sign-off's activity file gives transitions per second and duty for each pin
-# and port, under names with dots for slashes. Densities are set in transitions per ns, and
-# file_density keeps what the file gave each pin, in transitions per second.
+# read here and each net's toggles and time at 1 are set on its port or on every pin of the net.
+# Sign-off's activity file gives transitions per second and duty for each pin and port, under
+# names with dots for slashes. Densities are set in transitions per ns, and port_density keeps
+# what the file gave each port, in transitions per second.
 set_cmd_units -time ns
-set file_density [dict create]
 set port_density [dict create]
 switch -- [file extension $activity] {
     .saif {
@@ -65,11 +65,8 @@ switch -- [file extension $activity] {
             }
             lassign [dict get $net_activity $name] high unknown toggles
             set density [expr {$toggles / $window_ns}]
-            set pins [get_pins -of_objects $net]
-            set_power_activity -pins $pins -density $density -duty [expr {$high * $tick_ns / $window_ns}]
-            foreach pin $pins {
-                dict set file_density [get_full_name $pin] [expr {$density * 1e9}]
-            }
+            set_power_activity -pins [get_pins -of_objects $net] -density $density \
+                -duty [expr {$high * $tick_ns / $window_ns}]
             incr matched
             if {$unknown > 0} {
                 incr partly_unknown
@@ -114,7 +111,6 @@ switch -- [file extension $activity] {
             if {[dict exists $pin_activity $key]} {
                 lassign [dict get $pin_activity $key] density duty
                 set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
-                dict set file_density $name $density
                 incr matched
             }
         }
@@ -126,33 +122,24 @@ switch -- [file extension $activity] {
 }
 
 # CLOCKS
-# The tool takes the activity of a clock's tree from the clock, whatever was set on its pins. A
-# clock whose pad did not toggle is therefore removed, and one that ran at another rate than the
-# constraint is defined again with the period that gives its pad's toggles.
+# The tool gives every pin of a clock's tree the clock's own activity, whatever was set on it,
+# and so also the pins behind a closed clock gate. Every clock is therefore removed, and each pin
+# of a tree takes the toggles that the file gives its net, like any other pin. A clock pad with
+# no activity in the file fails the run, since the trees would then be unknown.
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set port [get_full_name [lindex [get_property $clock sources] 0]]
     if {![dict exists $port_density $port]} {
         fail "clock $name: its pad $port has no activity in $activity"
     }
-    set density [dict get $port_density $port]
-    if {$density == 0} {
-        puts "CLOCK $name did not run and is removed"
-        delete_clock $clock
-    } elseif {abs($density * [get_property $clock period] * 1e-9 - 2.0) > 0.02} {
-        set period [expr {2e9 / $density}]
-        puts "CLOCK $name ran at [format %.3f [expr {$density / 2e6}]] MHz and gets a period of [format %.3f $period] ns"
-        create_clock -name $name -period $period [get_ports $port]
-        set_propagated_clock [get_clocks $name]
-    }
+    puts "CLOCK $name ran at [format %.3f [expr {[dict get $port_density $port] / 2e6}]] MHz and is removed"
+    delete_clock $clock
 }
 
 # ANNOTATION
-# Every pin of a cell with a function must take its activity from the file. The pins of a clock's
-# tree report the clock's activity, which is accepted where it matches the file within 1%. Any
-# other pin would make the figure an estimate, so it fails the run.
+# Every pin of a cell with a function must take its activity from the file. Any other pin would
+# make the figure an estimate, so it fails the run.
 set annotated 0
-set clocked 0
 set missing {}
 foreach instance [get_cells *] {
     if {[$instance liberty_cell] eq "NULL"} {
@@ -167,18 +154,10 @@ foreach instance [get_cells *] {
             incr annotated
             continue
         }
-        set name [get_full_name $pin]
-        if {$origin eq "clock" && [dict exists $file_density $name]} {
-            set expected [dict get $file_density $name]
-            if {abs($density - $expected) <= 0.01 * $expected} {
-                incr clocked
-                continue
-            }
-        }
-        lappend missing "$name $density $duty $origin"
+        lappend missing "[get_full_name $pin] $density $duty $origin"
     }
 }
-puts "ANNOTATED $annotated pins from the file, $clocked on a clock tree, [llength $missing] other"
+puts "ANNOTATED $annotated pins from the file, [llength $missing] other"
 set file [open $folder/unannotated.txt w]
 puts $file [join $missing \n]
 close $file
