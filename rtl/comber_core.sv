@@ -43,6 +43,7 @@ module comber_core
   // RESETS
   logic       rst_regs_n;
   logic       rst_core_n;
+  logic       units_reset_edge;
   logic       rst_codec_n;
   logic       rst_link_n;
   logic       rst_host_n;
@@ -64,6 +65,7 @@ module comber_core
     .host_clk     (host_clk),
     .rst_regs_n   (rst_regs_n),
     .rst_core_n   (rst_core_n),
+    .units_reset_edge (units_reset_edge),
     .rst_codec_n  (rst_codec_n),
     .rst_link_n   (rst_link_n),
     .rst_host_n   (rst_host_n),
@@ -307,6 +309,7 @@ module comber_core
     .clk       (clk),
     .rst_n     (rst_core_n),
     .scan_en   (scan_en),
+    .reset_edge (units_reset_edge),
     .start     (pem_start),
     .parity    (pem_parity),
     .adapt     (pem_adapt),
@@ -429,6 +432,7 @@ module comber_core
   seq u_seq (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .reset_edge        (units_reset_edge),
     .adapt             (adapt),
     .commit_req        (commit_req),
     .commit_pending    (commit_pending),

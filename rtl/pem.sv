@@ -9,6 +9,7 @@ module pem
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        reset_edge,       // open the gate for a clock edge in reset
   input  logic        start,
   input  logic        parity,
   input  logic        adapt,
@@ -155,11 +156,9 @@ module pem
   logic busy_q;
   logic pw_done_q;
 
-  // The clock also runs in reset, so that every flip-flop here takes the reset on an edge even
-  // where rst_n was already low when the simulation started.
   clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (start | busy_q | pw_done_q | ~rst_n),
+    .enable  (start | busy_q | pw_done_q | reset_edge),
     .scan_en (scan_en),
     .gclk    (gated_clk)
   );

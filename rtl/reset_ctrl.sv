@@ -9,6 +9,7 @@ module reset_ctrl (
   input  logic       host_clk,
   output logic       rst_regs_n,
   output logic       rst_core_n,
+  output logic       units_reset_edge,
   output logic       rst_codec_n,    // port ends
   output logic       rst_link_n,
   output logic       rst_host_n,
@@ -61,7 +62,24 @@ module reset_ctrl (
     .rst_n_out (core_soft_synced_n)
   );
 
-  assign rst_core_n = rst_regs_n & core_soft_synced_n;
+  // The core is held for two more clk edges after both synchronizers have released it, and the
+  // gates of its units are open for exactly those edges. A flip-flop whose reset starts low in
+  // simulation is cleared only by a clock edge taken in reset, and the gates are closed while
+  // the reset is held.
+  logic core_synced_n;
+
+  assign core_synced_n = rst_regs_n & core_soft_synced_n;
+
+  reset_sync u_core_sync (
+    .clk       (clk),
+    .arst_n    (core_synced_n),
+    .ready     (1'b1),
+    .test_mode (test_mode),
+    .rst_n_out (rst_core_n)
+  );
+
+  // In test mode the core's reset follows rst_n, and the gates stay open while it is low.
+  assign units_reset_edge = ~rst_core_n & (core_synced_n | test_mode);
 
   // PORT ENDS
   reset_sync u_codec_sync (

@@ -4,6 +4,7 @@ module seq
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              reset_edge,      // open the unit gates for a clock edge in reset
   input  logic              adapt,
   input  logic              commit_req,
   output logic              commit_pending,
@@ -380,10 +381,10 @@ module seq
   // the transform buffer also while it is loaded, the beamformer unit only in
   // its own phases. Every pulse register in them clears before its clock stops.
 
-  assign lane_enable = pipe_busy || phase == PH_STEP || !rst_n;
-  assign xform_enable = pipe_busy || xf_word_we || xf_clear || !rst_n;
-  assign bf_enable = phase == PH_BEAM || phase == PH_IFFT_BEAM || phase == PH_OUTPUT || !rst_n;
-  assign sub_enable = phase == PH_SUB || !rst_n;
+  assign lane_enable = pipe_busy || phase == PH_STEP || reset_edge;
+  assign xform_enable = pipe_busy || xf_word_we || xf_clear || reset_edge;
+  assign bf_enable = phase == PH_BEAM || phase == PH_IFFT_BEAM || phase == PH_OUTPUT || reset_edge;
+  assign sub_enable = phase == PH_SUB || reset_edge;
 
   assign exe_valid = pipe[ISSUE_TO_EXECUTE].valid;
   assign exe_kind = pipe[ISSUE_TO_EXECUTE].kind;

@@ -55,6 +55,7 @@ module pem_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
+    .reset_edge (1'b0),
     .start      (start),
     .parity     (parity),
     .adapt      (adapt),
