@@ -18,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 NETLIST := $(BUILD)/synth/comber_afc.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops pictures clean-flow FORCE
+.PHONY: all synth free-flops floorplan place ci-flow check-constraints check-floorplan check-scan-hops pictures clean-flow FORCE
 
 all: place
 
@@ -45,6 +45,12 @@ $(NETLIST): $(BUILD)/stamps/synth.sha
 	$(call synthesize,$(@D),$(FUNC_SDC),$(RTL))
 	@! grep -E '$(UNMATCHED_SYNTH)' $(@D)/synth.log
 	@grep -E '^(cells|registers|area) ' $(@D)/results.rpt
+
+# FREE FLIP-FLOPS
+# Flip-flops of the synthesized netlist whose clock pin reaches a clock pad through buffers,
+# inverters and clock muxes alone, with no clock gate on the way, by unit and by the pads reached.
+free-flops: $(NETLIST)
+	python3 scripts/count_free_flops.py $(NETLIST)
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF.

@@ -343,14 +343,21 @@ module seq
   // The pipeline shifts only while an operation is issued or in flight. Every field but step
   // and path is zero in an empty operation, so holding an empty pipeline equals shifting it.
   // Step and path of an empty operation follow bin and path, and reach the lanes' first stage,
-  // so they still shift in every cycle.
+  // so they shift whenever a stage differs from the one before it. Once all stages equal the
+  // issued operation, holding them equals shifting them.
   op_t  pipe [1:ISSUE_TO_WRITE + 1];
   logic pipe_busy;
+  logic pipe_moving;
 
   always_comb begin
     pipe_busy = op.valid;
+    pipe_moving = op.step != pipe[1].step || op.path != pipe[1].path;
     for (int index = 1; index <= ISSUE_TO_WRITE + 1; index++) begin
       pipe_busy = pipe_busy | pipe[index].valid;
+    end
+    for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
+      pipe_moving = pipe_moving || pipe[index].step != pipe[index - 1].step
+                    || pipe[index].path != pipe[index - 1].path;
     end
   end
 
@@ -360,11 +367,13 @@ module seq
         pipe[index] <= '0;
       end
     end else begin
-      pipe[1].step <= op.step;
-      pipe[1].path <= op.path;
-      for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
-        pipe[index].step <= pipe[index - 1].step;
-        pipe[index].path <= pipe[index - 1].path;
+      if (pipe_moving) begin
+        pipe[1].step <= op.step;
+        pipe[1].path <= op.path;
+        for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
+          pipe[index].step <= pipe[index - 1].step;
+          pipe[index].path <= pipe[index - 1].path;
+        end
       end
 
       if (pipe_busy) begin
