@@ -7,6 +7,7 @@ include tools/gate.mk
 include tools/dft.mk
 include dft/dft.mk
 include tools/mutants.mk
+include tools/random.mk
 
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)

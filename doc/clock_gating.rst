@@ -24,24 +24,32 @@ adds low, and the scan-flop stage of the layout (``flow/scan_swap.tcl``) joins i
 A register group is given a load condition only where it holds the same value as before in
 every cycle in which anything reads it.
 
-Figures below are from the synthesis of release-11, the build of release 1.1, and a count of the synthesized
-netlist's flip-flops whose clock pin is driven by ``clk`` with no gate in between ("free"),
-made with the same script for each column.
+The table counts the flip-flops of each synthesized netlist whose clock pin reaches the
+``clk`` pad through buffers, inverters and clock muxes with no gate in between ("free"). The
+last two columns come from ``make free-flops`` (``scripts/count_free_flops.py``) on the
+synthesis of release 1.2 and of the RTL of ``runs/rtl-fix-6.rst``. The 1.0 and 1.1 columns
+were counted by an earlier script on those release builds, and the 1.2 count agrees with the
+1.1 column unit by unit.
 
-=======================  ===========  ===========
-Unit                     Free, 1.0    Free, 1.1
-=======================  ===========  ===========
-``u_seq``                460          70
-``u_inbuf``              361          47
-``u_host_port``          192          26
-``u_regs``               255          15
-``u_sub``                274          0
-``u_codec_rx``           38           6
-``u_link_rx``            38           6
-``u_reset_ctrl``         10           10
-SRAM wrappers (8)        424          8
-Total                    2,052        188
-=======================  ===========  ===========
+=======================  ===========  ===========  ===========  ===========
+Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6
+=======================  ===========  ===========  ===========  ===========
+``u_seq``                460          70           70           47
+``u_inbuf``              361          47           47           47
+``u_host_port``          192          26           26           26
+``u_regs``               255          15           15           15
+``u_sub``                274          0            0            0
+``u_codec_rx``           38           6            6            6
+``u_link_rx``            38           6            6            6
+``u_reset_ctrl``         10           10           10           12
+SRAM wrappers (8)        424          8            8            8
+Total                    2,052        188          188          167
+=======================  ===========  ===========  ===========  ===========
+
+A further 334 flip-flops reach ``clk`` only through a clock mux, so they take it in shift
+alone. They are the bit-clock sides of the receivers and the transmitter (265), the port ends
+of the reset synchronizers (12) and the SPI target (57). A count that includes them gives 522
+on release 1.2, which is the figure of ``runs/fault-coverage-1.rst``.
 
 The 1.0 column counts the release 1.0 netlist, whose seven unit gates already stopped the
 lanes, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` (4,342 flip-flops on ``clk``). Synthesis
@@ -86,10 +94,29 @@ SRAM macro         --     ``ce``, the cycle of an access                  ``u_*_
 SRAM read data     64/32  ``read_pending``, the cycle after a read        ``u_*_ram/u_read_gate``
 =================  =====  ==============================================  =====================
 
-The gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` are held
-open while the core is in reset. The SRAM gates are closed in reset, because the chip enables are
-cut while ``rst_core_n`` is low. The memory clear would otherwise hold them high from the reset
-state and write all eight macros in every cycle of a held reset.
+The gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` are closed
+while the core is held in reset, and open for the last two ``clk`` edges of every core reset
+(``units_reset_edge`` from ``u_reset_ctrl``):
+
+- The AND of the register and core soft-reset synchronizers goes through one more
+  synchronizer, ``u_core_sync``, whose output is ``rst_core_n``. The window is the two cycles
+  in which the AND is high and ``rst_core_n`` is still low.
+- Every gated flip-flop therefore takes two clock edges with its reset asserted, and the reset
+  is released by the second of them, as for any flip-flop on the free clock. The first edge
+  that the gate passes out of reset comes from the sequencer's enables, which are all low in
+  the memory clear.
+- In test mode the synchronizers are bypassed and the gates stay open while ``rst_n`` is low,
+  as in release 1.2. ``scan_en`` opens every gate in shift with ``rst_n`` held or released.
+
+The edges in reset matter only to simulation. In silicon the flip-flops clear on the level of
+the reset, but in a two-state simulation from a random start a reset line that starts low never
+falls, and a flip-flop behind a closed gate then keeps its random state. ``make
+random-starts`` runs the testbench on the RTL from 12 random start states. A copy without the
+window failed from 6 of them, and the design passed from all 12 (``runs/rtl-fix-6.rst``).
+
+The SRAM gates are closed in reset, because the chip enables are cut while ``rst_core_n`` is
+low. The memory clear would otherwise hold them high from the reset state and write all eight
+macros in every cycle of a held reset.
 
 The subtractor's gate opens only in ``PH_SUB``. It covers every load of the unit for these
 reasons:
@@ -115,7 +142,7 @@ Sequencer
 Registers                       Bits   Loads in                           Gate
 ==============================  =====  =================================  ===================
 ``pipe`` (all but step, path)   266    an operation issued or in flight   bank, ``pipe_busy``
-``pipe`` step and path          23     every cycle                        none
+``pipe`` step and path          23     a stage unlike the one before it   bank, ``pipe_moving``
 ``count``                       10     every phase but ``PH_IDLE``        bank
 ``load_pipe_index``, ``_part``  10     behind a window load               shared, kept mux
 ``cycle_count``                 16     while busy                         bank
@@ -129,10 +156,12 @@ The operation pipeline shifts only while ``pipe_busy`` is true (the issued opera
 stage valid). Every field of an empty operation except ``step`` and ``path`` is zero, so holding
 an empty pipeline is the same as shifting it. An empty operation's ``step`` and ``path`` follow
 ``bin`` and ``path``, and ``exe_path`` reaches the lanes' first stage in ``PH_STEP``, so these
-fields still shift in every cycle. ``count`` holds in ``PH_IDLE``, where nothing reads it, and a
-block start clears it.
+fields shift while any stage differs from the one before it (``pipe_moving``). Once every stage
+equals the issued operation, holding is again the same as shifting, so the enable changes no
+value. Between blocks and in reset they hold. ``count`` holds in ``PH_IDLE``, where nothing
+reads it, and a block start clears it.
 
-Of the 70 free bits, synthesis left some registers that do load under an enable
+Of the 47 free bits, synthesis left some registers that do load under an enable
 (``load_pipe_index``, ``load_pipe_part``, ``load_count``) on the free clock with their
 multiplexers, because it joined them into sets too small to pay for a gate.
 
@@ -207,16 +236,30 @@ ungated flip-flop in the power table of release 1.0.
 =========================================================  =====  =======
 Registers                                                  Bits   uW
 =========================================================  =====  =======
-Reset synchronizers in ``u_reset_ctrl``                    10     45
+Reset synchronizers in ``u_reset_ctrl``                    12     54
 Toggle synchronizers and edge detectors of the crossings   33     150
 into ``clk`` and of the register requests
 SRAM wrappers' ``read_pending``                            8      36
-``pipe`` of ``u_seq`` (step and path)                      23     105
 Control flags, counts and pointers of ``u_seq``,           114    515
 ``u_inbuf``, ``u_host_port`` and ``u_regs`` left with
 their multiplexers
-Total                                                      188    850
+Total                                                      167    755
 =========================================================  =====  =======
+
+These stay free for the following reasons:
+
+- A synchronizer or edge detector must see every edge, in reset too, because a release or a
+  toggle is seen only on an edge.
+- ``read_pending`` is one flip-flop a wrapper, and a gate would cost about as much as the
+  flip-flop that it stops.
+- The control flags, counts and pointers load in every cycle, or under an enable that comes
+  late in the cycle (a crossing's toggle, the memory grant), or in sets that synthesis found too
+  small to pay for a gate.
+- All of them hold still in a held reset. A gate closed in reset needs a window of edges
+  before the release, as the unit gates have. On ``rst_core_n`` the same window could serve,
+  but these groups have no enable to combine it with. On ``rst_regs_n`` (``u_regs``) the
+  window would have to come from a synchronizer's first stage, which may drive nothing but the
+  second.
 
 The receivers' shift registers and bit counts run on their bit clocks, and the SPI shift
 register on ``spi_sck``, in every cycle of those clocks.

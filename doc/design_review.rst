@@ -264,9 +264,11 @@ The review of these changes that came later is in the next section.
        overflow of 6,632 tracks that detailed routing cleared, IR drop 0.12%
    * - Each domain's reset is the AND of a synchronizer on ``rst_n`` alone and one on its
        soft resets. The SPI target's transfer state is cleared by ``rst_n`` alone and
-       restarts on a flag set while ``spi_cs_n`` is high. The prediction-error unit, the
-       lanes, the step unit, the transform buffer and the beamformer keep their clocks
-       running while the core is in reset. The behaviour at the pins is meant to be the same.
+       restarts on a flag set while ``spi_cs_n`` is high. The gates of the prediction-error
+       unit, the lanes, the step unit, the transform buffer, the beamformer and the
+       subtractor are closed while the core is held in reset, and pass the two ``clk`` edges
+       by which ``u_core_sync`` holds the core after its other synchronizers have released
+       it. The behaviour at the pins is meant to be the same.
      - A domain released before both of its synchronizers, a crossing's core end released
        before its port end, a port read as released with its bit clock stopped, the first write after ``rst_n`` lost or a write
        decoded from a transfer cut by ``rst_n``, ``spi_miso`` high outside a read, or a
@@ -277,9 +279,12 @@ The review of these changes that came later is in the next section.
        resets with the bit clocks stopped), ``test=port_resets`` (``rst_n`` in mid-traffic),
        ``test=core_reset``, ``test=test_mode``, the unit test of the SPI target and
        registers (a write that starts while ``rst_n`` is low), and the four-state reset check
-       on the RTL and on a netlist. The sign-off bench starts every flip-flop at 0, and
-       runs from random start states have no record.
-     - passed, random start states open
+       on the RTL and on a netlist. The sign-off bench starts every flip-flop at 0. Sign-off's
+       gatesim runs the bench on the synthesized netlist from three random starts and from
+       all ones, and ``make random-starts`` runs ``test=workload`` and ``test=core_reset`` on
+       the RTL from 12 random starts (``runs/rtl-fix-6.rst``).
+     - passed on the RTL and the synthesized netlist of rtl-fix-6; the final netlist not yet
+       run
 
 Review of the changes after the reviews
 ---------------------------------------
@@ -459,7 +464,8 @@ soft-reset bit at 1, and test mode). It showed four faults.
      - the bench's reset runs (figures unchanged); ``make held-reset`` on the final netlist
        (``runs/held-reset-1.rst``) and its power (``runs/power-2.rst``)
      - passed on the RTL and on the netlists of release 1.1 and 1.2; a held reset draws
-       11.18 mW on both, because the unit gates stay open in reset
+       11.18 mW on both, because the unit gates stay open in reset. Since rtl-fix-6 the unit
+       gates are closed in a held reset too, and the power of that design is not yet measured
    * - G2
      - The SPI and register harness left the reset synchronizer's new ``ready`` input open, so
        the register domain's reset was unknown after every release, and the harness passed.

@@ -677,8 +677,9 @@ have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2
 select is ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each lane, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` has its own
 gate and is stopped while idle, and each SRAM wrapper gates its macro's clock with the chip
-enable and its read-data register with the read. The units' gates are held open while the
-core is in reset, and the SRAMs' are closed (see `Resets`_). Synthesis adds a gate for every other register group
+enable and its read-data register with the read. The units' gates and the SRAMs' are closed
+while the core is held in reset, and the units' open for the two edges that end it (see
+`Resets`_). Synthesis adds a gate for every other register group
 that loads under an enable. ``clock_gating.rst`` gives the plan of what is gated and what runs
 in every cycle.
 
@@ -746,7 +747,7 @@ reset              clock           synchronizers
 =================  ==============  ============================================================
 ``rst_regs_n``     ``clk``         ``u_regs_sync`` on ``rst_n``
 ``rst_core_n``     ``clk``         ``u_regs_sync``, and ``u_core_soft_sync`` on the core soft
-                                   reset
+                                   reset, then ``u_core_sync`` on the AND of both
 ``rst_codec_n``    ``codec_clk``   ``u_codec_sync`` on ``rst_n``, and ``u_codec_soft_sync`` on
                                    the codec or the core soft reset
 ``rst_link_n``     ``link_clk``    ``u_link_sync`` and ``u_link_soft_sync``, in the same way
@@ -758,7 +759,8 @@ reset              clock           synchronizers
 
 Every synchronizer asserts at once and releases on the second rising edge of its clock after
 its input has gone high, except the core ends of the crossings, which release two edges after
-their port end's release (below).
+their port end's release (below). The core therefore leaves reset on the fourth ``clk`` edge
+after ``rst_n`` or the core soft reset is released.
 
 * The port end of a crossing is released first. The core end asserts from the same requests as
   the port end, which are all on ``clk``, and takes the port end's release into its first stage
@@ -769,8 +771,10 @@ their port end's release (below).
 * The processing core releases on its own. A port whose bit clock is stopped keeps its
   crossing in reset, and the core then receives nothing from it.
 * The clock gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` are
-  held open while ``rst_core_n`` is low. The SRAM chip enables, and with them the macros' clock
-  gates, are cut while it is low.
+  closed while ``rst_core_n`` is held low. They open for the two ``clk`` edges in which
+  ``u_core_sync`` holds the core after the other two synchronizers have released it, so that
+  every gated flip-flop takes two edges in reset. The SRAM chip enables, and with them the
+  macros' clock gates, are cut while ``rst_core_n`` is low.
 * ``u_spi`` has no synchronizer, because ``spi_sck`` runs only during a transfer. ``rst_n``
   alone clears its transfer state (shift register, command, ``spi_miso`` flop and request)
   and parks its edge count at 32, the end of a read, so edges are ignored until a transfer
@@ -799,8 +803,9 @@ such lines:
 From random start states the testbench then lost the first SPI write, saw ``spi_miso`` high
 in reset, read a port with a stopped bit clock as released, and lost output triples. The
 testbench drives ``rst_n`` low after time 0, so a synchronizer on ``rst_n`` alone always
-sees it fall, and the gated units now see clock edges while they are held. Silicon clears on
-the level in either structure, and the behaviour at the pins is the same as before.
+sees it fall, and the gated units now see two clock edges at the end of every core reset.
+Silicon clears on the level in either structure, and the behaviour at the pins is the same as
+before, apart from the core's release two ``clk`` edges later.
 
 A reset of one domain alone does the following. The interface gives what each reset
 clears and keeps and the first access after it.
