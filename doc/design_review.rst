@@ -465,7 +465,9 @@ soft-reset bit at 1, and test mode). It showed four faults.
        (``runs/held-reset-1.rst``) and its power (``runs/power-2.rst``)
      - passed on the RTL and on the netlists of release 1.1 and 1.2; a held reset draws
        11.18 mW on both, because the unit gates stay open in reset. Since rtl-fix-6 the unit
-       gates are closed in a held reset too, and the power of that design is not yet measured
+       gates are closed in a held reset too, and ``make held-reset`` passed on its
+       synthesized netlist, with no edge at the eight unit gates' outputs. Its power is not
+       yet measured
    * - G2
      - The SPI and register harness left the reset synchronizer's new ``ready`` input open, so
        the register domain's reset was unknown after every release, and the harness passed.

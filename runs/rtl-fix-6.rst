@@ -103,6 +103,8 @@ the same on a copy without the window (``RANDOM_RTL``)  12 of 24 fail, from star
                                                        and 12
 sign-off ``--only gatesim`` on that copy's synthesis   12 of 12 runs pass on the synthesized
                                                        netlist
+``make held-reset`` on the synthesized netlist         pass, 8 of 8 SRAMs without a clock edge
+(``HELD_RESET_NETLIST=build/flow/synth/comber_afc.v``)  or enable, 14,516 ``clk`` cycles
 =====================================================  ==========================================
 
 ``make random-starts`` takes every flip-flop of ``comber_afc`` at random, with the kit's cell
@@ -116,6 +118,24 @@ units kept their random state, and the runs failed like this (start 2 and start 
 
 Sign-off's gatesim did not tell that copy from the design on its synthesized netlist, so
 ``make random-starts`` is the check that covers the window.
+
+Held reset
+----------
+
+The activity file of the held-reset run gives the toggles of each clock gate's output over
+its 125 us window (14,400 ``clk`` cycles, ``rst_n`` low). We read it for the synthesized
+netlists of release 1.2 and of this change, each run with the same command:
+
+==========================================  ===========  ===========
+gate outputs                                release 1.2  rtl-fix-6
+==========================================  ===========  ===========
+the eight unit gates, toggles each          28,802       0
+gates that toggle at all                    22 of 221    13 of 222
+==========================================  ===========  ===========
+
+The 13 that still run are bank gates of ``u_inbuf`` (7), ``u_regs`` (5) and ``u_seq`` (1),
+whose enables are true in reset. They and the free flip-flops are what a held reset still
+clocks behind the tree, with the tree ahead of the gates.
 
 Not run
 -------
