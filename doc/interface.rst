@@ -637,7 +637,7 @@ masked (`Test mode`_).
 
 Every reset asserts at once. A port end is released on the second rising edge of its bit
 clock after ``rst_n`` and every soft reset bit that holds it have gone, and the core end of
-its crossing two core cycles later. The processing core is released on the second core
+its crossing two core cycles later. The processing core is released on the fourth core
 clock edge in the same way. A port whose bit clock is stopped stays in reset, and its
 ``STATUS`` bit stays 1. The processing core never waits for a port. A crossing in reset
 delivers nothing, so link and reference samples read as 0, and without codec pairs there
