@@ -35,7 +35,7 @@ Change
 The core now leaves reset on the fourth ``clk`` edge after its release, two edges later than
 before. Nothing at the pins follows the core's release to the cycle: ``STATUS`` reads the core
 in reset until the 512-cycle memory clear has ended, and an SPI access takes more than 100
-``clk`` cycles.
+``clk`` cycles. The interface's release rule now names the fourth edge.
 
 A first version released only the gated units, through a synchronizer of their own, two edges
 after the rest of the core. It passed the sign-off bench, but from 7 of 12 random start states
@@ -46,9 +46,9 @@ assertion fired::
     ERROR: rtl/seq.sv:1074: subtractor active outside PH_SUB
            Time: 115010  Scope: comber_afc_tb.dut.u_core.u_seq
 
-Holding the whole core for the window removed that (``make random-starts`` below). Taking the window from the first stage of
-``u_regs_sync``, before its release, was not tried, because sign-off's crossing check wants a
-synchronizer's first stage to drive the second alone.
+Holding the whole core for the window removed that (``make random-starts`` below). Taking the
+window from the first stage of ``u_regs_sync``, before its release, was not tried, because
+sign-off's crossing check wants a synchronizer's first stage to drive the second alone.
 
 Free flip-flops
 ---------------
