@@ -99,12 +99,12 @@ sign-off ``--only gatesim`` on ``build/flow``          synthesized netlist: 12 o
                                                        five port harnesses)
 ``make random-starts`` (``test=workload`` and          24 of 24 pass
 ``test=core_reset`` on the RTL from 12 random starts)
-the same on a copy without the window (``RANDOM_RTL``)  12 of 24 fail, from starts 2, 7, 8, 9, 10
-                                                       and 12
+the same on a copy without the window                  12 of 24 fail, from starts 2, 7, 8, 9, 10
+(``RANDOM_RTL``)                                       and 12
 sign-off ``--only gatesim`` on that copy's synthesis   12 of 12 runs pass on the synthesized
                                                        netlist
 ``make held-reset`` on the synthesized netlist         pass, 8 of 8 SRAMs without a clock edge
-(``HELD_RESET_NETLIST=build/flow/synth/comber_afc.v``)  or enable, 14,516 ``clk`` cycles
+(``HELD_RESET_NETLIST``)                               or enable, 14,516 ``clk`` cycles
 =====================================================  ==========================================
 
 ``make random-starts`` takes every flip-flop of ``comber_afc`` at random, with the kit's cell
