@@ -4,6 +4,7 @@ module seq
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              reset_edge,      // open the unit gates for a clock edge in reset
   input  logic              adapt,
   input  logic              commit_req,
   output logic              commit_pending,
@@ -342,14 +343,21 @@ module seq
   // The pipeline shifts only while an operation is issued or in flight. Every field but step
   // and path is zero in an empty operation, so holding an empty pipeline equals shifting it.
   // Step and path of an empty operation follow bin and path, and reach the lanes' first stage,
-  // so they still shift in every cycle.
+  // so they shift whenever a stage differs from the one before it. Once all stages equal the
+  // issued operation, holding them equals shifting them.
   op_t  pipe [1:ISSUE_TO_WRITE + 1];
   logic pipe_busy;
+  logic pipe_moving;
 
   always_comb begin
     pipe_busy = op.valid;
+    pipe_moving = op.step != pipe[1].step || op.path != pipe[1].path;
     for (int index = 1; index <= ISSUE_TO_WRITE + 1; index++) begin
       pipe_busy = pipe_busy | pipe[index].valid;
+    end
+    for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
+      pipe_moving = pipe_moving || pipe[index].step != pipe[index - 1].step
+                    || pipe[index].path != pipe[index - 1].path;
     end
   end
 
@@ -359,11 +367,13 @@ module seq
         pipe[index] <= '0;
       end
     end else begin
-      pipe[1].step <= op.step;
-      pipe[1].path <= op.path;
-      for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
-        pipe[index].step <= pipe[index - 1].step;
-        pipe[index].path <= pipe[index - 1].path;
+      if (pipe_moving) begin
+        pipe[1].step <= op.step;
+        pipe[1].path <= op.path;
+        for (int index = 2; index <= ISSUE_TO_WRITE + 1; index++) begin
+          pipe[index].step <= pipe[index - 1].step;
+          pipe[index].path <= pipe[index - 1].path;
+        end
       end
 
       if (pipe_busy) begin
@@ -380,10 +390,10 @@ module seq
   // the transform buffer also while it is loaded, the beamformer unit only in
   // its own phases. Every pulse register in them clears before its clock stops.
 
-  assign lane_enable = pipe_busy || phase == PH_STEP || !rst_n;
-  assign xform_enable = pipe_busy || xf_word_we || xf_clear || !rst_n;
-  assign bf_enable = phase == PH_BEAM || phase == PH_IFFT_BEAM || phase == PH_OUTPUT || !rst_n;
-  assign sub_enable = phase == PH_SUB || !rst_n;
+  assign lane_enable = pipe_busy || phase == PH_STEP || reset_edge;
+  assign xform_enable = pipe_busy || xf_word_we || xf_clear || reset_edge;
+  assign bf_enable = phase == PH_BEAM || phase == PH_IFFT_BEAM || phase == PH_OUTPUT || reset_edge;
+  assign sub_enable = phase == PH_SUB || reset_edge;
 
   assign exe_valid = pipe[ISSUE_TO_EXECUTE].valid;
   assign exe_kind = pipe[ISSUE_TO_EXECUTE].kind;
