@@ -22,6 +22,14 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10 [all_outputs]
 
+# SLEW LIMITS
+# Data nets are held to 1.0 ns and clock nets to 0.6 ns at the slow corner. The clock limit sits
+# above the 0.53 ns edge that the board gives the clock pads, which no repair can change.
+# Note that the design limit also reaches the output pads' board net (about 2.8 ns into the
+# 10 pF load at the bond pad), which the port budgets judge instead.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.6 [all_clocks]
+
 # CLOCK CROSSINGS
 # The five clocks are asynchronous to each other. Every crossing is a two-flop synchronizer, or
 # held data taken one cycle after its synchronized toggle, or a reset released through a reset

@@ -27,6 +27,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10 [all_outputs]
 
+# SLEW LIMITS
+# The limits of functional mode, since the same nets are timed and the slew tables do not
+# depend on the period.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.6 [all_clocks]
+
 # SCAN PORTS
 # Budgets count from the clk edge at its pad.
 set_input_delay -clock clk -max 16 [get_ports {scan_in[*]}]

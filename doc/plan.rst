@@ -40,6 +40,34 @@ block work, three lanes    6,859 cycles           ``BLOCK_CYCLES``, set by the p
 =========================  =====================  ===========================================
 
 
+Slew limits
+~~~~~~~~~~~
+
+The constraints hold data nets to 1.0 ns and clock nets to 0.6 ns at the slow corner. An
+eighth of the period is 1.085 ns, and the SRAM views already limit their inputs to 1.0 ns. The
+slow tables show what an edge of that length costs against a sharp one (23.4 fF on the gates,
+39 fF on ``a22oi_1``, 0.02 ns clock edge at the flip-flop):
+
+==================================  =========  =========  =========  =========
+input slew (ns)                     0.10       0.33       0.64       1.0
+==================================  =========  =========  =========  =========
+``inv_1`` delay (ns)                0.17       0.29       0.39       0.47
+``nand2_1`` delay (ns)              0.18       0.29       0.39       0.48
+``a22oi_1`` delay (ns)              0.47       0.57       0.68       0.79
+``sdfrbpq_1`` setup, D rising (ns)  0.35       0.42       0.51       0.57
+``sdfrbpq_1`` recovery (ns)         0.23       0.32       0.44       0.55
+==================================  =========  =========  =========  =========
+
+A net at 1.0 ns therefore costs about 0.3 ns in the next cell and 0.25 ns of setup, some 6% of
+the period, where the 1.59 ns edge of release 1.1 cost about 0.7 ns. The clock limit sits above
+the 0.53 ns edge that the board gives the clock pads and well above the tree's own edges
+(0.35 ns at most after the tree), so it catches a clock net left without buffers.
+
+The limits are repaired at placement, after the clock tree and in the ECO, where a quarter of
+each limit is kept in hand for extraction. Note that a slew limit can only be set on the
+design, ports and clocks, so it also reaches the output pads' board net, whose edge into the
+10 pF load (3.75 ns at the pad pin, 2.81 ns at the bond pad) the port budgets judge instead.
+
 Units and data flow
 -------------------
 
