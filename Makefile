@@ -18,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 NETLIST := $(BUILD)/synth/comber_afc.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops pictures clean-flow FORCE
+.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops report-slew-reset pictures clean-flow FORCE
 
 all: place
 
@@ -63,7 +63,7 @@ $(eval $(call stage,scan_swap,$(BUILD)/macros/macros.odb $(FUNC_SDC)))
 $(eval $(call stage,power,$(BUILD)/scan_swap/scan_swap.odb $(FUNC_SDC)))
 $(eval $(call stage,global_place,$(BUILD)/power/power.odb $(FUNC_SDC)))
 $(eval $(call stage,scan_stitch,$(BUILD)/global_place/global_place.odb $(FUNC_SDC)))
-$(eval $(call stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb $(FUNC_SDC)))
+$(eval $(call stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb $(FUNC_SDC) flow/reset_tree.tcl))
 
 # CHECKS
 # Both modes' constraints on the stitched design, and the floorplan and scan targets on the
@@ -89,6 +89,16 @@ check-scan-hops: $(BUILD)/detail_place/detail_place.odb
 	@tail -1 $(BUILD)/detail_place/scan_hops.log
 
 ci-flow: check-constraints check-floorplan check-scan-hops
+
+# SLEW AND RESET REPORT
+# Worst data and clock slews, weak drivers on long nets, and the buffers, insertion, recovery and
+# removal of the reset nets at one stage (REPORT_STAGE: detail_place, cts or global_route).
+REPORT_STAGE ?= cts
+
+report-slew-reset: $(BUILD)/$(REPORT_STAGE)/$(REPORT_STAGE).odb
+	REPORT_STAGE=$(REPORT_STAGE) REPORT_FILE=$(BUILD)/$(REPORT_STAGE)/slew_reset.rpt \
+		$(call lay_out,scripts/report_slew_reset.tcl,$(BUILD)/$(REPORT_STAGE)/slew_reset.log)
+	@cat $(BUILD)/$(REPORT_STAGE)/slew_reset.rpt
 
 # PICTURES
 pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/placed.png

@@ -4,13 +4,22 @@ source flow/common.tcl
 open_stage scan_stitch
 
 # WIRES
+# The platform's layer values, fitted to extraction, as in the later stages. With the technology
+# LEF's, which give about half the capacitance, repair here left 545 pins over the 1.0 ns limit
+# that the clock tree stage then saw.
 set_routing_layers -signal $signal_layers
+source $layer_rc_script
 set_wire_rc -signal -layers $signal_rc_layers
 set_wire_rc -clock -layers $clock_rc_layers
 
+# RESET TREES
+source flow/reset_tree.tcl
+
 # REPAIR
-# The scan enable and the resets reach every flop. Repair builds their buffer trees within the
-# library's fanout limit of 8, and mends slew and capacitance.
+# The scan enable reaches every flop. Repair builds its buffer tree within the library's fanout
+# limit of 8, and mends slew and capacitance to the limits of the constraints. It takes no slew
+# margin here, because a margin also cuts the fanout limit and split about a thousand nets of
+# seven and eight loads. The ECO keeps the margin on the extracted routes.
 estimate_parasitics -placement
 repair_design
 
@@ -26,6 +35,7 @@ report_checks -path_delay min -group_path_count 5
 report_tns
 report_wns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # WORST PATHS
