@@ -104,6 +104,7 @@ read_modes
 estimate_parasitics -placement
 report_tns
 report_scenes
+source flow/repair_slew.tcl
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
