@@ -855,6 +855,33 @@ core    The processing core, the input buffers and all three ports restart, and 
 ======  =====================================================================================
 
 
+Reset trees
+~~~~~~~~~~~
+
+Each reset net that leaves ``u_reset_ctrl`` is given its own buffer tree after placement
+(``flow/reset_tree.tcl``). The script starts at every ``RESET_B`` pin, walks back through the
+buffers and inverters that repair inserted, and takes the first cell of the netlist as the
+root of a tree if one of the synchronizers of ``u_reset_ctrl`` lies within three cells ahead
+of it. The test-mode bypass multiplexers and the gates that join the synchronizers stay as
+synthesis left them.
+
+* The repair cells on each tree are removed. Loads that sat behind an odd number of repair
+  inverters hang on one inverter beside the root (``reset_core_invert``).
+* A node splits its loads into as few parts as the levels below it can carry, at most eight,
+  each at the median of the longer side of its box. A leaf drives at most eight loads, the
+  library's fanout limit.
+* A buffer stands on the load nearest the centre of its loads and is sized at about 25 fF of
+  pin and wire load per unit of strength, so the top of the core tree takes ``buf_8`` and
+  ``buf_16`` and the leaves ``buf_1`` and ``buf_2``. A top buffer stands beside the root.
+* The tree's nets are kept from repair, which would cut them into chains of repeaters
+  against crosstalk that no limit asks for.
+
+Buffers are named after the reset and their node, ``reset_<reset>_<digits>`` with one digit for
+each level below the first (``reset_core_inverted_1_4_7_6``). A second root of the same reset
+takes a letter (``reset_core_b``). The core reset has 5,414 loads and five levels below its top
+buffer.
+
+
 Power grid and IR drop
 ----------------------
 

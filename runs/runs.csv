@@ -68,3 +68,4 @@ release-12,clean-checkout make signoff of ae5f799 with --record (SIGNOFF PASS; e
 drc-extra-3,sign-off drc with the kit extra rules on the release-12 GDS (PASS; 863 rules; 35 min),drc,,,,,0,,
 release-1.2,signoff run --release on release-12 (SIGNOFF PASS; 30 checks with the record; 35 min),release run,1.047,0.00,0.130,0,0,940066,60553
 ci-v1.2,.ci/run on a clean clone of the release commit with an empty HOME and THREADS=4 (7 passed; 0 failed; 11 min),ci,,,,,,,
+reset-1,slew limits in the constraints and planned reset trees; through global route (THREADS=4),global route,0.448,0.00,0.100,0,,1857862,
