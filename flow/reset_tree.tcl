@@ -256,6 +256,9 @@ dict for {name driver} $roots {
         lappend trees [list [tree_name $syncs] $driver]
     }
 }
+if {![llength $trees]} {
+    error "no reset net from u_reset_ctrl was found ahead of a RESET_B pin"
+}
 
 # REBUILD
 # Buffers are named after their node, one digit for each level below the first. The inverter

@@ -78,7 +78,12 @@ placement inserted 1,594 buffers against 891 before, most of them on data nets t
 wire values showed over the limit. Area at global route grew from 1,855,993 to
 1,857,862 um2, and global routing has no overflow.
 
-The early sign-off run on the new placement passed sdc, constrained and exceptions. The flow's
+The tree's own nets reach 0.483 ns at most after global route, at a leaf. Their nets are kept
+from repair, so that figure has to hold through routing with the third that extraction adds.
+
+The equivalence check (``make equiv``) proved the placed netlist with the new trees equal to the
+RTL, with ``scan_en`` held at 0. The early sign-off run on the new placement passed sdc,
+constrained and exceptions. The flow's
 ``report_check_types`` after the tree lists only the board side of the eight output pads.
 
 Not run or open
@@ -92,4 +97,4 @@ Not run or open
   no pad or macro pin there, and a slew limit can only be set on the design, ports and clocks.
   This must be settled before the next routed sign-off run.
 * Recovery and removal were judged in the flow's timer with estimated wires, not in sign-off.
-* The equivalence check and gate-level simulation were not run on the rebuilt reset nets.
+* Gate-level simulation was not run on the rebuilt reset nets.
