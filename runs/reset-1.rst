@@ -58,7 +58,7 @@ The reset and setup rows are at global route. At the clock tree stage the far fl
 went from 5.532 to 4.358 ns, and recovery at the slow corner from 2.078 to 3.085 ns. Shift mode
 has no recovery or removal paths, since ``rst_n`` is held at 1 by case analysis there. The
 longest chain after the change lies outside the core tree, whose far flop is reached through
-six cells::
+seven cells after the ``nand2``::
 
     reset_core_inverted_1_4_7_6  buf_1
     reset_core_inverted_1_4_7    buf_2
@@ -83,18 +83,20 @@ from repair, so that figure has to hold through routing with the third that extr
 
 The equivalence check (``make equiv``) proved the placed netlist with the new trees equal to the
 RTL, with ``scan_en`` held at 0. The early sign-off run on the new placement passed sdc,
-constrained and exceptions. The flow's
-``report_check_types`` after the tree lists only the board side of the eight output pads.
+constrained and exceptions, and the flow's floorplan, scan hop and constraint checks passed.
+The flow's ``report_check_types`` after the tree lists only the board side of the eight output
+pads.
 
 Not run or open
 ---------------
 
 * Detailed routing, the ECO and extraction were not run, so the 25% ECO margin is untested
   against the new limit.
-* An electrical sign-off run on the release layout with the new constraints failed on the bond
-  pads of the eight output pads (2.812 ns at slow, 1.835 at typical and 1.298 at fast, against
-  1.0 ns). Sign-off exempts the pads' own pins listed as board pins, but a bond pad pin matches
-  no pad or macro pin there, and a slew limit can only be set on the design, ports and clocks.
-  This must be settled before the next routed sign-off run.
+* An electrical sign-off run (``--only electrical``) on the ECO layout of commit 67a6997 with
+  the new constraints failed, as expected, on 1,186 core pins that were repaired to the old
+  bound. It also failed on the bond pads of the eight output pads (2.812 ns at slow, 1.835 at
+  typical and 1.298 at fast, against 1.0 ns). Sign-off exempts the pads' own pins listed as
+  board pins, but a bond pad pin matches no pad or macro pin there, and a slew limit can only be
+  set on the design, ports and clocks. This must be settled before the next routed sign-off run.
 * Recovery and removal were judged in the flow's timer with estimated wires, not in sign-off.
 * Gate-level simulation was not run on the rebuilt reset nets.
