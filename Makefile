@@ -18,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 NETLIST := $(BUILD)/synth/comber_afc.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops pictures clean-flow FORCE
+.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops place-report pictures clean-flow FORCE
 
 all: place
 
@@ -89,6 +89,17 @@ check-scan-hops: $(BUILD)/detail_place/detail_place.odb
 	@tail -1 $(BUILD)/detail_place/scan_hops.log
 
 ci-flow: check-constraints check-floorplan check-scan-hops
+
+# Timing at the slow corner, power at the typical one with a default activity, and the centroids
+# of the units with the nets that join them, all on the legalized placement.
+place-report: $(BUILD)/detail_place/detail_place.odb
+	for corner in slow typical; do \
+		REPORT_DB=$< REPORT_CORNER=$$corner $(call lay_out,scripts/place_report.tcl,$(BUILD)/detail_place/report_$$corner.log) \
+			|| { grep FAIL $(BUILD)/detail_place/report_$$corner.log; exit 1; }; \
+		grep '^REPORT' $(BUILD)/detail_place/report_$$corner.log; \
+	done
+	python3 scripts/unit_pull.py $(BUILD)/detail_place/detail_place.def > $(BUILD)/detail_place/units.txt
+	@head -1 $(BUILD)/detail_place/units.txt
 
 # PICTURES
 pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/placed.png
