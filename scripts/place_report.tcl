@@ -36,7 +36,7 @@ puts [format "REPORT hold worst %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9
 
 # UNITS AND HOST PORTS
 # The worst setup path from and to the named cells of each unit, the host pads, and the
-# crossings between clk and host_bclk, which are bounded at one core period.
+# crossings of clk with host_bclk and spi_sck, which are bounded at one core period.
 proc worst {label args} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
     if {[llength $paths] == 0} {
@@ -59,6 +59,8 @@ worst "from host inputs" -from [get_ports {host_sdin host_fsync}]
 worst "to host outputs" -to [get_ports {host_sdout host_mic_sdout}]
 worst "clk to host_bclk" -from [get_clocks clk] -to [get_clocks host_bclk]
 worst "host_bclk to clk" -from [get_clocks host_bclk] -to [get_clocks clk]
+worst "clk to spi_sck" -from [get_clocks clk] -to [get_clocks spi_sck]
+worst "spi_sck to clk" -from [get_clocks spi_sck] -to [get_clocks clk]
 
 # POWER
 # No activity is read: inputs toggle at 0.1 of their clock with a duty of 0.5, and the rest

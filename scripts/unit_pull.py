@@ -40,7 +40,8 @@ print(f"{layout.source()}: core x {core[0]:.2f} to {core[2]:.2f}, centre x {(cor
 
 # UNITS OF THE CELLS
 # Synthesis keeps the hierarchy in the names of registers and gates only. Any other cell takes the
-# unit of most of its nearest named neighbours, along nets of low fanout.
+# unit of most of its nearest named neighbours, along nets of low fanout. The cells are taken in
+# name order, so that a tie between two units goes the same way in every run.
 unit = {}
 for name in cells:
     if name.startswith("clkbuf_"):
@@ -62,7 +63,7 @@ for net in layout.nets.values():
     if driver in cells and driver not in unit and unit_of(net.name):
         unit[driver] = unit_of(net.name)
 
-frontier = list(unit)
+frontier = sorted(unit)
 while frontier:
     votes = defaultdict(Counter)
     for name in frontier:
@@ -74,7 +75,7 @@ while frontier:
                     votes[other][unit[name]] += 1
     reached = {name: counter.most_common(1)[0][0] for name, counter in votes.items()}
     unit.update(reached)
-    frontier = list(reached)
+    frontier = sorted(reached)
 
 
 def centre(name):
