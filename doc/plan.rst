@@ -87,10 +87,11 @@ beamformer         ``u_bf``              issues the beamformer operations to the
                                          x spectrum, and writes the outputs to the host port
 =================  ====================  ===================================================
 
-Data flows west to east. Codec and link samples arrive on the west side and go through the
-input buffers in ``u_aux_ram`` into the transforms. The lanes filter and update in the middle
-of the die, and the beamformer and host port sit on the east side. The receiver reference
-is the one input that comes in on the east side.
+Data flows west to east at the pads. Codec and link samples arrive on the west side and go
+through the input buffers in ``u_aux_ram`` into the transforms, the lanes filter and update,
+and the outputs leave through the host port's pads on the east side. The receiver reference
+is the one input that comes in on the east side. Inside the core the units are placed by
+their parallel traffic, not by their pads (see Floorplan).
 
 Bins are split over the lanes as 6, 6 and 5 (lane 0 bins 0 to 5, lane 1 bins 6 to 11,
 lane 2 bins 12 to 16). Every partition of a bin then lives in the bank of the lane that owns
@@ -477,13 +478,16 @@ The macros are placed from the data flow:
   lane, then its ``u_spec_ram`` mirrored so that its pins face up into the same channel.
 * On the south edge lane 2 is the mirror image, with ``u_coef_ram2`` on the edge, its
   channel and ``u_spec_ram2`` above.
-* ``u_aux_ram`` sits on the south edge east of lane 2, flush with the east edge and beside
-  the beamformer, with its pins facing north.
+* ``u_aux_ram`` sits on the south edge east of lane 2, flush with the east edge, with its
+  pins facing north.
 * On the west edge ``u_win_ram`` is turned 90 degrees with its pins facing east, beside
   ``u_pem`` and the codec and link ports, centred on the edge on the row grid. The north and
   south stacks start 100 um east of it.
 * The centre band holds ``u_xform``, ``u_seq``, ``u_sub``, ``u_bf`` and ``u_regs``.
-  ``u_spi`` sits in the north-west corner and ``u_host_port`` on the east edge.
+  ``u_spi`` sits in the north-west corner.
+* ``u_host_port`` and ``u_bf`` are placed west of the die centre and not by the east pads.
+  ``u_bf`` lies in the centre band beside ``u_sub``, and most of ``u_host_port`` in the
+  channel between ``u_coef_ram2`` and ``u_spec_ram2``.
 
 Placement follows the data flow without fences, with one exception. Left free, it pulled most
 of the SPI target's flip-flops to the registers in the centre band and left a few beside the
@@ -492,6 +496,20 @@ SPI pads, so the ``spi_sck`` tree spread over the die and a scan hop ran 1.4 mm 
 north-west corner, between ``u_win_ram`` and ``u_coef_ram0`` outside their halos and under
 the SPI pads. The crossings between ``u_spi`` and ``u_regs`` are bounded at one core period,
 which the 1 mm between them leaves room for.
+
+The host port and the beamformer are left free, although their pads are on the east side.
+Their traffic is parallel words with the units in the middle and west of the die, while the
+east pads carry four serial signals with budgets of about 98 ns. In the free placement
+(place-13, in ``runs/``) the host port's cells have about 1,750 net ends in other units,
+mostly in ``u_inbuf``, ``u_bf``, ``u_regs``, ``u_seq`` and the ``u_aux_ram`` wrapper, and
+four at pads. The beamformer's have about 2,170, mostly in ``u_sub``, ``u_seq``,
+``u_host_port``, ``u_xform`` and ``u_pem``. The host port reaches ``u_aux_ram`` through the
+sequencer's arbiter and the wrapper's read register, which are placed with the units that
+share the memory. Inclusive regions that held both units on the east side drew the input
+buffers, sequencer, registers, prediction-error unit and both west ports after them and sent
+the lanes west. Either the wire length grew by 6.4% or, with larger regions, a fifth of the
+free rows stayed nearly empty, and in both cases the scan hop check failed on the registers'
+request synchronizer. The units are therefore not held in place.
 
 The SRAM pins all lie on one edge of the abstract, so R0 faces them south, MX north and
 R90 east. Each spectrum bank is centred under its coefficient bank.
