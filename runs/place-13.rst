@@ -7,7 +7,7 @@ free placement and then held both units on the east side with regions, to see wh
 costs. All three runs start from the current synthesis netlist and go through detailed placement
 and then global routing, with four threads. ``make place-report`` (``scripts/place_report.tcl``
 and ``scripts/unit_pull.py``) gave the figures. The free run, place-13, gave the same
-detailed-placement DEF as the release flow, byte for byte.
+detailed-placement DEF, byte for byte, as the same flow on eight threads.
 
 Cause
 -----

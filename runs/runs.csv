@@ -68,6 +68,6 @@ release-12,clean-checkout make signoff of ae5f799 with --record (SIGNOFF PASS; e
 drc-extra-3,sign-off drc with the kit extra rules on the release-12 GDS (PASS; 863 rules; 35 min),drc,,,,,0,,
 release-1.2,signoff run --release on release-12 (SIGNOFF PASS; 30 checks with the record; 35 min),release run,1.047,0.00,0.130,0,0,940066,60553
 ci-v1.2,.ci/run on a clean clone of the release commit with an empty HOME and THREADS=4 (7 passed; 0 failed; 11 min),ci,,,,,,,
-place-13,free placement of the host port and beamformer with four threads (same DEF as the release flow; global route 5.551 m and no overflow),detail placement,0.674,0.00,-0.483,,,1802116,
+place-13,free placement of the host port and beamformer with four threads (same DEF as on eight threads; global route 5.551 m and no overflow),detail placement,0.674,0.00,-0.483,,,1802116,
 place-13-east,place-13 with the host port and beamformer in east regions as large as the free rows (global route 5.544 m with overflow 4; scan hop check failed),detail placement,0.823,0.00,-0.403,,,1803176,
 place-13-east-small,place-13 with east regions of 2.5 times the units' cells (global route 5.920 m with overflow 5; scan hop check failed),detail placement,0.528,0.00,-0.364,,,1804754,
