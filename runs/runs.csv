@@ -70,3 +70,6 @@ release-1.2,signoff run --release on release-12 (SIGNOFF PASS; 30 checks with th
 ci-v1.2,.ci/run on a clean clone of the release commit with an empty HOME and THREADS=4 (7 passed; 0 failed; 11 min),ci,,,,,,,
 rtl-fix-6,unit clock gates closed in reset and the pipeline step and path gated; 167 flip-flops free on clk against 188,synthesis and RTL checks,,,,,,,48918
 reset-1,slew limits in the constraints and planned reset trees; through global route (THREADS=4),global route,0.448,0.00,0.100,0,,1857862,
+place-13,free placement of the host port and beamformer with four threads (same DEF as on eight threads; global route 5.551 m and no overflow),detail placement,0.674,0.00,-0.483,,,1802116,
+place-13-east,place-13 with the host port and beamformer in east regions as large as the free rows (global route 5.544 m with overflow 4; scan hop check failed),detail placement,0.823,0.00,-0.403,,,1803176,
+place-13-east-small,place-13 with east regions of 2.5 times the units' cells (global route 5.920 m with overflow 5; scan hop check failed),detail placement,0.528,0.00,-0.364,,,1804754,
