@@ -18,13 +18,14 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 NETLIST := $(BUILD)/synth/comber_afc.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops pictures clean-flow FORCE
+.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan check-scan-hops check-spares \
+	check-spares-broken pictures clean-flow FORCE
 
 all: place
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/power/power.odb
-place: $(BUILD)/detail_place/detail_place.odb check-floorplan
+place: $(BUILD)/spares/spares.odb check-floorplan check-spares
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns when the
@@ -64,31 +65,51 @@ $(eval $(call stage,power,$(BUILD)/scan_swap/scan_swap.odb $(FUNC_SDC)))
 $(eval $(call stage,global_place,$(BUILD)/power/power.odb $(FUNC_SDC)))
 $(eval $(call stage,scan_stitch,$(BUILD)/global_place/global_place.odb $(FUNC_SDC)))
 $(eval $(call stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb $(FUNC_SDC)))
+$(eval $(call stage,spares,$(BUILD)/detail_place/detail_place.odb $(FUNC_SDC)))
 
 # CHECKS
 # Both modes' constraints on the stitched design, and the floorplan and scan targets on the
-# legalized placement, since global placement leaves some cells in the SRAM halos.
+# legalized placement with its spare cells, since global placement leaves some cells in the SRAM
+# halos.
 check-constraints: $(BUILD)/scan_stitch/scan_stitch.odb
 	CHECK_DB=$< $(call lay_out,flow/check_constraints.tcl,$(BUILD)/scan_stitch/constraints.log)
 	@! grep -E '$(UNMATCHED_LAYOUT)' $(BUILD)/scan_stitch/constraints.log
 
-check-floorplan: $(BUILD)/detail_place/detail_place.odb
-	CHECK_DEF=$(BUILD)/detail_place/detail_place.def openroad -no_splash -exit scripts/check_floorplan.tcl \
-		> $(BUILD)/detail_place/floorplan_check.log 2>&1 || { grep FAIL $(BUILD)/detail_place/floorplan_check.log; false; }
-	@tail -1 $(BUILD)/detail_place/floorplan_check.log
+check-floorplan: $(BUILD)/spares/spares.odb
+	CHECK_DEF=$(BUILD)/spares/spares.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> $(BUILD)/spares/floorplan_check.log 2>&1 || { grep FAIL $(BUILD)/spares/floorplan_check.log; false; }
+	@tail -1 $(BUILD)/spares/floorplan_check.log
 
 # Scan hops on the legalized placement: none may cross an SRAM, the chains differ by at most two
 # flops, and the longest hop is within SCAN_HOP_LIMIT. The longest on groute-15 joins the two
 # clusters of SPI flops, 1,245 um apart.
 SCAN_HOP_LIMIT ?= 1300
 
-check-scan-hops: $(BUILD)/detail_place/detail_place.odb
-	CHECK_DEF=$(BUILD)/detail_place/detail_place.def SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) openroad -no_splash -exit \
-		scripts/check_scan_hops.tcl > $(BUILD)/detail_place/scan_hops.log 2>&1 || { grep FAIL $(BUILD)/detail_place/scan_hops.log; false; }
-	@grep -E '^chain [0-9]+:' $(BUILD)/detail_place/scan_hops.log
-	@tail -1 $(BUILD)/detail_place/scan_hops.log
+check-scan-hops: $(BUILD)/spares/spares.odb
+	CHECK_DEF=$(BUILD)/spares/spares.def SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) openroad -no_splash -exit \
+		scripts/check_scan_hops.tcl > $(BUILD)/spares/scan_hops.log 2>&1 || { grep FAIL $(BUILD)/spares/scan_hops.log; false; }
+	@grep -E '^chain [0-9]+:' $(BUILD)/spares/scan_hops.log
+	@tail -1 $(BUILD)/spares/scan_hops.log
 
-ci-flow: check-constraints check-floorplan check-scan-hops
+# Spare cells on the database of SPARE_STAGE, against the list that the spares stage wrote: all
+# present, unmoved and fixed, inputs tied within their cluster, outputs open.
+SPARE_STAGE ?= spares
+SPARE_LIST := $(BUILD)/spares/spares.txt
+
+check-spares: $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).odb
+	CHECK_DB=$< SPARE_LIST=$(SPARE_LIST) $(call lay_out,scripts/check_spares.tcl,$(<D)/spares_check.log) \
+		|| { grep FAIL $(<D)/spares_check.log; false; }
+	@tail -1 $(<D)/spares_check.log
+
+# The same check against a copy of the list in which the first spare stands one site east. This
+# target fails when the check works.
+check-spares-broken: $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).odb
+	awk 'NR == 1 { $$3 = sprintf("%.2f", $$3 + 0.48) } { print }' $(SPARE_LIST) > $(<D)/spares_broken.txt
+	CHECK_DB=$< SPARE_LIST=$(<D)/spares_broken.txt $(call lay_out,scripts/check_spares.tcl,$(<D)/spares_broken.log) \
+		|| { grep FAIL $(<D)/spares_broken.log; false; }
+	@tail -1 $(<D)/spares_broken.log
+
+ci-flow: check-constraints check-floorplan check-scan-hops check-spares
 
 # PICTURES
 pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/placed.png
@@ -169,7 +190,7 @@ clean-flow:
 # The checker needs the build folder's real path.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 
-equiv: $(BUILD)/detail_place/detail_place.odb
+equiv: $(BUILD)/spares/spares.odb
 	$(call prove_equal,$(EQUIV_DIR),$<,$(RTL),$(BUILD)/synth/stages)
 
 # SIGN-OFF
@@ -222,8 +243,8 @@ drc-extra: $(BUILD)/final/comber_afc.gds
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out build/signoff/drc_extra
 
-signoff-early: $(BUILD)/detail_place/detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place/detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+signoff-early: $(BUILD)/spares/spares.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/spares/spares.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # MUTANT PROOFS
 # Survivors of sign-off's mutant check that no port sequence can show are proved equal to the
@@ -351,7 +372,7 @@ eco: $(BUILD)/eco/eco.odb
 fill: $(BUILD)/fill/fill.odb
 gds: $(BUILD)/final/comber_afc.gds
 
-$(eval $(call stage,cts,$(BUILD)/detail_place/detail_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
+$(eval $(call stage,cts,$(BUILD)/spares/spares.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call stage,global_route,$(BUILD)/cts/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call stage,detail_route,$(BUILD)/global_route/global_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call stage,eco,$(BUILD)/detail_route/detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))

@@ -3,14 +3,14 @@ source flow/common.tcl
 source flow/corners.tcl
 source $::env(LAYOUT_OPTIONS)
 
-open_corners detail_place ideal
+open_corners spares ideal
 set_wires
 
 # CONSTANT NETS
 # Timing-driven placement buffers some nets of tie cells into trees of buffers and inverters
 # that span the die. The timer gives a constant no slew, so no repair sees them, but sign-off
 # times them. Each such tree comes out, and every pin that it fed gets a tie cell of its own
-# value beside it.
+# value beside it. Spare cells sit on tie cells of their own and are passed by.
 set block [ord::get_db_block]
 set tie_pins {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set constant_cells {}
@@ -18,7 +18,7 @@ set constant_pins {}
 proc follow_constant {net value} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] || [string match spare_* [$inst getName]]} {
             continue
         }
         if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {

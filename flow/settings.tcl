@@ -129,6 +129,25 @@ set scan_flops {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# SPARE CELLS
+# Clusters of spare cells stand on a grid over the core, at whole sites and rows from the core's
+# lower left corner. A grid point whose two rows do not run free under the whole cluster (an
+# SRAM halo, a cut row or a placement blockage) is left empty, and the other points keep their
+# names. Each list is one row of a cluster, lower row first, as master, kind and count.
+set spare_pitch_x 199.68
+set spare_pitch_y 151.2
+set spare_origin_x 99.84
+set spare_origin_y 113.4
+set spare_rows {
+    {sg13g2_sdfrbp_1 flop 1 sg13g2_inv_2 inv 2}
+    {sg13g2_nand2_2 nand 2 sg13g2_nor2_2 nor 2 sg13g2_a21oi_2 a21oi 1 sg13g2_xor2_1 xor 1 sg13g2_mux2_2 mux 1
+     sg13g2_buf_8 buf 1}
+}
+# Inputs are tied low, except the flop's reset, which is tied inactive. The tie cells follow the
+# flop in the lower row, each with at most the library's fanout limit of 8 loads.
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+
 # CORNERS
 # From the clock tree on, repair and reports time the slow and the fast corner in one session.
 # The kit characterizes its fast SRAM views at -55 C, the nearest to the cells' -40 C. The

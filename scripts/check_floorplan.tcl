@@ -368,8 +368,14 @@ proc pad_net {port pin} {
 }
 
 set scan_flops {}
+set spare_flops {}
 foreach inst $cells {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
         dict set scan_flops $inst 0
     }
 }
@@ -431,6 +437,27 @@ check [expr {$missing == 0}] "every scan flop is on a chain ($missing are not)"
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 check [expr {$longest - $shortest <= $chain_spread * $longest}] "chain lengths $lengths differ by at most [expr {int($chain_spread * 100)}]%"
+
+# Spare flops stay off the chains and the clock tree, with their clock, data and scan pins on tie
+# cells.
+set loose 0
+foreach inst $spare_flops {
+    foreach pin {CLK D SCD SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [[[$iterm getInst] getMaster] getName]
+                }
+            }
+        }
+        if {$driver ni {sg13g2_tielo sg13g2_tiehi}} {
+            incr loose
+        }
+    }
+}
+check [expr {$loose == 0}] "the [llength $spare_flops] spare flops are tied off the clock and the chains ($loose pins are not)"
 
 set enables [reach [pad_net scan_en p2c] scan_enable]
 set gates [llength [lmap inst $cells { if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue; set inst }]]
