@@ -37,6 +37,26 @@ void ScanSetup::build(const Design& design, const Chains& chains)
         if (!fixed.count(p))
             free_inputs.push_back(p);
 
+    // Spare cells, named spare_*, must form islands of their own: a net that reaches one reaches
+    // no other cell and no port, so that no fault of the function is counted among theirs.
+    spare.assign(design.instances.size(), 0);
+    for (size_t i = 0; i < design.instances.size(); i++)
+        spare[i] = design.instances[i].name.rfind("spare_", 0) == 0;
+    std::set<int> outputs(design.outputs.begin(), design.outputs.end());
+    for (size_t n = 0; n < design.nets.size(); n++) {
+        const Net& net = design.nets[n];
+        std::vector<int> cells;
+        if (net.driver >= 0)
+            cells.push_back(net.driver);
+        for (const Fanout& load : net.fanout)
+            cells.push_back(load.instance);
+        bool spare_cell = false, function_cell = net.port >= 0 || outputs.count(static_cast<int>(n));
+        for (int cell : cells)
+            (spare[cell] ? spare_cell : function_cell) = true;
+        if (spare_cell && function_cell)
+            fail("net " + net.name + " joins a spare cell to the function");
+    }
+
     std::set<int> listed;
     for (const auto& names : chains.flops) {
         chain_flops.emplace_back();
@@ -46,6 +66,8 @@ void ScanSetup::build(const Design& design, const Chains& chains)
                 fail("chain flop " + name + " is not in the netlist");
             if (design.instances[index].type->kind != Kind::FLOP)
                 fail("chain flop " + name + " is a " + design.instances[index].type->name + ", not a flop");
+            if (spare[index])
+                fail("chain flop " + name + " is a spare");
             if (!listed.insert(index).second)
                 fail("chain flop " + name + " is listed twice");
             chain_flops.back().push_back(index);
@@ -53,7 +75,7 @@ void ScanSetup::build(const Design& design, const Chains& chains)
     }
     int unlisted = 0;
     for (int index : design.sequential)
-        if (design.instances[index].type->kind == Kind::FLOP && !listed.count(index))
+        if (design.instances[index].type->kind == Kind::FLOP && !listed.count(index) && !spare[index])
             unlisted++;
     if (unlisted)
         fail(std::to_string(unlisted) + " flops of the netlist are in no chain");

@@ -22,6 +22,7 @@ struct ScanSetup {
     std::vector<int> scan_inputs;
     std::vector<int> free_inputs;               // every other input, in port order
     std::vector<std::vector<int>> chain_flops;  // instance per position
+    std::vector<char> spare;                    // per instance
 
     void build(const Design& design, const Chains& chains);
     void apply_fixed(Simulator& simulator, V scan_enable_value) const;

@@ -47,4 +47,12 @@ fault-coverage: $(NETSIM)
 fault-sample: fault-selftest
 	$(call simulate_faults,$(BUILD)/equiv/placed.v,$(BUILD)/fault_sample,--patterns 256 --sample 500 --verify 200)
 
-.PHONY: netsim fault-selftest fault-selftest-broken fault-coverage fault-sample
+# Spare cells (spare_*) must touch no net of the function. This run takes a copy of the placed
+# netlist in which the first spare flop takes clk, and fails when the check works.
+fault-spares-broken: $(NETSIM)
+	@mkdir -p $(BUILD)/fault_spares_broken
+	awk '!done && sub(/\.CLK\(spare_[0-9]+_[0-9]+_tielo[0-9]+\)/, ".CLK(clk)") { done = 1 } { print }' \
+		$(BUILD)/equiv/placed.v > $(BUILD)/fault_spares_broken/placed.v
+	$(call simulate_faults,$(BUILD)/fault_spares_broken/placed.v,$(BUILD)/fault_spares_broken,--patterns 64 --sample 100)
+
+.PHONY: netsim fault-selftest fault-selftest-broken fault-coverage fault-sample fault-spares-broken

@@ -110,11 +110,12 @@ struct FaultList {
     std::vector<Site> sites;
     std::vector<int> representative;    // per fault
     std::vector<int> classes;           // representative faults
+    std::vector<int> spare_classes;     // representatives of classes on spare cells alone
     std::vector<int> class_size;        // per fault, valid for representatives
     std::vector<char> reads;            // per site
 };
 
-FaultList build_faults(const Design& design)
+FaultList build_faults(const Design& design, const std::vector<char>& spare)
 {
     FaultList list;
     std::map<const CellType*, std::vector<char>> read_by_type;
@@ -181,14 +182,21 @@ FaultList build_faults(const Design& design)
             sets.join(2 * driver + value, 2 * load + value);
     }
 
+    // Spare cells drive nothing, so no pattern can test their faults. Their classes are kept
+    // apart from the function's.
     list.representative.resize(2 * list.sites.size());
     list.class_size.assign(2 * list.sites.size(), 0);
+    std::vector<char> on_spare(2 * list.sites.size(), 1);
     for (size_t fault = 0; fault < list.representative.size(); fault++) {
         int root = sets.find(static_cast<int>(fault));
         list.representative[fault] = root;
-        if (list.class_size[root]++ == 0)
-            list.classes.push_back(root);
+        list.class_size[root]++;
+        if (!spare[list.sites[fault / 2].instance])
+            on_spare[root] = 0;
     }
+    for (size_t fault = 0; fault < list.representative.size(); fault++)
+        if (list.representative[fault] == static_cast<int>(fault))
+            (on_spare[fault] ? list.spare_classes : list.classes).push_back(static_cast<int>(fault));
     return list;
 }
 
@@ -598,7 +606,7 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
     int blocks = static_cast<int>(stimuli.size());
 
     // Fault list and sample
-    FaultList list = build_faults(design);
+    FaultList list = build_faults(design, setup.spare);
     std::vector<int> simulated = list.classes;
     if (options.sample > 0 && options.sample < static_cast<int>(simulated.size())) {
         std::mt19937_64 generator(options.seed);
@@ -606,8 +614,12 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
         simulated.resize(options.sample);
         std::sort(simulated.begin(), simulated.end());
     }
-    printf("faults: %zu sites, %zu faults, %zu classes after collapsing, %zu simulated\n", list.sites.size(),
-           2 * list.sites.size(), list.classes.size(), simulated.size());
+    size_t spare_faults = 0;
+    for (int fault : list.spare_classes)
+        spare_faults += list.class_size[fault];
+    printf("faults: %zu sites, %zu faults, %zu classes after collapsing, %zu simulated, %zu classes (%zu faults) "
+           "on spare cells\n", list.sites.size(), 2 * list.sites.size(), list.classes.size(), simulated.size(),
+           list.spare_classes.size(), spare_faults);
     fflush(stdout);
 
     // Observation
@@ -800,6 +812,7 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
             shift_blocks * 64, shift_blocks * 64);
     fprintf(out, "sites %zu\nfaults %zu\ncollapsed %zu\nsimulated %zu\n", list.sites.size(), 2 * list.sites.size(),
             list.classes.size(), simulated.size());
+    fprintf(out, "spare_collapsed %zu\nspare_faults %zu\n", list.spare_classes.size(), spare_faults);
     fprintf(out, "detected %zu\ncoverage %.2f%%\n", hits, 100.0 * hits / simulated.size());
     if (simulated.size() < list.classes.size())
         fprintf(out, "interval95 %.2f%% %.2f%%\n", 100 * wilson(hits, simulated.size(), -1),
@@ -822,6 +835,9 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
     for (int fault : simulated)
         open_count += open_hits[fault];
     fprintf(out, "gates_open_detected %zu\n", open_count);
+    if (!list.spare_classes.empty() && simulated.size() == list.classes.size())
+        fprintf(out, "coverage_counting_spares %.2f%%\n",
+                100.0 * hits / (list.classes.size() + list.spare_classes.size()));
     fprintf(out, "seconds %.0f\nthreads %d\n", seconds, threads);
 
     // Gates that random fill seldom opens keep their flops from capturing
@@ -871,8 +887,14 @@ int run_faults(const Design& design, const Chains& chains, const Options& option
         std::vector<char> in_sample(2 * list.sites.size(), 0);
         for (int fault : simulated)
             in_sample[fault] = 1;
+        std::vector<char> spare_class(2 * list.sites.size(), 0);
+        for (int fault : list.spare_classes)
+            spare_class[fault] = 1;
         for (size_t member = 0; member < list.representative.size(); member++) {
             int fault = list.representative[member];
+            if (spare_class[fault])
+                fprintf(faults, "%s SPARE class %s\n", describe(static_cast<int>(member)).c_str(),
+                        describe(fault).c_str());
             if (!in_sample[fault])
                 continue;
             std::string status = detected[fault] ? "DETECTED pattern " + std::to_string(first_pattern[fault])
