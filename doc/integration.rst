@@ -231,6 +231,69 @@ faults left, which are mainly the scan path, ``SCE`` and reset pins tied in capt
 around the SRAMs and random-pattern resistant logic, with what each fix would cost.
 
 
+Spare cells
+-----------
+
+The core holds 56 clusters of spare cells for a metal-only ECO. They are placed by the
+``spares`` stage (``flow/spares.tcl``), which runs after detailed placement and before the
+clock tree. Every cluster holds the same cells:
+
+===================  ====  ===========  =================================================
+cell                 each  in the core  use
+===================  ====  ===========  =================================================
+``sg13g2_inv_2``     2     112          inversion, or a weak buffer stage
+``sg13g2_nand2_2``   2     112          gating and decoding
+``sg13g2_nor2_2``    2     112          gating and decoding
+``sg13g2_a21oi_2``   1     56           an AND into an OR, inverted, as in an enable term
+``sg13g2_xor2_1``    1     56           a comparison or an inversion under control
+``sg13g2_mux2_2``    1     56           a select, or a hold path with its output fed back
+``sg13g2_buf_8``     1     56           a long or heavily loaded net
+``sg13g2_sdfrbp_1``  1     56           a new register, of the kind that the chains use
+``sg13g2_tielo``     3     168          holds the inputs low, 8 loads at most
+``sg13g2_tiehi``     1     56           holds the flop's ``RESET_B`` inactive
+===================  ====  ===========  =================================================
+
+The 616 logic cells and flops are 1.1% of the 54,798 placed cells. The gates are the size-2
+versions, which can take a moderate fanout or a longer net than size 1 at little more area. The flop has the reset and the scan mux of the
+function's own flops, so a register added by an ECO behaves like its neighbours.
+
+A cluster takes two rows and 30.72 um. The lower row holds the flop, the tie cells and the two
+inverters, and the upper row holds the other gates. The clusters stand on a grid of 199.68 um
+(416 sites) by 151.2 um (40 rows), with its first point at 99.84 um and 113.4 um from the
+core's lower left corner. That origin puts one grid row into each lane channel and two into the
+centre band. A point at which the cluster would reach into an SRAM halo, a placement blockage or
+a cut row stays empty, so 56 of the 100 points are used. The cells are placed as fixed, the
+function's cells are legalized around them, and no later stage moves or removes them.
+
+Names come from the grid point: ``spare_<column>_<row>_<kind><n>``, with the column counted
+from the west and the row from the south, for example ``spare_3_4_nand1``. The tie nets are
+named after their tie cell (``spare_3_4_tielo0``). The names and places do not change from build
+to build while the outline, the macros and the grid settings stay as they are. The stage writes
+the full list to ``build/flow/spares/spares.txt``, and ``make check-spares SPARE_STAGE=NAME``
+holds any later database to it.
+
+Every input of a spare is tied within its cluster and every output is open. The flop's
+``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low, so it is no clock sink and no chain member,
+and ``scripts/check_floorplan.tcl`` checks this. The gates and tie cells carry ``dont_touch``.
+The flops do not, because a ``dont_touch`` flop stops the clock tree builder. They are held by
+their fixed places and tied pins instead.
+
+Using a spare in a metal-only ECO:
+
+* Take the nearest cluster from the list. Disconnect the pins that the change needs from their
+  tie net, connect them and the output to the function's nets, and leave the cell where it is.
+* For a flop, connect ``CLK`` to a nearby leaf net of the ``clk`` tree and ``RESET_B`` to the
+  reset of its domain. The flop then adds a sink to that leaf, so the tree's skew must be
+  checked again. ``SCD`` and ``SCE`` can stay tied, which leaves the new register out of scan.
+* A tie cell that loses its last load can stay. It drives nothing.
+* Give every touched net a new global route, destroy its old wires and route it again, as in
+  ``flow/eco.tcl``.
+
+``make fault-coverage`` counts the faults of the spare cells apart (``spare_collapsed`` and
+``spare_faults`` in its report), since no pattern can test them. The coverage figure above
+leaves them out, and ``coverage_counting_spares`` gives the figure with them.
+
+
 Hand-off views
 --------------
 
@@ -302,6 +365,9 @@ Open and estimated
   typical corner only. The current into the board loads from IOVDD was not measured.
 * No supply sequence has been specified or checked.
 * The bit clocks are timed at 4.096 MHz, and the budgets hold at that rate only.
+* The static timer reports the 56 spare flops as unclocked registers, because their clock pins
+  are tied. The spare cells have not yet been through detailed routing, the whole sign-off run
+  or its LVS and DRC (``runs/spares-1.rst``).
 * The SRAMs' internal clock delay (0.85, 0.52 and 0.34 ns) is taken from their address hold
   time, because their Liberty views give no clock latency, so the skew figure rests on that
   estimate.

@@ -68,3 +68,5 @@ release-12,clean-checkout make signoff of ae5f799 with --record (SIGNOFF PASS; e
 drc-extra-3,sign-off drc with the kit extra rules on the release-12 GDS (PASS; 863 rules; 35 min),drc,,,,,0,,
 release-1.2,signoff run --release on release-12 (SIGNOFF PASS; 30 checks with the record; 35 min),release run,1.047,0.00,0.130,0,0,940066,60553
 ci-v1.2,.ci/run on a clean clone of the release commit with an empty HOME and THREADS=4 (7 passed; 0 failed; 11 min),ci,,,,,,,
+spares-1-base,the release 1.2 commit with THREADS=4 for comparison with spares-1,global route,1.001,0.00,0.100,0,,1855993,
+spares-1,56 clusters of spare cells (840 cells) placed after detailed placement,global route,1.003,0.00,0.100,0,,1868427,
