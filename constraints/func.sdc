@@ -88,3 +88,16 @@ set_false_path -hold -to $static_outputs
 # path starts at it. It still gets an input delay on clk, since synthesis keeps an enable
 # multiplexer in place of a clock gate behind any reset that an untimed input can select.
 set_input_delay -clock clk 0 [get_ports test_mode]
+
+# SPARE FLOPS
+# The spare flops have their clock pins tied low, and the timer counts them as unclocked. Once
+# the tree stands, a clock of their own at those pins, which starts and ends no path, counts
+# them as clocked. Before the tree it is left out, so that the tree builder does not take it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set spare_clock_pins [get_pins -quiet spare_*_flop*/CLK]
+    if {[llength $spare_clock_pins]} {
+        create_clock -name spare_flops -period 8.68 $spare_clock_pins
+        set_clock_uncertainty -setup 0.25 [get_clocks spare_flops]
+        set_clock_uncertainty -hold 0.05 [get_clocks spare_flops]
+    }
+}

@@ -49,3 +49,16 @@ set_false_path -hold -from $static_inputs
 set_max_delay -ignore_clock_latency 8.68 -to $static_outputs
 # No clk edge strobes these outputs, and they need no hold check.
 set_false_path -hold -to $static_outputs
+
+# SPARE FLOPS
+# The spare flops have their clock pins tied low, and the timer counts them as unclocked. Once
+# the tree stands, a clock of their own at those pins, which starts and ends no path, counts
+# them as clocked. Before the tree it is left out, so that the tree builder does not take it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set spare_clock_pins [get_pins -quiet spare_*_flop*/CLK]
+    if {[llength $spare_clock_pins]} {
+        create_clock -name spare_flops -period 40 $spare_clock_pins
+        set_clock_uncertainty -setup 0.25 [get_clocks spare_flops]
+        set_clock_uncertainty -hold 0.05 [get_clocks spare_flops]
+    }
+}

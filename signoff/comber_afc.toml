@@ -140,6 +140,23 @@ period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 optional = true
 
+# SPARE FLOPS
+# Once the tree stands, the constraints give the spare flops a clock at their tied clock pins, so
+# that the timer does not count them as unclocked. It starts and ends no path, and a netlist
+# without spares has none.
+[[timing.clock]]
+name = "spare_flops"
+modes = ["func"]
+period_ns = 8.68
+uncertainty_ns = [0.05, 0.25]
+optional = true
+[[timing.clock]]
+name = "spare_flops"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+optional = true
+
 # CLOCK-DOMAIN CROSSINGS
 # The SPI target has no reset synchronizer, because spi_sck runs only inside a transfer. rst_n
 # clears it asynchronously, and a transfer that is running at the release is ignored to its end.
