@@ -278,6 +278,13 @@ and ``scripts/check_floorplan.tcl`` checks this. The gates and tie cells carry `
 The flops do not, because a ``dont_touch`` flop stops the clock tree builder. They are held by
 their fixed places and tied pins instead.
 
+A flop with a tied clock counts as unclocked in static timing, which sign-off does not allow.
+Both modes' constraints therefore define a clock ``spare_flops`` at the spare flops' ``CLK``
+pins, with the period and uncertainty of ``clk``. It starts and ends no path. It is defined
+only once the tree stands, so that the tree builder does not take it, and only where spare
+flops exist, so synthesis does not see it. An ECO that puts a spare flop to use must take that
+flop out of the clock's pin list, since its ``CLK`` then joins the ``clk`` tree.
+
 Using a spare in a metal-only ECO:
 
 * Take the nearest cluster from the list. Disconnect the pins that the change needs from their
@@ -365,9 +372,9 @@ Open and estimated
   typical corner only. The current into the board loads from IOVDD was not measured.
 * No supply sequence has been specified or checked.
 * The bit clocks are timed at 4.096 MHz, and the budgets hold at that rate only.
-* The static timer reports the 56 spare flops as unclocked registers, because their clock pins
-  are tied. The spare cells have not yet been through detailed routing, the whole sign-off run
-  or its LVS and DRC (``runs/spares-1.rst``).
+* The spare cells and the ``spare_flops`` clock have not yet been through detailed routing,
+  the hand-off views or the whole sign-off run with its clocks, LVS and DRC checks
+  (``runs/spares-1.rst``).
 * The SRAMs' internal clock delay (0.85, 0.52 and 0.34 ns) is taken from their address hold
   time, because their Liberty views give no clock latency, so the skew figure rests on that
   estimate.

@@ -71,8 +71,7 @@ Checks
 * The equivalence checker proved the netlist of the spares stage equal to the RTL (EQUIVALENT,
   exit 0), with all 840 spare cells in the netlist.
 * ``signoff run --early`` on ``build/flow/spares/spares.def`` gave SIGNOFF PARTIAL with
-  constrained, exceptions and sdc passed. Its note says that unclocked registers were not judged
-  there, because the pad supply cells have no Liberty in an early run.
+  constrained, exceptions and sdc passed, before the clock below was added and again after.
 
 Fault coverage
 --------------
@@ -96,14 +95,35 @@ coverage counting spares                              78.93%
 Release 1.2 gave 79.86% on the routed netlist, which also holds the tree and the repairs of
 routing. ``make fault-sample`` passed on the spares netlist.
 
+Unclocked spare flops
+---------------------
+
+OpenSTA's ``check_setup`` on the spares DEF, with the functional constraints read as after the
+tree, reported ``There are 56 unclocked register/latch pins``, the spare flops' ``CLK``. Sign-off's
+constrained check needs ``check_setup`` clean. Its early run did not show it, because it judges
+no unclocked register while the pad supply cells have no Liberty. A ``set_case_analysis 0`` or a
+``set_disable_timing`` on the flops left the count at 56.
+
+Both mode files now define a clock ``spare_flops`` at those pins once the tree stands, with the
+period and uncertainty of ``clk``. The first early run with it failed sdc on ``spare_flops: 8.68
+ns, and neither the design's clocks nor a [[timing.clock]] period_ns gives its limit``, so the
+sign-off configuration declares it as an optional clock in both modes. After that:
+
+* ``check_setup`` on the global route DEF reports no unclocked pin in either mode. The 338 pins
+  with several clocks that it also reports are there without spares too.
+* The early run on the spares DEF passed sdc (26 of 26), constrained (12 of 12) and exceptions.
+* Synthesis writes a netlist identical to the one before, and ``make check-constraints`` passed.
+* The clock tree and global route stages gave the same figures as in the table above, and
+  ``make check-clock-tree``, ``check-spares``, ``check-floorplan`` and ``check-scan-hops``
+  passed again.
+
 Open
 ----
 
-* OpenSTA's ``check_setup`` on the spares DEF reports ``There are 56 unclocked register/latch
-  pins``, the spare flops' ``CLK``. A ``set_case_analysis 0`` or ``set_disable_timing`` on them
-  does not clear it. A ``create_clock`` on those pins does, with no timing path, but that clock
-  would reach synthesis, the clock tree builder and sign-off's clock checks, none of which has
-  been tried with it. Sign-off's constrained check judges unclocked registers only in a whole
-  run, which needs a routed layout, so it has not judged the spares yet.
+* Sign-off's whole run has not judged the ``spare_flops`` clock. Its clocks, crossings and
+  electrical checks and the timing models of the hand-off views may treat a clock without a
+  tree differently from what the early run and OpenSTA show.
 * Detailed routing, the ECO and fill stages, the hand-off views, the scan shift and capture
   runs on a routed netlist, and sign-off's equiv, lvs and drc have not run with the spares.
+  A spare's open outputs and its tie nets are ordinary for LVS, but the netlist that the views
+  write and the layout must both hold them.
