@@ -511,6 +511,12 @@ halo corner inside the core is a partial placement blockage at 50% density, so t
 pins compete with those routes for Metal2. The 20 squares cover 32,000 um2 of rows, of which
 half stays open to cells.
 
+After detailed placement, 56 clusters of spare cells for a metal-only ECO are placed as fixed
+on a grid of 199.68 by 151.2 um, outside the halos and the blockages, and the function's
+cells are legalized around them. The grid's first row at 113.4 um puts one row of clusters into
+each lane channel and two into the centre band. The integration notes give the cells and the
+names.
+
 Placed at the slow corner with scan, 5% derates and 250 ps of uncertainty (place-11), the
 core is 57% full after scan insertion and repair. The worst setup slack was -0.022 ns, on a
 path of 32 cells inside the shared step unit into its denominator, and +0.085 ns in the lanes
