@@ -101,7 +101,9 @@ Unclocked spare flops
 OpenSTA's ``check_setup`` on the spares DEF, with the functional constraints read as after the
 tree, reported ``There are 56 unclocked register/latch pins``, the spare flops' ``CLK``. Sign-off's
 constrained check needs ``check_setup`` clean. Its early run did not show it, because it judges
-no unclocked register while the pad supply cells have no Liberty. A ``set_case_analysis 0`` or a
+no unclocked register while the pad supply cells have no Liberty. A run of ``--only
+constrained`` on a copy of the global route DEF stopped with ``extraction found no routed net``,
+so that check needs a routed layout. A ``set_case_analysis 0`` or a
 ``set_disable_timing`` on the flops left the count at 56.
 
 Both mode files now define a clock ``spare_flops`` at those pins once the tree stands, with the

@@ -101,7 +101,7 @@ dict for {name inst} $spares {
     }
 }
 check [expr {$untied == 0}] "every spare input is tied in its own cluster ($untied are not)"
-check [expr {$overloaded == 0}] "every spare tie cell has 1 to $spare_tie_fanout loads ($overloaded do not)"
+check [expr {$overloaded == 0}] "every spare tie cell has at most $spare_tie_fanout loads ($overloaded do not)"
 check [expr {$driving == 0}] "no spare output drives a net ($driving do)"
 
 if {$failures} {
