@@ -73,3 +73,5 @@ reset-1,slew limits in the constraints and planned reset trees; through global r
 place-13,free placement of the host port and beamformer with four threads (same DEF as on eight threads; global route 5.551 m and no overflow),detail placement,0.674,0.00,-0.483,,,1802116,
 place-13-east,place-13 with the host port and beamformer in east regions as large as the free rows (global route 5.544 m with overflow 4; scan hop check failed),detail placement,0.823,0.00,-0.403,,,1803176,
 place-13-east-small,place-13 with east regions of 2.5 times the units' cells (global route 5.920 m with overflow 5; scan hop check failed),detail placement,0.528,0.00,-0.364,,,1804754,
+spares-1-base,the release 1.2 commit with THREADS=4 for comparison with spares-1,global route,1.001,0.00,0.100,0,,1855993,
+spares-1,56 clusters of spare cells (840 cells) placed after detailed placement,global route,1.003,0.00,0.100,0,,1868427,
