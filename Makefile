@@ -351,7 +351,8 @@ eco: $(BUILD)/eco/eco.odb
 fill: $(BUILD)/fill/fill.odb
 gds: $(BUILD)/final/comber_afc.gds
 
-$(eval $(call stage,cts,$(BUILD)/detail_place/detail_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
+$(eval $(call stage,cts,$(BUILD)/detail_place/detail_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) \
+	flow/clock_trunk.tcl flow/clock_balance.tcl))
 $(eval $(call stage,global_route,$(BUILD)/cts/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call stage,detail_route,$(BUILD)/global_route/global_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call stage,eco,$(BUILD)/detail_route/detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))

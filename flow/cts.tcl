@@ -10,7 +10,8 @@ set_wires
 # Timing-driven placement buffers some nets of tie cells into trees of buffers and inverters
 # that span the die. The timer gives a constant no slew, so no repair sees them, but sign-off
 # times them. Each such tree comes out, and every pin that it fed gets a tie cell of its own
-# value beside it.
+# value beside it. Spare cells (spare_*) keep their tied inputs, and their buffers and inverters
+# are never taken for a tree.
 set block [ord::get_db_block]
 set tie_pins {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set constant_cells {}
@@ -18,7 +19,7 @@ set constant_pins {}
 proc follow_constant {net value} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] || [string match spare_* [$inst getName]]} {
             continue
         }
         if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
@@ -32,7 +33,7 @@ proc follow_constant {net value} {
 }
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $tie_pins $master] || [set net [[$inst findITerm [dict get $tie_pins $master]] getNet]] eq "NULL"} {
+    if {[string match spare_* [$inst getName]] || ![dict exists $tie_pins $master] || [set net [[$inst findITerm [dict get $tie_pins $master]] getNet]] eq "NULL"} {
         continue
     }
     set cells [llength $constant_cells]
@@ -74,7 +75,7 @@ foreach net $outputs {
 }
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $tie_pins $master]} {
+    if {[dict exists $tie_pins $master] && ![string match spare_* [$inst getName]]} {
         set net [[$inst findITerm [dict get $tie_pins $master]] getNet]
         if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
             odb::dbInst_destroy $inst
@@ -87,21 +88,20 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
-# A negative latency on each SRAM clock pin asks the tree for its lead over the flip-flops.
-set sram_clock_pins [get_pins -hierarchical */A_CLK]
-set_clock_latency -[dict get $sram_clock_delay slow] $sram_clock_pins
+# CLOCK TRUNK
+source flow/clock_trunk.tcl
 
 # CLOCK TREE
-# One tree for clk from its pad, with the clock gates and the shift-mode clock muxes inside it,
-# and a small tree behind each mux for its bit clock or spi_sck.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
+# The tree builder builds the nets behind the taps, the clock gates and the shift-mode clock
+# muxes, and the small trees of the serial clocks from their pads.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $clock_tree_nets {*}$clock_tree_options
 report_cts -out_file $::env(FLOW_BUILD)/cts/tree.rpt
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+source flow/clock_balance.tcl
 report_tns
 report_scenes
 

@@ -172,6 +172,20 @@ set clock_insertion_limit 3.5
 set clock_cluster_size 8
 # Half the skew limit goes to the tree, and the rest is left for routing and the corners.
 set tree_skew_target 0.3
+# The trunk's buffers stand about 500 um apart, which keeps the slew on its wide Metal4 and
+# Metal5 wires near that of the tree's leaves.
+set trunk_pitch 500
+set trunk_ndr_width {Metal4:Metal5 *2}
+set trunk_ndr_spacing *2
+set trunk_layers Metal4-Metal5
+# Balancing behind the taps adds one buffer a round to every branch that ends at least a
+# buffer's delay (slow corner) ahead of the latest sink, with a delay cell ahead of it where the
+# branch waits longer.
+set balance_cell sg13g2_buf_4
+set balance_delay_cells {1.0 sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1}
+set balance_step 0.15
+set balance_tolerance 0.05
+set balance_rounds 16
 
 # TIMING REPAIR
 # Repair keeps 0.1 ns of setup and hold in hand at every stage, for what routing and extraction
