@@ -490,6 +490,16 @@ check-hold-buffers: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 
 check-layout: check-clock-tree check-hold-buffers
 
+# CLOCK NETWORK
+# Cells, wire, levels and power of the clk network ahead of the clock gates and behind them, on
+# the database of CHECK_STAGE.
+.PHONY: clock-network
+
+clock-network: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	CHECK_DB=$< $(call lay_out,scripts/clock_network.tcl,$(<D)/clock_network.log) \
+		|| { grep -E '^(FAIL|Error)' $(<D)/clock_network.log; exit 1; }
+	@grep -v -E '^\[(INFO|WARNING)|^read |generated-by' $(<D)/clock_network.log
+
 # SRAM TABLE
 # Clock arrival and worst setup and hold slack at each SRAM, one session a corner. The hand-off
 # table reads the parasitics of the last whole sign-off run, which extracts every corner with

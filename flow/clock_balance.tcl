@@ -30,7 +30,11 @@ proc latest_under {net} {
                 continue
             }
             set time [latest_under $child]
-            dict lappend ::children [$net getId] $child
+            set through_gate [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]
+            dict lappend ::children [$net getId] [list $child $through_gate]
+            if {$through_gate || [dict exists $::holds_gate [$child getId]]} {
+                dict set ::holds_gate [$net getId] 1
+            }
         }
         if {$time ne "" && ($latest eq "" || $time > $latest)} {
             set latest $time
@@ -54,6 +58,7 @@ proc measure_sinks {} {
     set ::children [dict create]
     set ::latest [dict create]
     set ::reached [dict create]
+    set ::holds_gate [dict create]
     set times {}
     foreach name $::tap_net_names {
         set time [latest_under [$::block findNet $name]]
@@ -110,9 +115,10 @@ proc driven_net {inst} {
 }
 
 # BALANCE BEHIND THE TAPS
-# The tree builder balances each listed net on its own. Each round, a branch that ends early gets
-# delay on the highest net whose sinks are all early, so that the delay sits behind the gates and
-# near the sinks wherever those are the early ones. A long wait takes a delay cell with a buffer
+# The tree builder balances each listed net on its own. Each round, a branch behind a clock gate
+# or a branch with no gate at all, that ends early gets delay on its highest net whose sinks are
+# all early. Where a branch ahead of the gates holds a gate, only its early flip-flops get delay
+# of their own, and the rest goes behind the gates. A long wait takes a delay cell with a buffer
 # behind it, which draws far less than a chain of buffers and keeps the slew at the sinks. A
 # delay that makes its branch later than the latest sink is taken out again, and that net then
 # gets the next smaller delay, or none once a single buffer was too much. The nets below it can
@@ -128,20 +134,25 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set limit [expr {$target + $balance_tolerance}]
     }
     set early {}
-    set queue [lmap name $tap_net_names { $block findNet $name }]
+    set queue [lmap name $tap_net_names { list [$block findNet $name] 0 }]
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue item]
+        lassign $item net gated
         set time [dict get $latest [$net getId]]
         if {$time eq ""} {
             continue
         }
         set name [$net getName]
-        if {![dict exists $blocked $name] && $reference - $time >= $balance_step} {
+        set movable [expr {$gated || ![dict exists $holds_gate [$net getId]]}]
+        if {$movable && ![dict exists $blocked $name] && $reference - $time >= $balance_step} {
             lappend early [list $net $name [expr {$reference - $time}] {}]
             continue
         }
         if {[dict exists $children [$net getId]]} {
-            lappend queue {*}[dict get $children [$net getId]]
+            foreach child [dict get $children [$net getId]] {
+                lassign $child child_net through_gate
+                lappend queue [list $child_net [expr {$gated || $through_gate}]]
+            }
         }
         # The earliest sinks beside later branches get a delay of their own, together with those
         # that are at most a step later.

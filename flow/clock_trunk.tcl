@@ -106,7 +106,7 @@ puts "clock gates on the pad's net placed at their loads: [llength $gates]"
 # A riser goes from the pad up the column between the southern SRAMs to the centre band, and a
 # chain runs from there to each end of the band.
 set trunk_cell sg13g2_buf_16
-set tap_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_8
 set pitch [expr {$trunk_pitch * $dbu}]
 set riser_bottom [expr {[$core yMin] + 5 * $dbu}]
 set nodes {}
@@ -170,23 +170,33 @@ foreach iterm $root_loads {
     }
     dict lappend tap_loads $best $iterm
 }
+# The free flip-flops of a tap get a tap of their own, so that the delay that they wait for the
+# gated branches is added once for the tap and not at every cluster.
 set tap_nets {}
 foreach tap $taps {
     lassign $tap name node x y
     if {![dict exists $tap_loads $name]} {
         continue
     }
-    set trunk_net [[output_iterm [dict get $trunk $node]] getNet]
-    set buffer [new_buffer clock_tap_$name $tap_cell $x $y]
-    [$buffer findITerm A] connect $trunk_net
-    set tap_net [[output_iterm $buffer] getNet]
+    set groups [dict create]
     foreach iterm [dict get $tap_loads $name] {
-        $iterm disconnect
-        $iterm connect $tap_net
+        set master [[$iterm getInst] getMaster]
+        set group [expr {[regexp {^sg13g2_(slgcp|mux2)} [$master getName]] || [$master isBlock] ? "" : "_flops"}]
+        dict lappend groups $group $iterm
     }
-    lappend tap_nets $tap_net
-    puts [format "tap %-12s at %7.1f %7.1f um: %3d loads" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        [llength [dict get $tap_loads $name]]]
+    set trunk_net [[output_iterm [dict get $trunk $node]] getNet]
+    dict for {group loads} $groups {
+        set buffer [new_buffer clock_tap_$name$group $tap_cell $x $y]
+        [$buffer findITerm A] connect $trunk_net
+        set tap_net [[output_iterm $buffer] getNet]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        lappend tap_nets $tap_net
+        puts [format "tap %-18s at %7.1f %7.1f um: %3d loads" $name$group [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}] [llength $loads]]
+    }
 }
 
 # TRUNK WIRING

@@ -5,6 +5,8 @@ source $::env(LAYOUT_OPTIONS)
 
 open_corners cts
 set_wires
+# Clock nets that reach no register or SRAM, the trunk among them, stay on the upper layers.
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # LAYER ADJUSTMENTS
 # A region adjustment only cuts further, in proportion to the part of each gcell that it covers.

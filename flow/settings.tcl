@@ -181,7 +181,7 @@ set trunk_layers Metal4-Metal5
 # Balancing behind the taps adds one buffer a round to every branch that ends at least a
 # buffer's delay (slow corner) ahead of the latest sink, with a delay cell ahead of it where the
 # branch waits longer.
-set balance_cell sg13g2_buf_4
+set balance_cell sg13g2_buf_2
 set balance_delay_cells {1.0 sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1}
 set balance_step 0.15
 set balance_tolerance 0.05
