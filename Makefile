@@ -152,6 +152,14 @@ doc/figures/clock_tree.png: $(PICTURE_DEF) scripts/picture_clock.py scripts/layo
 	$(call draw_layout,scripts/picture_clock.py,$(BUILD)/pictures/clock_tree.log)
 	@tail -1 $(BUILD)/pictures/clock_tree.log
 
+# The clk network as the clock tree stage leaves it, before routing.
+doc/figures/clock_trunk_cts.png: PICTURE_DEF = $(BUILD)/cts/cts.def
+doc/figures/clock_trunk_cts.png: PICTURE_RUN = $(BUILD)/cts
+doc/figures/clock_trunk_cts.png: $(BUILD)/cts/cts.odb scripts/picture_clock.py scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	$(call draw_layout,scripts/picture_clock.py,$(BUILD)/pictures/clock_trunk_cts.log)
+	@tail -1 $(BUILD)/pictures/clock_trunk_cts.log
+
 doc/figures/routed_wires.png: $(PICTURE_DEF) scripts/picture_routing.py scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
 	$(call draw_layout,scripts/picture_routing.py,$(BUILD)/pictures/routed_wires.log)

@@ -13,8 +13,10 @@ import layout_picture as picture  # noqa: E402
 SCALE = 0.6
 PANEL = 520
 CLOCK_PAD = "u_pad_clk/u_cell"
-TREE_CELL = re.compile(r"^sg13g2_(buf|inv|mux2|slgcp)")
+TREE_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate|mux2|slgcp)")
 TREE_INPUTS = ("A", "A0", "A1", "CLK")
+TRUNK_CELL = "clock_trunk_"
+TRUNK = (120, 0, 160)
 AHEAD = (190, 20, 20)
 GATED = (90, 140, 225)
 SHIFT = (235, 140, 0)
@@ -36,7 +38,8 @@ if len(pad_nets) != 1:
 
 # WALK
 # Every net of the tree is marked by what lies between it and the pad: nothing but buffers, a
-# clock gate, or a clock mux, which passes clk on to a serial domain in shift mode alone.
+# clock gate, or a clock mux, which passes clk on to a serial domain in shift mode alone. The
+# nets that the pad and the trunk's buffers drive are the trunk.
 kind_of_net = {}
 buffers, gates, muxes, sinks, sram_pins = [], [], [], [], []
 queue = [(pad_nets[0], "ahead")]
@@ -44,7 +47,9 @@ while queue:
     net, kind = queue.pop()
     if net.name in kind_of_net:
         continue
-    kind_of_net[net.name] = kind
+    driver = layout.driver(net)
+    trunk = kind == "ahead" and driver is not None and (driver == CLOCK_PAD or driver.startswith(TRUNK_CELL))
+    kind_of_net[net.name] = "trunk" if trunk else kind
     for instance, pin in net.pins:
         if instance == "PIN" or layout.direction(instance, pin) == "OUTPUT":
             continue
@@ -57,7 +62,7 @@ while queue:
                 muxes.append(instance)
                 next_kind = "shift"
             else:
-                buffers.append((instance, kind))
+                buffers.append((instance, "trunk" if instance.startswith(TRUNK_CELL) else kind))
                 next_kind = kind
             for driven in net_of_output.get(instance, []):
                 queue.append((driven, next_kind))
@@ -82,17 +87,47 @@ for name in layout.standard_cells():
     canvas.fill(*layout.box(name), (226, 226, 226))
 
 # WIRES
-# Wires ahead of the gates are drawn three pixels wide and those of the shift branches two, far
-# wider than to scale, so that they show through the many branches behind the gates.
+# Wires ahead of the gates are drawn three pixels wide, the trunk five and those of the shift
+# branches two, far wider than to scale, so that they show through the many branches behind the
+# gates. A database that is not routed yet shows each net as lines from its driver to its loads,
+# along x and then y.
+routed = any(layout.nets[name].wires for name in kind_of_net)
+
+
+def centre_of(name):
+    x0, y0, x1, y1 = layout.box(name)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def flylines(net):
+    driver = layout.driver(net)
+    if driver is None:
+        return []
+    x, y = centre_of(driver)
+    lines = []
+    for instance, pin in net.pins:
+        if instance in ("PIN", driver):
+            continue
+        load_x, load_y = layout.pin_point(instance, pin) if pin == "A_CLK" else centre_of(instance)
+        lines.append((x, y, load_x, y))
+        lines.append((load_x, y, load_x, load_y))
+    return lines
+
+
 length = Counter()
-for kind, colour, opacity, width in (("gated", GATED, 0.75, 1), ("shift", SHIFT, 0.95, 2), ("ahead", AHEAD, 1.0, 3)):
-    rows = [numpy.frombuffer(layout.nets[name].wires, numpy.int32) for name, found in kind_of_net.items()
-            if found == kind and layout.nets[name].wires]
-    segments = numpy.concatenate(rows).reshape(-1, 5)[:, 1:] / layout.units if rows else numpy.zeros((0, 4))
+for kind, colour, opacity, width in (("gated", GATED, 0.75, 1), ("shift", SHIFT, 0.95, 2), ("ahead", AHEAD, 1.0, 3),
+                                     ("trunk", TRUNK, 1.0, 5)):
+    names = [name for name, found in kind_of_net.items() if found == kind]
+    if routed:
+        rows = [numpy.frombuffer(layout.nets[name].wires, numpy.int32) for name in names if layout.nets[name].wires]
+        segments = numpy.concatenate(rows).reshape(-1, 5)[:, 1:] / layout.units if rows else numpy.zeros((0, 4))
+    else:
+        lines = [line for name in names for line in flylines(layout.nets[name])]
+        segments = numpy.array(lines, float) if lines else numpy.zeros((0, 4))
     length[kind] = numpy.abs(segments[:, 2] - segments[:, 0]).sum() + numpy.abs(segments[:, 3] - segments[:, 1]).sum()
     canvas.blend(numpy.minimum(canvas.coverage(segments, minimum_width=width), 1.0) * opacity, colour)
-if length["ahead"] == 0:
-    picture.fail("the nets ahead of the clock gates carry no routed wires")
+if length["ahead"] + length["trunk"] == 0:
+    picture.fail("the nets ahead of the clock gates carry no wires")
 
 image = canvas.image()
 painter = picture.painter_for(image)
@@ -116,7 +151,7 @@ for name, _ in sinks:
 painter.setBrush(pya.QBrush(pya.QColor(20, 20, 20)))
 for name, kind in buffers:
     point = centre(name)
-    size = 6.0 if kind == "ahead" else 3.0
+    size = {"trunk": 10.0, "ahead": 6.0}.get(kind, 3.0)
     painter.drawRect(pya.QRectF(point.x - size / 2, point.y - size / 2, size, size))
 
 edge = pya.QPen(pya.QColor(0, 0, 0))
@@ -157,19 +192,24 @@ y = canvas.margin + 10
 picture.text(painter, x, y, "comber_afc: clk tree from its pad", size=22, bold=True)
 picture.text(painter, x, y + 30, f"{run}, {layout.source()}", size=17)
 y += 80
+wiring = "wires" if routed else "lines"
 rows = [
-    ("line", AHEAD, f"wires from the pad to the gates, {length['ahead'] / 1000:.1f} mm"),
-    ("line", GATED, f"wires behind the clock gates, {length['gated'] / 1000:.1f} mm"),
-    ("line", SHIFT, f"wires behind the clock muxes, {length['shift'] / 1000:.1f} mm"),
+    ("line", TRUNK, f"trunk from the pad, {length['trunk'] / 1000:.1f} mm"),
+    ("line", AHEAD, f"{wiring} from the trunk to the gates, {length['ahead'] / 1000:.1f} mm"),
+    ("line", GATED, f"{wiring} behind the clock gates, {length['gated'] / 1000:.1f} mm"),
+    ("line", SHIFT, f"{wiring} behind the clock muxes, {length['shift'] / 1000:.1f} mm"),
 ]
 for marker, colour, words in rows:
     picture.legend_swatch(painter, x, y, colour, words, size=17, marker=marker)
     y += 32
+trunk_buffers = sum(kind == "trunk" for _, kind in buffers)
 ahead_buffers = sum(kind == "ahead" for _, kind in buffers)
-picture.legend_swatch(painter, x, y, (20, 20, 20), f"buffers ahead of the gates, {ahead_buffers:,}", size=17,
+picture.legend_swatch(painter, x, y, (20, 20, 20), f"trunk buffers, {trunk_buffers}", size=17, marker="square", square=10)
+y += 32
+picture.legend_swatch(painter, x, y, (20, 20, 20), f"other cells ahead of the gates, {ahead_buffers:,}", size=17,
                       marker="square", square=8)
 y += 32
-picture.legend_swatch(painter, x, y, (20, 20, 20), f"buffers behind them, {len(buffers) - ahead_buffers:,}",
+picture.legend_swatch(painter, x, y, (20, 20, 20), f"cells behind them, {len(buffers) - ahead_buffers - trunk_buffers:,}",
                       size=17, marker="square", square=5)
 y += 32
 painter.setPen(edge)
@@ -197,8 +237,11 @@ notes = [
     f"{sink_kinds['gated']:,} behind a gate and {sink_kinds['shift']:,} behind a clock",
     "mux, which passes clk to a serial port in",
     "shift mode only.",
-    "Wires are drawn one to three pixels wide.",
+    "Wires are drawn one to five pixels wide.",
 ]
+if not routed:
+    notes.append("Unrouted nets are drawn as lines")
+    notes.append("from each driver to its loads.")
 for line in notes:
     picture.text(painter, x, y, line, size=16)
     y += 24
