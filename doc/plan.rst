@@ -690,6 +690,16 @@ flip-flop and SRAM clock pin, counting each macro's internal clock delay. On the
 routed run (route-2) the tree check read 2.41, 1.51 and 0.98 ns of insertion and 0.24, 0.15
 and 0.10 ns of skew at the slow, typical and fast corners.
 
+From release 1.3 the upper tree is planned (``flow/clock_trunk.tcl``). The clock gates that
+hang on the pad's net are placed at the centre of their loads. A riser of buf_16 cells climbs
+from the pad through that gap, and a chain runs west and east along the middle of the centre
+band, one buffer every 500 um, on Metal4 and Metal5 at double width and spacing. Each trunk
+node drives taps, and every gate, clock mux, SRAM gate and free flip-flop hangs on its
+nearest tap, the free flip-flops on a tap of their own. The tree builder builds only the nets
+behind the taps, the gates and the muxes. Early branches then get delay behind their gates,
+or at the top of a branch that has no gate (``flow/clock_balance.tcl``), with the SRAM pins
+counted at their arrival plus their internal delay. The run record cts-2 gives the figures.
+
 The picture below follows the ``clk`` tree of release-12 from the pad output through every
 buffer, clock gate and clock mux to the sinks. It has 2,287 cells: 2,062 buffers, of which
 175 lie ahead of the gates, 221 clock gates and the four clock muxes. The wires ahead of the
