@@ -160,6 +160,8 @@ Not run
 - The workload and held-reset power from sign-off or from the bench's activity. The estimate
   above is the only power figure.
 - Skew of ``clk`` in shift mode. The check judges the functional mode only.
+- The skip of ``spare_*`` instances in the constant-tree pass. The netlist has no spare cells
+  yet, so the pass took out the same 230 cells as before and the skip was not exercised.
 - The trunk on the netlist with the unit gates closed in reset and more flip-flops gated,
   which is not in this branch. That change removes free flip-flops and should cut the wait that
   is built ahead of the gates.
