@@ -107,6 +107,7 @@ puts "clock gates on the pad's net placed at their loads: [llength $gates]"
 # chain runs from there to each end of the band.
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
+set flop_tap_cell sg13g2_buf_4
 set pitch [expr {$trunk_pitch * $dbu}]
 set riser_bottom [expr {[$core yMin] + 5 * $dbu}]
 set nodes {}
@@ -186,7 +187,7 @@ foreach tap $taps {
     }
     set trunk_net [[output_iterm [dict get $trunk $node]] getNet]
     dict for {group loads} $groups {
-        set buffer [new_buffer clock_tap_$name$group $tap_cell $x $y]
+        set buffer [new_buffer clock_tap_$name$group [expr {$group eq "" ? $tap_cell : $flop_tap_cell}] $x $y]
         [$buffer findITerm A] connect $trunk_net
         set tap_net [[output_iterm $buffer] getNet]
         foreach iterm $loads {

@@ -94,7 +94,13 @@ source flow/clock_trunk.tcl
 # CLOCK TREE
 # The tree builder builds the nets behind the taps, the clock gates and the shift-mode clock
 # muxes, and the small trees of the serial clocks from their pads.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $clock_tree_nets {*}$clock_tree_options
+set flop_tap_nets [lsearch -all -inline $clock_tree_nets clock_tap_*_flops]
+set other_nets [lsearch -all -inline -not $clock_tree_nets clock_tap_*_flops]
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $other_nets {*}$clock_tree_options
+# The free flip-flops wait for the gated branches in any case, and their clock never stops, so
+# their trees take weak buffers.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $free_flop_tree_cells -clk_nets $flop_tap_nets \
+    {*}$clock_tree_options
 report_cts -out_file $::env(FLOW_BUILD)/cts/tree.rpt
 
 # CONSTRAINTS AFTER THE TREE

@@ -178,6 +178,7 @@ set trunk_pitch 500
 set trunk_ndr_width {Metal4:Metal5 *2}
 set trunk_ndr_spacing *2
 set trunk_layers Metal4-Metal5
+set free_flop_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
 # Balancing behind the taps adds one buffer a round to every branch that ends at least a
 # buffer's delay (slow corner) ahead of the latest sink, with a delay cell ahead of it where the
 # branch waits longer.
