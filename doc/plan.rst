@@ -695,8 +695,8 @@ hang on the pad's net are placed at the centre of their loads. A riser of buf_16
 from the pad through that gap, and a chain runs west and east along the middle of the centre
 band, one buffer every 500 um, on Metal4 and Metal5 at double width and spacing. Each trunk
 node drives taps, and every gate, clock mux, SRAM gate and free flip-flop hangs on its
-nearest tap, the free flip-flops on a tap of their own. The tree builder builds only the nets
-behind the taps, the gates and the muxes. Early branches then get delay behind their gates,
+nearest tap, the free flip-flops on a tap of their own, whose tree takes weak buffers. The
+tree builder builds only the nets behind the taps, the gates and the muxes. Early branches then get delay behind their gates,
 or at the top of a branch that has no gate (``flow/clock_balance.tcl``), with the SRAM pins
 counted at their arrival plus their internal delay. The run record cts-2 gives the figures.
 

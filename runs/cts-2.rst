@@ -24,10 +24,11 @@ northern and southern SRAMs, and the loads of the pad's net.
   register on Metal4 and Metal5.
 - Every trunk node has taps (buf_8): one beside a riser node, four around a band node (a
   quarter pitch west and east, near the band's north and south edges). Each load goes to the
-  nearest tap. Gates, clock muxes and SRAM pins take one tap buffer, the free flip-flops of the
-  same place another.
+  nearest tap. Gates, clock muxes and SRAM gates take one tap buffer, the free flip-flops of the
+  same place a buf_4 of their own.
 - The tree builder builds only the tap nets, the gate outputs, the clock mux outputs and the
-  serial clocks' pad nets (``-clk_nets``).
+  serial clocks' pad nets (``-clk_nets``). The free flip-flops' trees are built in a second
+  call with buf_2 and buf_4 alone, since those flip-flops wait for the gated branches anyway.
 - ``flow/clock_balance.tcl`` then balances at the slow corner, with each SRAM pin counted at
   its arrival plus 0.85 ns. Each round, a branch behind a gate, or a branch without a gate,
   that ends at least 0.15 ns before the latest sink gets delay on its highest such net. A wait
@@ -73,29 +74,32 @@ which gave the same figures.
   grouped by arrival. Skew fell to 0.197 ns at slow, but balancing had put about 400 cells
   ahead of the gates (2.7 to 3.3 mW by the estimate below) to bring the free flip-flops and
   whole gated branches up to the latest sinks.
-- Version 3 (this change) gives the free flip-flops taps of their own and puts no delay on a
-  branch that holds a gate.
-- Version 4 kept buf_16 out of the tree builder's cells. The power ahead of the gates fell to
-  1.960 mW, but the insertion at slow reached 3.506 ns, so it was not kept.
+- Version 3 gave the free flip-flops taps of their own and put no delay on a branch that holds
+  a gate: 174 cells and 2.192 mW ahead of the gates, skew 0.194 ns and insertion 3.251 ns at
+  slow.
+- Version 4 kept buf_16 out of every tree. The power ahead of the gates fell to 1.960 mW, but
+  the insertion at slow reached 3.506 ns, so it was not kept.
+- Version 5 (this change) keeps the weak cells to the free flip-flops' taps and trees. Of the
+  2.192 mW of version 3, those trees had drawn 0.943 mW in 42 cells, mostly buf_16.
 
 The clock tree check after the clock tree stage (``make check-clock-tree CHECK_STAGE=cts``,
 placement estimates, derates off)::
 
-    pass  insertion 3.251 ns at most 3.50
-    pass  skew 0.194 ns at most 0.60
-    pass  insertion 2.100 ns at most 3.50
-    pass  skew 0.133 ns at most 0.60
-    pass  insertion 1.444 ns at most 3.50
-    pass  skew 0.118 ns at most 0.60
+    pass  insertion 3.230 ns at most 3.50
+    pass  skew 0.202 ns at most 0.60
+    pass  insertion 2.091 ns at most 3.50
+    pass  skew 0.142 ns at most 0.60
+    pass  insertion 1.428 ns at most 3.50
+    pass  skew 0.115 ns at most 0.60
 
 The clock network report (``make clock-network CHECK_STAGE=cts``)::
 
                                       ahead     behind      shift
-    buffers and delay cells             174       2500         97
-    wire, mm (spanning tree)           27.9      296.8       14.5
-    levels from the pad                  16         21         12
-    power ahead of the gates, typical corner: 2.192 mW in the cells and their nets,
-    0.967 mW in the clock gates, 0.011 mW in the pad
+    buffers and delay cells             177       2523         97
+    wire, mm (spanning tree)           28.0      297.0       14.5
+    levels from the pad                  14         21         12
+    power ahead of the gates, typical corner: 1.697 mW in the cells and their nets,
+    0.971 mW in the clock gates, 0.011 mW in the pad
 
 Results
 -------
@@ -103,54 +107,59 @@ Results
 ==============================================  ==================  ==================
 Figure                                          cts-2a (release)    cts-2b (trunk)
 ==============================================  ==================  ==================
-cells ahead of the gates                        175                 174
-cells behind the gates                          1,788               2,500
-wire ahead of the gates (spanning tree)         34.2 mm             27.9 mm
-wire behind the gates (spanning tree)           283.3 mm            296.8 mm
-levels from the pad, ahead / behind             15 / 15             16 / 21
-power ahead of the gates (estimate)             2.099 mW            2.192 mW
-power in the clock gates (estimate)             0.944 mW            0.967 mW
-insertion, slow / typical / fast (CTS)          2.634 / 1.710 /     3.251 / 2.100 /
-                                                1.195 ns            1.444 ns
-skew, slow / typical / fast (CTS)               0.228 / 0.177 /     0.194 / 0.133 /
-                                                0.157 ns            0.118 ns
-setup / hold, ``func_slow`` (CTS)               0.919 / 0.280 ns    1.092 / 0.211 ns
-setup / hold, ``func_fast`` (CTS)               4.422 / 0.093 ns    4.334 / 0.095 ns
-setup / hold, ``shift_slow`` (CTS)              1.098 / 0.280 ns    1.163 / 0.211 ns
-setup / hold, ``shift_fast`` (CTS)              4.984 / 0.093 ns    5.402 / 0.095 ns
-standard cell and macro area (CTS)              1,852,110 um2       1,883,292 um2
-first-route overflow (global route)             8,950 tracks        9,312 tracks
+cells ahead of the gates                        175                 177
+cells behind the gates                          1,788               2,523
+wire ahead of the gates (spanning tree)         34.2 mm             28.0 mm
+wire behind the gates (spanning tree)           283.3 mm            297.0 mm
+levels from the pad, ahead / behind             15 / 15             14 / 21
+power ahead of the gates (estimate)             2.099 mW            1.697 mW
+power in the clock gates (estimate)             0.944 mW            0.971 mW
+insertion, slow / typical / fast (CTS)          2.634 / 1.710 /     3.230 / 2.091 /
+                                                1.195 ns            1.428 ns
+skew, slow / typical / fast (CTS)               0.228 / 0.177 /     0.202 / 0.142 /
+                                                0.157 ns            0.115 ns
+setup / hold, ``func_slow`` (CTS)               0.919 / 0.280 ns    0.945 / 0.198 ns
+setup / hold, ``func_fast`` (CTS)               4.422 / 0.093 ns    4.333 / 0.094 ns
+setup / hold, ``shift_slow`` (CTS)              1.098 / 0.280 ns    1.267 / 0.198 ns
+setup / hold, ``shift_fast`` (CTS)              4.984 / 0.093 ns    5.124 / 0.094 ns
+standard cell and macro area (CTS)              1,852,110 um2       1,883,111 um2
+first-route overflow (global route)             8,950 tracks        9,493 tracks
 overflow at the end of global routing           0                   0
-global route wire                               5.551 m             5.583 m
-setup / hold, ``func_slow`` (global route)      1.001 / 0.298 ns    1.031 / 0.258 ns
-setup / hold, ``func_fast`` (global route)      4.465 / 0.100 ns    4.350 / 0.100 ns
-insertion, slow / typical / fast (global        2.634 / 1.710 /     3.173 / 2.031 /
-route)                                          1.195 ns            1.377 ns
-skew, slow / typical / fast (global route)      0.228 / 0.177 /     0.234 / 0.137 /
-                                                0.157 ns            0.097 ns
+global route wire                               5.551 m             5.577 m
+setup / hold, ``func_slow`` (global route)      1.001 / 0.298 ns    0.887 / 0.238 ns
+setup / hold, ``func_fast`` (global route)      4.465 / 0.100 ns    4.344 / 0.100 ns
+setup / hold, ``shift_slow`` (global route)     1.038 / 0.298 ns    0.999 / 0.238 ns
+setup / hold, ``shift_fast`` (global route)     5.378 / 0.100 ns    5.422 / 0.100 ns
+insertion, slow / typical / fast (global        2.634 / 1.710 /     3.167 / 2.029 /
+route)                                          1.195 ns            1.383 ns
+skew, slow / typical / fast (global route)      0.228 / 0.177 /     0.236 / 0.146 /
+                                                0.157 ns            0.115 ns
 ==============================================  ==================  ==================
 
 Setup and hold are the flow's worst slack after repair, with 0.1 ns kept in hand. The global
 route of cts-2a ran the release's ``flow/global_route.tcl`` on a copy of its database.
 
-The trunk meets the insertion, skew and timing targets at all three corners, and the wire
-ahead of the gates is 18% shorter. It does not cut the power ahead of the gates: the estimate
-is 4% higher. The 2.192 mW split by cell name:
+The trunk meets the insertion, skew and timing targets at all three corners. The power ahead of
+the gates falls by 19% by the estimate, and the wire ahead of them by 18%. The 1.697 mW split by
+cell name:
 
-==============================  =====  ========
-cells                           count  mW
-==============================  =====  ========
-trees built behind the taps     58     1.321
-taps                            22     0.343
-balancing delay                 89     0.328
-trunk                           5      0.200
-==============================  =====  ========
+==============================================  =====  ========
+cells                                           count  mW
+==============================================  =====  ========
+trees behind the free flip-flops' taps          52     0.520
+trees behind the other taps                     16     0.378
+balancing delay                                 82     0.312
+taps                                            22     0.295
+trunk                                           5      0.190
+==============================================  =====  ========
 
 The deepest gated branches pass two gate levels and the trees behind each of them, and the
-latest sink sits at 3.4 ns at slow. The 188 free flip-flops and their trees must wait for them,
-and that wait is built ahead of any gate, in the trees behind the taps and in 89 delay cells.
-Behind the gates the network has 712 more cells than the release tree, mostly balancing delay,
-which draws only while its gate is open. Its cost at the workload was not measured.
+latest sink sits at 3.4 ns at slow. The 188 free flip-flops must wait for them, and that wait
+is built ahead of any gate, in their trees and in the delay cells. Behind the gates the network
+has 735 more cells than the release tree, mostly balancing delay, which draws only while its
+gate is open. Its cost at the workload was not measured. The insertion at slow rose by 0.6 ns
+and leaves 0.27 ns to the limit, and setup at slow after global routing is 0.11 ns lower than
+the release's.
 
 Not run
 -------

@@ -69,6 +69,6 @@ drc-extra-3,sign-off drc with the kit extra rules on the release-12 GDS (PASS; 8
 release-1.2,signoff run --release on release-12 (SIGNOFF PASS; 30 checks with the record; 35 min),release run,1.047,0.00,0.130,0,0,940066,60553
 ci-v1.2,.ci/run on a clean clone of the release commit with an empty HOME and THREADS=4 (7 passed; 0 failed; 11 min),ci,,,,,,,
 cts-2a,release 1.2 clock tree rebuilt at THREADS=4 (reference for the trunk),clock tree,0.919,0.00,0.093,,,1852110,
-cts-2b,clock trunk through the centre band with balancing behind the gates,clock tree,1.092,0.00,0.095,,,1883292,
+cts-2b,clock trunk through the centre band with balancing behind the gates,clock tree,0.945,0.00,0.094,,,1883111,
 groute-cts-2a,cts-2a global route (first-route overflow; 0 at the end),global route,1.001,0.00,0.100,8950,,1855993,
-groute-cts-2b,cts-2b global route (first-route overflow; 0 at the end),global route,1.031,0.00,0.100,9312,,1887694,
+groute-cts-2b,cts-2b global route (first-route overflow; 0 at the end),global route,0.887,0.00,0.100,9493,,1888189,
