@@ -201,6 +201,14 @@ doc/figures/clock_tree.png: $(PICTURE_DEF) scripts/picture_clock.py scripts/layo
 	$(call draw_layout,scripts/picture_clock.py,$(BUILD)/pictures/clock_tree.log)
 	@tail -1 $(BUILD)/pictures/clock_tree.log
 
+# The clk network as the clock tree stage leaves it, before routing.
+doc/figures/clock_trunk_cts.png: PICTURE_DEF = $(BUILD)/cts/cts.def
+doc/figures/clock_trunk_cts.png: PICTURE_RUN = $(BUILD)/cts
+doc/figures/clock_trunk_cts.png: $(BUILD)/cts/cts.odb scripts/picture_clock.py scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	$(call draw_layout,scripts/picture_clock.py,$(BUILD)/pictures/clock_trunk_cts.log)
+	@tail -1 $(BUILD)/pictures/clock_trunk_cts.log
+
 doc/figures/routed_wires.png: $(PICTURE_DEF) scripts/picture_routing.py scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
 	$(call draw_layout,scripts/picture_routing.py,$(BUILD)/pictures/routed_wires.log)
@@ -400,7 +408,8 @@ eco: $(BUILD)/eco/eco.odb
 fill: $(BUILD)/fill/fill.odb
 gds: $(BUILD)/final/comber_afc.gds
 
-$(eval $(call stage,cts,$(BUILD)/spares/spares.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) flow/repair_slew.tcl))
+$(eval $(call stage,cts,$(BUILD)/spares/spares.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) flow/repair_slew.tcl \
+	flow/clock_trunk.tcl flow/clock_balance.tcl))
 $(eval $(call stage,global_route,$(BUILD)/cts/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call stage,detail_route,$(BUILD)/global_route/global_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
 $(eval $(call stage,eco,$(BUILD)/detail_route/detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON)))
@@ -537,6 +546,16 @@ check-hold-buffers: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	@grep 'hold buffers' $(<D)/hold_buffers.log
 
 check-layout: check-clock-tree check-hold-buffers
+
+# CLOCK NETWORK
+# Cells, wire, levels and power of the clk network ahead of the clock gates and behind them, on
+# the database of CHECK_STAGE.
+.PHONY: clock-network
+
+clock-network: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	CHECK_DB=$< $(call lay_out,scripts/clock_network.tcl,$(<D)/clock_network.log) \
+		|| { grep -E '^(FAIL|Error)' $(<D)/clock_network.log; exit 1; }
+	@grep -v -E '^\[(INFO|WARNING)|^read |generated-by' $(<D)/clock_network.log
 
 # SRAM TABLE
 # Clock arrival and worst setup and hold slack at each SRAM, one session a corner. The hand-off

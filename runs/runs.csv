@@ -75,3 +75,7 @@ place-13-east,place-13 with the host port and beamformer in east regions as larg
 place-13-east-small,place-13 with east regions of 2.5 times the units' cells (global route 5.920 m with overflow 5; scan hop check failed),detail placement,0.528,0.00,-0.364,,,1804754,
 spares-1-base,the release 1.2 commit with THREADS=4 for comparison with spares-1,global route,1.001,0.00,0.100,0,,1855993,
 spares-1,56 clusters of spare cells (840 cells) placed after detailed placement,global route,1.003,0.00,0.100,0,,1868427,
+cts-2a,release 1.2 clock tree rebuilt at THREADS=4 (reference for the trunk),clock tree,0.919,0.00,0.093,,,1852110,
+cts-2b,clock trunk through the centre band with balancing behind the gates,clock tree,0.945,0.00,0.094,,,1883111,
+groute-cts-2a,cts-2a global route (first-route overflow; 0 at the end),global route,1.001,0.00,0.100,8950,,1855993,
+groute-cts-2b,cts-2b global route (first-route overflow; 0 at the end),global route,0.887,0.00,0.100,9493,,1888189,
