@@ -33,9 +33,11 @@ foreach name [lsort [dict keys $flops]] {
     if {[dict exists $domain $name]} {
         set clock [dict get $domain $name]
     }
-    set location [[dict get $flops $name] getLocation]
-    dict lappend units $clock [list [ord::dbu_to_microns [lindex $location 0]] \
-                                    [ord::dbu_to_microns [lindex $location 1]] $members]
+    # The centre, as the scan hop check takes it: a flop beside an SRAM corner can clear it from
+    # its origin and not from its centre.
+    set box [[dict get $flops $name] getBBox]
+    dict lappend units $clock [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $members]
 }
 
 # SCAN REGIONS
