@@ -96,7 +96,8 @@ source flow/clock_trunk.tcl
 # muxes, and the small trees of the serial clocks from their pads.
 set flop_tap_nets [lsearch -all -inline $clock_tree_nets clock_tap_*_flops]
 set other_nets [lsearch -all -inline -not $clock_tree_nets clock_tap_*_flops]
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -clk_nets $other_nets {*}$clock_tree_options
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $gate_tree_cells -clk_nets $other_nets \
+    {*}$clock_tree_options
 # The free flip-flops wait for the gated branches in any case, and their clock never stops, so
 # their trees take weak buffers.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $free_flop_tree_cells -clk_nets $flop_tap_nets \

@@ -198,6 +198,10 @@ set trunk_ndr_width {Metal4:Metal5 *2}
 set trunk_ndr_spacing *2
 set trunk_layers Metal4-Metal5
 set free_flop_tree_cells {sg13g2_buf_2 sg13g2_buf_4}
+# The trees from the taps to the gates, and behind the gates, take strong buffers. Left to
+# choose, the builder reached the prediction-error unit's gate through two buf_4 levels of
+# 0.33 ns each, and the latest flip-flop at 3.65 ns against the limit of 3.5 ns.
+set gate_tree_cells {sg13g2_buf_8 sg13g2_buf_16}
 # Balancing behind the taps adds one buffer a round to every branch that ends at least a
 # buffer's delay (slow corner) ahead of the latest sink, with a delay cell ahead of it where the
 # branch waits longer.
