@@ -81,17 +81,42 @@ def write_include(chains, path):
 
 # SCAN CELLS
 # A scan flop of the netlist that no chain lists would never be shifted, and the run would not
-# notice it. A missing lockup latch does not show in a run without delays either.
+# notice it. A missing lockup latch does not show in a run without delays either. Spare flops
+# (spare_*) stand outside the chains, and each must take its clock, data, scan data and scan
+# enable from a tie cell, or it would be a function flop left out under a spare's name.
+SPARE_TIED_PINS = ("CLK", "D", "SCD", "SCE")
+
+
+def spare_problems(text, spares):
+    ties = set(re.findall(r"^\s*sg13g2_tie(?:lo|hi)\s+\S+\s*\(\.L_(?:LO|HI)\(\s*(\\\S+\s|[^\s()]+)\s*\)\s*\);",
+                          text, re.M))
+    ties = {net.strip() for net in ties}
+    problems = []
+    for name in sorted(spares):
+        match = re.search(r"(?:\\%s\s|\b%s\b)\s*\(" % (re.escape(name), re.escape(name)), text)
+        end = text.index(";", match.end())
+        pins = dict((pin, net.strip()) for pin, net in
+                    re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)", text[match.end():end]))
+        loose = [pin for pin in SPARE_TIED_PINS if pins.get(pin) not in ties]
+        if loose:
+            problems.append("spare flop %s takes %s from no tie cell" % (name, ", ".join(loose)))
+    return problems
+
+
 def compare_cells(netlist, chains, lockups):
     flops = set()
     latches = set()
     with open(netlist) as handle:
-        for line in handle:
-            match = re.match(r"\s*sg13g2_(sdf|dllrq)\w*\s+(\\\S+|\S+)\s*\(", line)
-            if match:
-                (flops if match.group(1) == "sdf" else latches).add(match.group(2).lstrip("\\"))
+        text = handle.read()
+    for line in text.splitlines():
+        match = re.match(r"\s*sg13g2_(sdf|dllrq)\w*\s+(\\\S+|\S+)\s*\(", line)
+        if match:
+            (flops if match.group(1) == "sdf" else latches).add(match.group(2).lstrip("\\"))
     listed = {name for chain in chains for name in chain}
-    problems = []
+    spares = {name for name in flops - listed if name.startswith("spare_")}
+    flops -= spares
+    problems = spare_problems(text, spares)
+    problems += ["spare flop %s is in a chain" % name for name in sorted(listed) if name.startswith("spare_")]
     for count, text, examples in [
             (len(flops - listed), "scan flops of the netlist are in no chain", flops - listed),
             (len(listed - flops), "listed flops are not scan flops of the netlist", listed - flops),
