@@ -267,10 +267,10 @@ function's cells are legalized around them, and no later stage moves or removes 
 
 Names come from the grid point: ``spare_<column>_<row>_<kind><n>``, with the column counted
 from the west and the row from the south, for example ``spare_3_4_nand1``. The tie nets are
-named after their tie cell (``spare_3_4_tielo0``). The names and places do not change from build
-to build while the outline, the macros and the grid settings stay as they are. The stage writes
-the full list to ``build/flow/spares/spares.txt``, and ``make check-spares SPARE_STAGE=NAME``
-holds any later database to it.
+named after their tie cell with the suffix ``_net`` (``spare_3_4_tielo0_net``). The names and
+places do not change from build to build while the outline, the macros and the grid settings
+stay as they are. The stage writes the full list to ``build/flow/spares/spares.txt``, and
+``make check-spares SPARE_STAGE=NAME`` holds any later database to it.
 
 Every input of a spare is tied within its cluster and every output is open. The flop's
 ``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low, so it is no clock sink and no chain member,

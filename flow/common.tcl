@@ -6,7 +6,15 @@ proc open_stage {name} {
     read_sdc $::func_sdc
 }
 
+# A net that bears the name of an instance, as the nets made beside new buffers and tie cells
+# do, takes the suffix _net, because a Verilog netlist cannot hold both under one name.
 proc save_stage {name} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+        }
+    }
     set folder $::env(FLOW_BUILD)/$name
     file mkdir $folder
     write_def $folder/$name.def
