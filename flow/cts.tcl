@@ -109,6 +109,70 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 source flow/clock_balance.tcl
+
+# CLOCK FANOUT
+# The builder leaves a net of ten loads or fewer as it is, and balancing can put nine pins
+# behind one buffer, while the library allows eight. Such a net's driver gets a twin on the
+# same input, which takes the eastern half of the loads, so that no sink gains a level.
+proc split_clock_net {net} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $::clock_cluster_size} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set twin [odb::dbInst_create $block $master [$inst getName]_twin]
+    set twin_net [odb::dbNet_create $block [$inst getName]_twin_net]
+    $twin_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    set moved [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach load $moved {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $twin_net
+        incr x $load_x
+        incr y $load_y
+    }
+    $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    return 1
+}
+
+# A twin adds a load to its driver's net, so the nets are walked again until none is split.
+set split 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            incr count [split_clock_net $net]
+        }
+    }
+    incr split $count
+    if {$count == 0} {
+        break
+    }
+}
+puts "clock nets split for fanout: $split"
+estimate_parasitics -placement
 report_tns
 report_scenes
 source flow/repair_slew.tcl
