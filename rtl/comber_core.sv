@@ -248,6 +248,8 @@ module comber_core
   inbuf u_inbuf (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
+    .reset_edge        (units_reset_edge),
     .codec_ready       (xing_codec_n),
     .link_ready        (xing_link_n),
     .ref_ready         (xing_host_n),

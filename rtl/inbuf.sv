@@ -4,6 +4,8 @@ module inbuf
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        reset_edge,       // open the pointer gates for a clock edge in reset
   input  logic        codec_ready,
   input  logic        link_ready,
   input  logic        ref_ready,
@@ -118,8 +120,33 @@ module inbuf
   assign link_write = link_ready & link_valid;
   assign ref_write  = ref_ready & ref_valid;
 
+  // POINTER GATES
+  // A pointer changes only in a frame, a block event or take, the cycle after a slip pulse and
+  // while its crossing is in reset, so its clock is stopped in every other cycle.
+  logic link_pointer_clk;
+  logic ref_pointer_clk;
+  logic link_pointer_enable;
+  logic ref_pointer_enable;
+
+  assign link_pointer_enable = ~link_ready | link_valid | block_event | blk_take | slip_link_pulse | reset_edge;
+  assign ref_pointer_enable  = ~ref_ready | ref_valid | block_event | blk_take | slip_ref_pulse | reset_edge;
+
+  clock_gate u_link_pointer_gate (
+    .clk     (clk),
+    .enable  (link_pointer_enable),
+    .scan_en (scan_en),
+    .gclk    (link_pointer_clk)
+  );
+
+  clock_gate u_ref_pointer_gate (
+    .clk     (clk),
+    .enable  (ref_pointer_enable),
+    .scan_en (scan_en),
+    .gclk    (ref_pointer_clk)
+  );
+
   frame_pointer u_link_pointer (
-    .clk            (clk),
+    .clk            (link_pointer_clk),
     .rst_n          (rst_n),
     .ready          (link_ready),
     .valid          (link_valid),
@@ -135,7 +162,7 @@ module inbuf
   );
 
   frame_pointer u_ref_pointer (
-    .clk            (clk),
+    .clk            (ref_pointer_clk),
     .rst_n          (rst_n),
     .ready          (ref_ready),
     .valid          (ref_valid),

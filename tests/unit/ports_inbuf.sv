@@ -48,6 +48,12 @@ module ports_inbuf;
   logic        slip_ref_pulse;
   logic        overrun_pulse;
   logic        refuse;
+  logic        scan_en;
+  logic        reset_edge;
+
+  // The pointer gates stay open while the unit is in reset.
+  assign scan_en    = 1'b0;
+  assign reset_edge = ~rst_n;
 
   inbuf u_inbuf (.*);
 
