@@ -122,14 +122,17 @@ module inbuf
 
   // POINTER GATES
   // A pointer changes only in a frame, a block event or take, the cycle after a slip pulse and
-  // while its crossing is in reset, so its clock is stopped in every other cycle.
+  // while its crossing is in reset. The gates are closed while the core is held in reset and
+  // open for its last two edges (reset_edge), as the unit gates are.
   logic link_pointer_clk;
   logic ref_pointer_clk;
   logic link_pointer_enable;
   logic ref_pointer_enable;
 
-  assign link_pointer_enable = ~link_ready | link_valid | block_event | blk_take | slip_link_pulse | reset_edge;
-  assign ref_pointer_enable  = ~ref_ready | ref_valid | block_event | blk_take | slip_ref_pulse | reset_edge;
+  assign link_pointer_enable = (~link_ready & rst_n) | link_valid | block_event | blk_take | slip_link_pulse |
+                               reset_edge;
+  assign ref_pointer_enable  = (~ref_ready & rst_n) | ref_valid | block_event | blk_take | slip_ref_pulse |
+                               reset_edge;
 
   clock_gate u_link_pointer_gate (
     .clk     (clk),
@@ -410,5 +413,10 @@ module inbuf
   assign word_signal = issued_signal[1];
   assign word_index  = (issued_signal[1] == BUF_MIC) ? issued_word[1] : issued_word[1] - 4'd1;
   assign word_data   = (issued_signal[1] == BUF_MIC) ? aux_rdata : joined[16 * shift +: 64];
+
+  // A pointer that missed the reset edges leaves reset with the state it started with.
+  assert property (@(posedge clk) $rose(rst_n) |-> link_position == '0 && ref_position == '0 &&
+                   link_base == '0 && ref_base == '0 && !slip_link_pulse && !slip_ref_pulse)
+    else $error("frame pointer not cleared when the core left reset");
 
 endmodule
