@@ -414,8 +414,10 @@ module inbuf
   assign word_index  = (issued_signal[1] == BUF_MIC) ? issued_word[1] : issued_word[1] - 4'd1;
   assign word_data   = (issued_signal[1] == BUF_MIC) ? aux_rdata : joined[16 * shift +: 64];
 
-  // A pointer that missed the reset edges leaves reset with the state it started with.
-  assert property (@(posedge clk) $rose(rst_n) |-> link_position == '0 && ref_position == '0 &&
+  // A pointer that missed the reset edges leaves reset with the state it started with. The
+  // release is taken as the cycle after reset_edge, because a random start may begin with
+  // rst_n high.
+  assert property (@(posedge clk) $past(reset_edge) && rst_n |-> link_position == '0 && ref_position == '0 &&
                    link_base == '0 && ref_base == '0 && !slip_link_pulse && !slip_ref_pulse)
     else $error("frame pointer not cleared when the core left reset");
 
