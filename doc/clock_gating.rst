@@ -26,25 +26,29 @@ every cycle in which anything reads it.
 
 The table counts the flip-flops of each synthesized netlist whose clock pin reaches the
 ``clk`` pad through buffers, inverters and clock muxes with no gate in between ("free"). The
-last two columns come from ``make free-flops`` (``scripts/count_free_flops.py``) on the
-synthesis of release 1.2 and of the RTL of ``runs/rtl-fix-6.rst``. The 1.0 and 1.1 columns
-were counted by an earlier script on those release builds, and the 1.2 count agrees with the
-1.1 column unit by unit.
+last three columns come from ``make free-flops`` (``scripts/count_free_flops.py``) on the
+synthesis of release 1.2 and of the RTL of ``runs/rtl-fix-6.rst`` and ``runs/rtl-fix-7.rst``.
+The 1.0 and 1.1 columns were counted by an earlier script on those release builds, and the 1.2
+count agrees with the 1.1 column unit by unit.
 
-=======================  ===========  ===========  ===========  ===========
-Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6
-=======================  ===========  ===========  ===========  ===========
-``u_seq``                460          70           70           47
-``u_inbuf``              361          47           47           47
-``u_host_port``          192          26           26           26
-``u_regs``               255          15           15           15
-``u_sub``                274          0            0            0
-``u_codec_rx``           38           6            6            6
-``u_link_rx``            38           6            6            6
-``u_reset_ctrl``         10           10           10           12
-SRAM wrappers (8)        424          8            8            8
-Total                    2,052        188          188          167
-=======================  ===========  ===========  ===========  ===========
+=======================  ===========  ===========  ===========  ===========  ===========
+Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6    rtl-fix-7
+=======================  ===========  ===========  ===========  ===========  ===========
+``u_seq``                460          70           70           47           50
+``u_inbuf``              361          47           47           47           13
+``u_host_port``          192          26           26           26           26
+``u_regs``               255          15           15           15           15
+``u_sub``                274          0            0            0            0
+``u_codec_rx``           38           6            6            6            6
+``u_link_rx``            38           6            6            6            6
+``u_reset_ctrl``         10           10           10           12           12
+SRAM wrappers (8)        424          8            8            8            8
+Total                    2,052        188          188          167          136
+=======================  ===========  ===========  ===========  ===========  ===========
+
+In the rtl-fix-7 column the two frame pointers of ``u_inbuf`` are behind gates of their own
+(34 flip-flops). Synthesis also left ``bin[2:0]`` of ``u_seq`` on the free clock, which in
+rtl-fix-6 had a bank gate of its own, so the sequencer gained three.
 
 A further 334 flip-flops reach ``clk`` only through a clock mux, so they take it in shift
 alone. They are the bit-clock sides of the receivers and the transmitter (265), the port ends
@@ -94,9 +98,10 @@ SRAM macro         --     ``ce``, the cycle of an access                  ``u_*_
 SRAM read data     64/32  ``read_pending``, the cycle after a read        ``u_*_ram/u_read_gate``
 =================  =====  ==============================================  =====================
 
-The gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` are closed
-while the core is held in reset, and open for the last two ``clk`` edges of every core reset
-(``units_reset_edge`` from ``u_reset_ctrl``):
+The gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub``, and the two
+pointer gates of ``u_inbuf`` (see `Input buffers`_), are closed while the core is held in
+reset, and open for the last two ``clk`` edges of every core reset (``units_reset_edge`` from
+``u_reset_ctrl``):
 
 - The AND of the register and core soft-reset synchronizers goes through one more
   synchronizer, ``u_core_sync``, whose output is ``rst_core_n``. The window is the two cycles
@@ -183,8 +188,8 @@ Registers                          Bits   Loads in                         Gate
 ``latency_start_age``              16     every cycle until it saturates   bank
 ``mic_data``, ``link_data``,       95     frame arrival                    bank
 ``ref_data`` and entries
-frame pointers (write, read,       92     frame arrival or block event     bank, some shared
-waiting, fill, filled)
+frame pointers (write, read,       92     frame arrival or block event     pointer gate, then bank
+waiting, fill, filled)                                                     for some
 pending flags, read control,       22     every cycle, or under a late     none
 ``codec_position``                        enable
 ``waiting_age``                    16     every cycle                      bank
@@ -192,6 +197,42 @@ pending flags, read control,       22     every cycle, or under a late     none
 
 The unit has no unit gate, since ``waiting_age`` and ``latency_start_age`` count in every cycle
 and frames arrive at any time.
+
+Each frame pointer (``u_link_pointer``, ``u_ref_pointer``) runs behind a gate of its own
+(``u_link_pointer_gate``, ``u_ref_pointer_gate``). Before that, 17 of its bits were free,
+because ``slip_pulse`` loads in every cycle and synthesis found the others in sets too small
+for a bank gate.
+
+The enable is the OR of these terms, each a flip-flop or a flip-flop through a gate or a
+compare:
+
+=============================================  ================================================
+Term                                           Source
+=============================================  ================================================
+a frame (``valid``)                            ``valid`` of the receiver's core end
+a block event (``block_event``)                codec write and ``codec_position[3:0] == 15``
+a block take (``blk_take``)                    ``u_seq``
+the pointer's own ``slip_pulse``               the pointer
+the crossing in reset while the core is not    ``~ready & rst_n`` (``xing_*_n``, ``rst_core_n``)
+the two core reset edges                       ``units_reset_edge``
+=============================================  ================================================
+
+The gate covers every load. With the core out of reset and the gate closed, ``ready`` is high
+and ``valid``, ``block_event``, ``block_store`` (a block event that is kept), ``take`` and
+``slip_pulse`` are low. In such a cycle:
+
+- ``write_position`` and ``filled`` change only with ``!ready`` or ``valid``.
+- ``fresh``, ``written``, ``read_position`` and ``fill`` change only with ``!ready``,
+  ``block_event`` or ``valid``.
+- ``waiting_*`` load only with ``block_store``, and ``taken_*`` only with ``take``.
+- ``slip_pulse`` takes a value that is zero without ``block_event``, and it is already zero.
+
+Every register therefore keeps its value, and the pointer's outputs are unchanged. In reset
+the registers are held by ``rst_core_n``. Every core reset also asserts each crossing's core
+end, so the crossing term is taken only with ``rst_core_n`` high, or it would hold the gate
+open through a held reset. The window edges clear the pointers in a two-state simulation, as
+they do the units. An assertion in ``u_inbuf`` fails if either pointer leaves reset with a
+position, base or slip pulse other than zero.
 
 
 Host port, core side
@@ -240,10 +281,10 @@ Reset synchronizers in ``u_reset_ctrl``                    12     54
 Toggle synchronizers and edge detectors of the crossings   33     150
 into ``clk`` and of the register requests
 SRAM wrappers' ``read_pending``                            8      36
-Control flags, counts and pointers of ``u_seq``,           114    515
+Control flags, counts and pointers of ``u_seq``,           83     374
 ``u_inbuf``, ``u_host_port`` and ``u_regs`` left with
 their multiplexers
-Total                                                      167    755
+Total                                                      136    614
 =========================================================  =====  =======
 
 These stay free for the following reasons:
@@ -256,10 +297,10 @@ These stay free for the following reasons:
   late in the cycle (a crossing's toggle, the memory grant), or in sets that synthesis found too
   small to pay for a gate.
 - All of them hold still in a held reset. A gate closed in reset needs a window of edges
-  before the release, as the unit gates have. On ``rst_core_n`` the same window could serve,
-  but these groups have no enable to combine it with. On ``rst_regs_n`` (``u_regs``) the
-  window would have to come from a synchronizer's first stage, which may drive nothing but the
-  second.
+  before the release, as the unit and pointer gates have. On ``rst_core_n`` the same window
+  can serve, but the remaining groups have no early enable to combine it with. On
+  ``rst_regs_n`` (``u_regs``) the window would have to come from a synchronizer's first stage,
+  which may drive nothing but the second.
 
 The receivers' shift registers and bit counts run on their bit clocks, and the SPI shift
 register on ``spi_sck``, in every cycle of those clocks.

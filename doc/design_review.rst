@@ -283,8 +283,8 @@ The review of these changes that came later is in the next section.
        gatesim runs the bench on the synthesized netlist from three random starts and from
        all ones, and ``make random-starts`` runs ``test=workload`` and ``test=core_reset`` on
        the RTL from 12 random starts (``runs/rtl-fix-6.rst``).
-     - passed on the RTL and the synthesized netlist of rtl-fix-6; the final netlist not yet
-       run
+     - passed on the RTL and the synthesized netlists of rtl-fix-6 and rtl-fix-7; the final
+       netlist not yet run
 
 Review of the changes after the reviews
 ---------------------------------------
