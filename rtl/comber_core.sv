@@ -434,6 +434,7 @@ module comber_core
   seq u_seq (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .reset_edge        (units_reset_edge),
     .adapt             (adapt),
     .commit_req        (commit_req),

@@ -4,6 +4,7 @@ module seq
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              reset_edge,      // open the unit gates for a clock edge in reset
   input  logic              adapt,
   input  logic              commit_req,
@@ -667,7 +668,24 @@ module seq
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The window-load registers change only in a load phase, while a read is in the pipe and in
+  // the cycle that clears load_count after PH_SUB, so their clock stops in every other cycle.
+  logic load_phase;
+  logic load_enable;
+  logic load_clk;
+
+  assign load_phase = phase == PH_LOAD_IN || phase == PH_LOAD_CR || phase == PH_SUB ||
+                      phase == PH_LOAD_UW || phase == PH_LOAD_EW;
+  assign load_enable = load_phase || load_pipe != '0 || load_count != '0 || reset_edge;
+
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (load_enable),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pipe <= '0;
       load_pipe_index[0] <= '0;
@@ -675,7 +693,6 @@ module seq
       load_pipe_part[0] <= '0;
       load_pipe_part[1] <= '0;
       load_count <= '0;
-      estimates_read <= 1'b0;
     end else begin
       load_pipe <= {load_pipe[0], load_read};
       if (load_read) begin
@@ -691,6 +708,13 @@ module seq
       end else if (load_read) begin
         load_count <= load_count + 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimates_read <= 1'b0;
+    end else begin
       if (phase != PH_SUB) begin
         estimates_read <= 1'b0;
       end else if (sub_mic_valid && sub_index == 4'd15) begin
@@ -1068,6 +1092,10 @@ module seq
 
   assert property (@(posedge clk) disable iff (!rst_n) phase == PH_FILTER |-> !(write_op.valid && write_op.kind == OP_UPDATE))
     else $error("update write during the filter");
+
+  // A load phase missing from load_phase would read with the window-load clock stopped.
+  assert property (@(posedge clk) disable iff (!rst_n) load_read |-> load_phase)
+    else $error("window load outside a load phase");
 
   // The subtractor's clock runs only in PH_SUB.
   assert property (@(posedge clk) disable iff (!rst_n) (sub_start || sub_mic_valid || sub_hist_req || sub_done) |-> phase == PH_SUB)
