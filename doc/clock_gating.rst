@@ -34,7 +34,7 @@ count agrees with the 1.1 column unit by unit.
 =======================  ===========  ===========  ===========  ===========  ===========
 Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6    rtl-fix-7
 =======================  ===========  ===========  ===========  ===========  ===========
-``u_seq``                460          70           70           47           50
+``u_seq``                460          70           70           47           30
 ``u_inbuf``              361          47           47           47           13
 ``u_host_port``          192          26           26           26           26
 ``u_regs``               255          15           15           15           15
@@ -43,12 +43,11 @@ Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6    rtl
 ``u_link_rx``            38           6            6            6            6
 ``u_reset_ctrl``         10           10           10           12           12
 SRAM wrappers (8)        424          8            8            8            8
-Total                    2,052        188          188          167          136
+Total                    2,052        188          188          167          116
 =======================  ===========  ===========  ===========  ===========  ===========
 
-In the rtl-fix-7 column the two frame pointers of ``u_inbuf`` are behind gates of their own
-(34 flip-flops). Synthesis also left ``bin[2:0]`` of ``u_seq`` on the free clock, which in
-rtl-fix-6 had a bank gate of its own, so the sequencer gained three.
+In the rtl-fix-7 column the two frame pointers of ``u_inbuf`` (34 flip-flops) and the
+window-load registers of ``u_seq`` (17) are behind gates of their own.
 
 A further 334 flip-flops reach ``clk`` only through a clock mux, so they take it in shift
 alone. They are the bit-clock sides of the receivers and the transmitter (265), the port ends
@@ -98,10 +97,10 @@ SRAM macro         --     ``ce``, the cycle of an access                  ``u_*_
 SRAM read data     64/32  ``read_pending``, the cycle after a read        ``u_*_ram/u_read_gate``
 =================  =====  ==============================================  =====================
 
-The gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub``, and the two
-pointer gates of ``u_inbuf`` (see `Input buffers`_), are closed while the core is held in
-reset, and open for the last two ``clk`` edges of every core reset (``units_reset_edge`` from
-``u_reset_ctrl``):
+The gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub``, the
+window-load gate of ``u_seq`` (see `Sequencer`_) and the two pointer gates of ``u_inbuf`` (see
+`Input buffers`_) are closed while the core is held in reset, and open for the last two ``clk``
+edges of every core reset (``units_reset_edge`` from ``u_reset_ctrl``):
 
 - The AND of the register and core soft-reset synchronizers goes through one more
   synchronizer, ``u_core_sync``, whose output is ``rst_core_n``. The window is the two cycles
@@ -149,7 +148,8 @@ Registers                       Bits   Loads in                           Gate
 ``pipe`` (all but step, path)   266    an operation issued or in flight   bank, ``pipe_busy``
 ``pipe`` step and path          23     a stage unlike the one before it   bank, ``pipe_moving``
 ``count``                       10     every phase but ``PH_IDLE``        bank
-``load_pipe_index``, ``_part``  10     behind a window load               shared, kept mux
+window-load registers           17     a load phase and the two cycles    ``u_load_gate``
+                                       after it
 ``cycle_count``                 16     while busy                         bank
 block state, copy and latency   96     their events                       bank or shared
 registers
@@ -166,9 +166,23 @@ equals the issued operation, holding is again the same as shifting, so the enabl
 value. Between blocks and in reset they hold. ``count`` holds in ``PH_IDLE``, where nothing
 reads it, and a block start clears it.
 
-Of the 47 free bits, synthesis left some registers that do load under an enable
-(``load_pipe_index``, ``load_pipe_part``, ``load_count``) on the free clock with their
-multiplexers, because it joined them into sets too small to pay for a gate.
+The window-load registers (``load_pipe``, ``load_pipe_index``, ``load_pipe_part`` and
+``load_count``) were free until rtl-fix-7, because ``load_pipe`` shifts in every cycle and
+synthesis found the others in sets too small to pay for a gate. They now run behind ``u_load_gate``, whose enable is the OR of ``load_phase``
+(``PH_LOAD_IN``, ``PH_LOAD_CR``, ``PH_SUB``, ``PH_LOAD_UW`` or ``PH_LOAD_EW``), a nonzero
+``load_pipe``, a nonzero ``load_count`` and ``units_reset_edge``. The gate covers every load,
+because with it closed:
+
+- ``load_read`` is low, since it is set only in the five load phases, so ``load_pipe`` shifts in
+  a zero behind zeros and stage 0 of the index and part holds.
+- ``load_pipe[0]`` is low, so stage 1 holds.
+- The phase is not ``PH_SUB`` and ``load_count`` is already zero, so its clear changes nothing.
+
+In a held reset the phase is ``PH_CLEAR`` and ``load_pipe`` and ``load_count`` are zero, so the
+gate is closed until the window edges.
+
+An assertion in ``u_seq`` fails if ``load_read`` is set outside ``load_phase``. A copy without
+``PH_LOAD_EW`` in ``load_phase`` made it fire (``runs/rtl-fix-7.rst``).
 
 The sequencer has no unit gate. Between blocks it serves register accesses to the weights, the
 commit copy, the end of the predictor fit and the next block's start, and an enable that covers
@@ -281,10 +295,10 @@ Reset synchronizers in ``u_reset_ctrl``                    12     54
 Toggle synchronizers and edge detectors of the crossings   33     150
 into ``clk`` and of the register requests
 SRAM wrappers' ``read_pending``                            8      36
-Control flags, counts and pointers of ``u_seq``,           83     374
+Control flags, counts and pointers of ``u_seq``,           63     284
 ``u_inbuf``, ``u_host_port`` and ``u_regs`` left with
 their multiplexers
-Total                                                      136    614
+Total                                                      116    524
 =========================================================  =====  =======
 
 These stay free for the following reasons:
@@ -297,7 +311,7 @@ These stay free for the following reasons:
   late in the cycle (a crossing's toggle, the memory grant), or in sets that synthesis found too
   small to pay for a gate.
 - All of them hold still in a held reset. A gate closed in reset needs a window of edges
-  before the release, as the unit and pointer gates have. On ``rst_core_n`` the same window
+  before the release, as the unit, window-load and pointer gates have. On ``rst_core_n`` the same window
   can serve, but the remaining groups have no early enable to combine it with. On
   ``rst_regs_n`` (``u_regs``) the window would have to come from a synchronizer's first stage,
   which may drive nothing but the second.

@@ -728,11 +728,11 @@ crossings are bounded with ``set_max_delay -ignore_clock_latency`` of one core p
 have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2_2`` whose
 select is ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each lane, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` has its own
-gate and is stopped while idle, as is each frame pointer of ``u_inbuf`` between frames and
-block events. Each SRAM wrapper gates its macro's clock with the chip enable and its read-data
-register with the read. The units', pointers' and SRAMs' gates are closed while the core is
-held in reset, and the units' and pointers' open for the two edges that end it (see
-`Resets`_). Synthesis adds a gate for every other register group
+gate and is stopped while idle. So are the window-load registers of ``u_seq`` outside the load
+phases and each frame pointer of ``u_inbuf`` between frames and block events. Each SRAM
+wrapper gates its macro's clock with the chip enable and its read-data register with the read.
+All these gates are closed while the core is held in reset, and all but the SRAMs' open for the
+two edges that end it (see `Resets`_). Synthesis adds a gate for every other register group
 that loads under an enable. ``clock_gating.rst`` gives the plan of what is gated and what runs
 in every cycle.
 
@@ -823,8 +823,9 @@ after ``rst_n`` or the core soft reset is released.
   registers.
 * The processing core releases on its own. A port whose bit clock is stopped keeps its
   crossing in reset, and the core then receives nothing from it.
-* The clock gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub``, and
-  those of the two frame pointers in ``u_inbuf``, are closed while ``rst_core_n`` is held low. They open for the two ``clk`` edges in which
+* The clock gates of the lanes, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub``, of
+  the window-load registers in ``u_seq`` and of the two frame pointers in ``u_inbuf`` are
+  closed while ``rst_core_n`` is held low. They open for the two ``clk`` edges in which
   ``u_core_sync`` holds the core after the other two synchronizers have released it, so that
   every gated flip-flop takes two edges in reset. The SRAM chip enables, and with them the
   macros' clock gates, are cut while ``rst_core_n`` is low.

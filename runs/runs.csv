@@ -75,4 +75,4 @@ place-13-east,place-13 with the host port and beamformer in east regions as larg
 place-13-east-small,place-13 with east regions of 2.5 times the units' cells (global route 5.920 m with overflow 5; scan hop check failed),detail placement,0.528,0.00,-0.364,,,1804754,
 spares-1-base,the release 1.2 commit with THREADS=4 for comparison with spares-1,global route,1.001,0.00,0.100,0,,1855993,
 spares-1,56 clusters of spare cells (840 cells) placed after detailed placement,global route,1.003,0.00,0.100,0,,1868427,
-rtl-fix-7,clock gates for the two frame pointers of the input buffers; 136 flip-flops free on clk against 167,synthesis and RTL checks,,,,,,,48611
+rtl-fix-7,clock gates for the frame pointers of the input buffers and the window-load registers of the sequencer; 116 flip-flops free on clk against 167,synthesis and RTL checks,,,,,,,48668
