@@ -79,3 +79,4 @@ cts-2a,release 1.2 clock tree rebuilt at THREADS=4 (reference for the trunk),clo
 cts-2b,clock trunk through the centre band with balancing behind the gates,clock tree,0.945,0.00,0.094,,,1883111,
 groute-cts-2a,cts-2a global route (first-route overflow; 0 at the end),global route,1.001,0.00,0.100,8950,,1855993,
 groute-cts-2b,cts-2b global route (first-route overflow; 0 at the end),global route,0.887,0.00,0.100,9493,,1888189,
+rtl-fix-7,clock gates for the frame pointers of the input buffers and the window-load registers of the sequencer; 116 flip-flops free on clk against 167,synthesis and RTL checks,,,,,,,48668
