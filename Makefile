@@ -399,7 +399,7 @@ ci:
 # From the clock tree on, each stage times the slow and fast corners together.
 ROUTE_COMMON := flow/corners.tcl flow/scale_spef.py $(LAYOUT_OPTIONS)
 
-.PHONY: cts global-route detail-route eco fill gds views check-clock-tree check-hold-buffers check-layout
+.PHONY: cts global-route detail-route eco fill gds views check-clock-tree check-hold-buffers check-slew check-layout
 
 cts: $(BUILD)/cts/cts.odb
 global-route: $(BUILD)/global_route/global_route.odb
@@ -540,12 +540,22 @@ check-clock-tree: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 		grep -E '^(pass|FAIL|depth)' $(<D)/clock_tree_$$corner.log; \
 	done
 
+# Max transition on every pin but the board side of the pads, at every corner on the flow's
+# extraction. Sign-off's electrical check holds the bond pads to the same limit and cannot
+# leave them out, so this check stands in for the rest of the die.
+check-slew: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	for corner in slow typical fast; do \
+		CHECK_CORNER=$$corner CHECK_DB=$< $(call lay_out,scripts/check_slew.tcl,$(<D)/slew_$$corner.log) \
+			|| { grep -E '^(FAIL|Error)' $(<D)/slew_$$corner.log || tail -3 $(<D)/slew_$$corner.log; exit 1; }; \
+		grep -E '^(pass|FAIL)' $(<D)/slew_$$corner.log; \
+	done
+
 check-hold-buffers: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	CHECK_DB=$< $(call lay_out,scripts/check_hold_buffers.tcl,$(<D)/hold_buffers.log) \
 		|| { tail -1 $(<D)/hold_buffers.log; exit 1; }
 	@grep 'hold buffers' $(<D)/hold_buffers.log
 
-check-layout: check-clock-tree check-hold-buffers
+check-layout: check-clock-tree check-hold-buffers check-slew
 
 # CLOCK NETWORK
 # Cells, wire, levels and power of the clk network ahead of the clock gates and behind them, on
