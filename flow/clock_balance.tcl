@@ -86,6 +86,14 @@ proc add_delay {net master {pins {}}} {
             incr y $load_y
         }
     }
+    # A balancing buffer with several loads spread over a branch takes a strength for them: one
+    # buf_2 with seven leaf buffers left a 0.645 ns edge at the slow corner on the routed
+    # layout, over the clock limit of 0.6 ns.
+    if {$master eq $::balance_cell && [llength $loads] > 4} {
+        set master sg13g2_buf_8
+    } elseif {$master eq $::balance_cell && [llength $loads] > 2} {
+        set master sg13g2_buf_4
+    }
     set name clock_balance_[incr ::balance_count]
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set behind [odb::dbNet_create $::block $name]
