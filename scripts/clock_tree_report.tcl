@@ -25,11 +25,11 @@ proc output_net {inst} {
 }
 
 proc is_tree_cell {master} {
-    regexp {^sg13g2_(buf|inv|mux2|slgcp)} $master
+    regexp {^sg13g2_(buf|inv|mux2|slgcp|dlygate)} $master
 }
 
 # WALK
-# Each buffer, inverter, clock mux and clock gate gets its level below the pad; a flip-flop or
+# Each buffer, delay cell, inverter, clock mux and clock gate gets its level below the pad; a flip-flop or
 # SRAM pin ends a branch.
 set levels [dict create]
 set sinks_at [dict create]
