@@ -494,3 +494,82 @@ soft-reset bit at 1, and test mode). It showed four faults.
      - The figures and sentences were corrected against the RTL.
      - reading against the RTL
      - corrected
+
+
+Review of release 1.3
+---------------------
+
+Release 1.3 closes the unit gates in a held reset, adds a clock trunk ahead of the gates, a max
+transition, planned reset trees, spare cells, and places the host port and the beamformer by
+the data flow. Before the layout work one reviewer, with the requirements, the plan, the
+gating plan and a written list of the planned changes, worked reset, mode-change and clock
+cases through them. It traced the release 1.2 clock net in the routed database and read the
+kit's Liberty for the gate and SRAM timing. It found sound the asynchronous reset of every
+flip-flop behind the unit gates, the SRAM gates closed in reset, the serial ports' resets
+alone (they do not reach the unit gates' enables), capture with the window under scan data,
+and a short SRAM branch behind its gate with the trunk. It showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 13 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - P1
+     - The planned window opened the unit gates while the first stage of ``u_regs_sync`` was
+       high and the second low. That stage catches the asynchronous release of ``rst_n``, so
+       a metastable value would reach nine gate latches, each deciding on its own, and a late
+       pulse could fall on the flops as they leave reset. Sign-off's reset crossing also
+       requires a first stage to drive only the second.
+     - high
+     - The window is taken from synchronized signals alone. ``u_core_sync``, a third
+       synchronizer behind the AND of ``u_regs_sync`` and ``u_core_soft_sync``, holds the
+       whole core for two more edges, and the unit gates open exactly while its input is high
+       and its output low (``units_reset_edge``). The core is released on the fourth ``clk``
+       edge after ``rst_n`` or the core soft reset, inside the memory clear.
+     - sign-off crossings and slack (removal) on the release layout; ``make random-starts``
+       and its no-window control (``runs/rtl-fix-6.rst``)
+     - passed on release-13: crossings 11 of 11, slack 36 of 36 (removal included); 24 of 24 random starts, 12 of 24 fail without the window
+   * - P2
+     - Spare scan flip-flops with every input tied would sit in the chains if inserted before
+       stitching, fail the floorplan check's count of chained and ``scan_en`` flops if
+       inserted after, and be unclocked registers for the constraint checks. One tie cell for
+       a whole cluster would drive more than eight pins, and the constant-tree pass of the
+       clock tree stage would replace any repair buffers on it with tie cells of new names.
+     - high
+     - The spares are placed after stitching and checked apart (``make check-spares``), each
+       tie cell drives at most eight pins of its own cluster, the constant-tree pass skips
+       ``spare_*``, and the spare flops' clock pins carry a clock of their own
+       (``spare_flops``) that starts and ends no path.
+     - ``make check-floorplan check-scan-hops check-spares`` and sign-off's constrained,
+       clocks and electrical checks on the release layout
+     - passed on release-13: the three own checks, clocks 19 of 19, constrained 19 of 19 and lvs 26 of 26 with 840 spare cells; electrical open on the bond pads alone (``signoff/pending``)
+   * - P3
+     - The 522 free flip-flops of the plan include 334 that take ``clk`` only through the
+       test clock muxes, in shift. Gating them in operation would need enables from ``clk``
+       on bit-clock flops, a new crossing, for almost no power.
+     - low
+     - The gating plan counts the 188 (now 167) on ``clk`` and lists the 334 apart.
+     - ``make free-flops`` (``doc/clock_gating.rst``)
+     - corrected
+   * - P4
+     - The plan said that scan shift works with ``rst_n`` held low. In test mode every
+       synchronizer passes ``rst_n`` through, so a low ``rst_n`` holds every flop with a
+       reset clear and the chains unload zeros.
+     - low
+     - The statement was corrected. Shift needs ``rst_n`` high, as ``shift.sdc`` and the
+       interface already say.
+     - ``make scan-shift``
+     - passed on release-13 with ``rst_n`` high: four chains, no wrong bit
+   * - P5
+     - A window opened by the core soft-reset synchronizer alone does not exist in a reset by
+       ``rst_n`` from a start state in which ``rst_core_n`` is already low, so the gated units
+       would never be cleared in two-state simulation.
+     - low
+     - The window follows the AND of both synchronizers (P1), so it follows every release.
+     - ``make random-starts``
+     - passed: 24 of 24 runs from random starts; 12 of 24 fail without the window
