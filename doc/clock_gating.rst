@@ -326,8 +326,11 @@ Clock tree
 One tree runs from the ``clk`` pad. The library's ``default_max_fanout`` of 8 applies to every
 output, clock nets and gate outputs included, so the tree builder clusters at most eight sinks
 under a buffer, and a gate that drives more than eight flip-flops gets a tree of its own
-behind it. The root of the tree reaches the 79 gates and the 188 free flip-flops, and the eight
-SRAM clock pins through their gates, clocked about 0.85 ns ahead of the flip-flops at the slow
-corner for the macros' internal clock delay. ``make clock-tree-report`` lists each level of the
-built tree with its cells and fanout, and the path to each SRAM clock pin; the figures of the
-release build are in ``runs/power-1.rst``.
+behind it. From release 1.3 a planned trunk from the pad reaches the gates on the pad's net at
+the centre of their loads, and the 116 free flip-flops on taps of their own, and the balancing
+delay stands behind the gates (``doc/plan.rst``, Clocking). The eight SRAM clock pins are
+reached through their gates and clocked about 0.85 ns ahead of the flip-flops at the slow corner
+for the macros' internal clock delay. ``make clock-tree-report`` lists each level of the built
+tree with its cells and fanout, and the path to each SRAM clock pin, and ``make clock-network``
+counts the cells, wire and power ahead of the gates and behind them (``runs/cts-2.rst``,
+``runs/release-1.3.rst``).

@@ -570,33 +570,28 @@ after the reset changes (place-12). The first routed run (route-2, in ``runs/``)
 and hold at sign-off's extraction; it placed at a target density of 0.50, since at 0.60 the
 cells crowded the centre band and global routing overflowed.
 
-The picture below shows the final placement of release-12 coloured by unit. Synthesis keeps
+The picture below shows the final placement of release-13 coloured by unit. Synthesis keeps
 the hierarchy only in the names of registers, clock gates, the SRAM wrappers' tie cells and
 RTL nets. With the clock tree's buffers and the scan lockup latches, which the layout names,
-that places 9,827 of the 60,543 standard cells. Every other cell takes the unit of
+that places 9,287 of the 65,121 standard cells. Every other cell takes the unit of
 its nearest named neighbours in the netlist, so the edges between units are approximate and
-the counts differ from those of the units synthesized alone (`Cell count`_). 474 cells reach
-no named cell through nets that join 24 cells or fewer, and they are drawn grey.
+the counts differ from those of the units synthesized alone (`Cell count`_). 2,422 cells reach
+no named cell through nets that join 24 cells or fewer, the spare cells and their tie cells
+among them, and they are drawn grey.
 
 .. figure:: figures/placement_units.png
    :width: 100%
-   :alt: final placement of release-12 with every standard cell coloured by its unit and the eight SRAMs named
+   :alt: final placement of release-13 with every standard cell coloured by its unit and the eight SRAMs named
 
-   Placement by unit, release-12, final DEF (``make doc/figures/placement_units.png``).
+   Placement by unit, release-13, final DEF (``make doc/figures/placement_units.png``).
 
 The lanes take the east half of the core. Lane 0 lies between the north stacks, lane 1 in the
 east of the centre band below ``u_spec_ram1``, and lane 2 above ``u_aux_ram``. ``u_xform`` holds
-the middle of the centre band between them, and ``u_pem``, ``u_inbuf`` and ``u_regs`` gather
-beside ``u_win_ram`` on the west side. Placement has no fences apart from the SPI region, and
-it did not follow the plan everywhere:
-
-* The host port lies west of the die centre. None of its 317 named cells stands east of
-  x = 1,500 um, and their mean position (x = 976 um) is about 1.5 mm west of the host pads.
-* The beamformer sits in the centre band west of ``u_xform`` (mean x = 1,121 um), not on
-  the east side.
-
-Sign-off passed release-11 and release-12 with both placed there, port budgets included, and the released
-layout stays as it is.
+the middle of the centre band between them. ``u_pem`` runs up beside ``u_win_ram``, the
+registers, host port, subtractor and beamformer share the west end of the centre band, and
+``u_inbuf`` and the link port sit in the south-west corner. Placement has no fences apart from
+the SPI region. The host port and the beamformer lie west of the die centre, for the reasons
+given above.
 
 The SRAMs block Metal1 to Metal4. Signals route on Metal1 to Metal5.
 
@@ -639,17 +634,17 @@ global routing now ends without overflow.
 Routed wires
 ~~~~~~~~~~~~
 
-Detailed routing of release-12 laid 4.40 m of signal and clock wire, which agrees with the
-wire length of sign-off's report (4,402,709 um). Metal3 carries the most:
+Detailed routing of release-13 laid 4.52 m of signal and clock wire, as sign-off's report
+gives it (4,519,888 um). Metal3 carries the most:
 
 =======  ===========
 layer    length (mm)
 =======  ===========
-Metal1   140
-Metal2   968
-Metal3   1,419
-Metal4   1,051
-Metal5   824
+Metal1   121
+Metal2   1,017
+Metal3   1,379
+Metal4   1,127
+Metal5   876
 =======  ===========
 
 The picture leaves out the power grid, the rails and the vias. Below Metal5 only the pin
@@ -658,9 +653,9 @@ inset shows single wires at their width.
 
 .. figure:: figures/routed_wires.png
    :width: 100%
-   :alt: routed signal wires of release-12 coloured by layer, with the pads and the eight SRAMs named
+   :alt: routed signal wires of release-13 coloured by layer, with the pads and the eight SRAMs named
 
-   Routed signal wires by layer, release-12, final DEF (``make doc/figures/routed_wires.png``).
+   Routed signal wires by layer, release-13, final DEF (``make doc/figures/routed_wires.png``).
 
 Pad ring
 ~~~~~~~~
@@ -754,20 +749,25 @@ tree builder builds only the nets behind the taps, the gates and the muxes. Earl
 or at the top of a branch that has no gate (``flow/clock_balance.tcl``), with the SRAM pins
 counted at their arrival plus their internal delay. The run record cts-2 gives the figures.
 
-The picture below follows the ``clk`` tree of release-12 from the pad output through every
-buffer, clock gate and clock mux to the sinks. It has 2,287 cells: 2,062 buffers, of which
-175 lie ahead of the gates, 221 clock gates and the four clock muxes. The wires ahead of the
-gates (33.2 mm) rise from the pad through the gap between ``u_coef_ram2`` and ``u_aux_ram``
-and branch to gates all over the core, among them a cluster of ``u_xform`` gates near the
-die centre. Behind the gates lie 272.4 mm of wire and 6,226 sinks, while 188 flip-flops hang on
-the tree ahead of any gate. Each SRAM clock pin is reached behind its wrapper's gate. The
-338 flip-flops and latches behind the clock muxes take ``clk`` only in shift mode.
+The trees from the taps to the gates, and behind the gates, take ``buf_8`` and ``buf_16``
+alone, since weaker cells left the latest flip-flop over the insertion limit. A balancing
+buffer with several loads takes a strength for them, and a clock net that ends with more than
+eight loads gets a twin driver on the same input, which takes half of them.
+
+The picture below follows the ``clk`` tree of release-13 from the pad output through every
+buffer, delay cell, clock gate and clock mux to the sinks. The trunk (4.3 mm, six ``buf_16``)
+rises from the pad through the gap between ``u_coef_ram2`` and ``u_aux_ram`` and runs west and
+east along the centre band, and 18.9 mm of wire lead from it to the 225 gates, among them a
+cluster of ``u_xform`` gates near the die centre. 127 further cells lie ahead of the gates.
+Behind the gates lie 2,487 cells, 277.4 mm of wire and 6,309 sinks, while 116 flip-flops hang on
+the tree ahead of any gate. Each SRAM clock pin is reached behind its wrapper's gate. The 338
+flip-flops and latches behind the clock muxes take ``clk`` only in shift mode.
 
 .. figure:: figures/clock_tree.png
    :width: 100%
-   :alt: clk tree of release-12 from its pad over a faint placement, with buffers, clock gates, clock muxes, sinks and SRAM clock pins marked
+   :alt: clk tree of release-13 from its pad over a faint placement, with the trunk, buffers, clock gates, clock muxes, sinks and SRAM clock pins marked
 
-   The ``clk`` tree from its pad, release-12, final DEF (``make doc/figures/clock_tree.png``).
+   The ``clk`` tree from its pad, release-13, final DEF (``make doc/figures/clock_tree.png``).
 
 The Liberty views give no clock latency for the macros. We take a macro's internal clock
 delay as the hold time of its address inputs at the smallest input slew in the view, the

@@ -80,3 +80,7 @@ cts-2b,clock trunk through the centre band with balancing behind the gates,clock
 groute-cts-2a,cts-2a global route (first-route overflow; 0 at the end),global route,1.001,0.00,0.100,8950,,1855993,
 groute-cts-2b,cts-2b global route (first-route overflow; 0 at the end),global route,0.887,0.00,0.100,9493,,1888189,
 rtl-fix-7,clock gates for the frame pointers of the input buffers and the window-load registers of the sequencer; 116 flip-flops free on clk against 167,synthesis and RTL checks,,,,,,,48668
+route-9,first whole build of the 1.3 changes (bb1e598 and cb9cfd8; six faults; no verdict that counts),signoff,,,,,,,
+route-9-renamed,sign-off parasitics slack electrical power and equiv on route-9's final DEF with the nets renamed (power 3.444 mW),signoff,1.058,0.00,0.122,,,,
+release-13,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of 0cf022e (SIGNOFF OPEN; electrical open on the bond pads; held reset 2.669 mW over 2.5),signoff,0.875,0.00,0.123,0,0,1009402,65126
+release-1.3,signoff run --release on release-13 (SIGNOFF FAIL on the bond pads slew alone; 29 passed with the record; 31 min),release run,0.875,0.00,0.123,0,0,1009402,65126
