@@ -5,8 +5,9 @@ Release 1.3 is the commit tagged ``v1.3``. Its build is release-13, made by ``ma
 THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 0cf022e with an empty build
 folder. The release commit differs from 0cf022e in what that build recorded or drew
 (``runs/signoff.csv``, ``doc/sram_table.rst`` and the four layout pictures), in the clock tree
-report's walk through delay cells (below) and in documents. No input of a stage or of sign-off
-differs.
+report's walk through delay cells (below), in the held-reset row of our own in
+``signoff/pending``, whose key sign-off does not judge, and in documents. No input of a stage
+or of a sign-off check differs.
 
 The release recovers power in the clock network and in reset, and adds a max transition,
 planned reset trees and spare cells:
