@@ -84,3 +84,4 @@ route-9,first whole build of the 1.3 changes (bb1e598 and cb9cfd8; six faults; n
 route-9-renamed,sign-off parasitics slack electrical power and equiv on route-9's final DEF with the nets renamed (power 3.444 mW),signoff,1.058,0.00,0.122,,,,
 release-13,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of 0cf022e (SIGNOFF OPEN; electrical open on the bond pads; held reset 2.669 mW over 2.5),signoff,0.875,0.00,0.123,0,0,1009402,65126
 release-1.3,signoff run --release on release-13 (SIGNOFF FAIL on the bond pads slew alone; 29 passed with the record; 31 min),release run,0.875,0.00,0.123,0,0,1009402,65126
+ci-v1.3,.ci/run on a clean clone of the release commit (v1.3) with an empty HOME and THREADS=4 (7 passed; 0 failed; 14 min),ci,,,,,,,
