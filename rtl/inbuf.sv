@@ -54,7 +54,9 @@ module inbuf
     if (!rst_n) begin
       codec_position <= 5'd0;
     end else if (!codec_ready) begin
-      codec_position[3:0] <= 4'd0;
+      if (codec_position[3:0] != 4'd0) begin
+        codec_position[3:0] <= 4'd0;
+      end
     end else if (codec_write) begin
       codec_position <= codec_position + 5'd1;
     end
@@ -63,6 +65,9 @@ module inbuf
   // BLOCK EVENTS AND OVERRUN
   // One block may wait while another is processed. A block event that finds one waiting is
   // dropped, and both kinds are counted as overruns.
+  // The two ages count only while they can be read: the waiting age while a block waits, and
+  // the latency age from a take on, which never loads zero. Both then hold in reset, with their
+  // clock gates closed.
   logic        waiting_half;
   logic        taken_half;
   logic        block_store;
@@ -89,7 +94,7 @@ module inbuf
         if (blk_take) begin
           blk_avail <= 1'b0;
         end
-        if (waiting_age != 16'hFFFF) begin
+        if (blk_avail && waiting_age != 16'hFFFF) begin
           waiting_age <= waiting_age + 16'd1;
         end
       end
@@ -97,7 +102,7 @@ module inbuf
       if (blk_take) begin
         taken_half        <= waiting_half;
         latency_start_age <= (waiting_age == 16'hFFFF) ? waiting_age : waiting_age + 16'd1;
-      end else if (latency_start_age != 16'hFFFF) begin
+      end else if (latency_start_age != 16'd0 && latency_start_age != 16'hFFFF) begin
         latency_start_age <= latency_start_age + 16'd1;
       end
     end

@@ -209,6 +209,8 @@ module regs
 
   // COUNTERS
   // Each saturates at 0xFFFF and is held at zero while the domain it counts for is in reset.
+  // A counter that is already zero is not loaded again, so that its clock gate stays closed
+  // while the core is held in reset.
   logic [15:0] block_count;
   logic [15:0] slip_link;
   logic [15:0] slip_ref;
@@ -224,31 +226,41 @@ module regs
       overrun_count <= 16'd0;
     end else begin
       if (core_in_reset) begin
-        block_count <= 16'd0;
+        if (block_count != 16'd0) begin
+          block_count <= 16'd0;
+        end
       end else if (block_done) begin
         block_count <= block_count + 16'd1;
       end
 
       if (in_reset[1] || core_in_reset) begin
-        slip_link <= 16'd0;
+        if (slip_link != 16'd0) begin
+          slip_link <= 16'd0;
+        end
       end else if (slip_link_pulse && slip_link != 16'hFFFF) begin
         slip_link <= slip_link + 16'd1;
       end
 
       if (in_reset[2] || core_in_reset) begin
-        slip_ref <= 16'd0;
+        if (slip_ref != 16'd0) begin
+          slip_ref <= 16'd0;
+        end
       end else if (slip_ref_pulse && slip_ref != 16'hFFFF) begin
         slip_ref <= slip_ref + 16'd1;
       end
 
       if (in_reset[2] || core_in_reset) begin
-        slip_out <= 16'd0;
+        if (slip_out != 16'd0) begin
+          slip_out <= 16'd0;
+        end
       end else if (slip_out_pulse && slip_out != 16'hFFFF) begin
         slip_out <= slip_out + 16'd1;
       end
 
       if (core_in_reset) begin
-        overrun_count <= 16'd0;
+        if (overrun_count != 16'd0) begin
+          overrun_count <= 16'd0;
+        end
       end else if (overrun_pulse && overrun_count != 16'hFFFF) begin
         overrun_count <= overrun_count + 16'd1;
       end
