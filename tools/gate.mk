@@ -21,6 +21,7 @@ held-reset:
 	$(call hold_reset,$(HELD_RESET_OUT)/netlist)
 
 # The same run on a copy with HELD_RESET_BROKEN_PIN tied high. This target fails when the check
-# works, and is not turned into a pass.
+# works, and is not turned into a pass. The pin is quoted for the shell because inferred gates
+# have a $ in their names, which is written $$ on make's command line.
 held-reset-broken:
-	$(call hold_reset,$(HELD_RESET_OUT)/broken,--tie-high $(HELD_RESET_BROKEN_PIN))
+	$(call hold_reset,$(HELD_RESET_OUT)/broken,--tie-high '$(HELD_RESET_BROKEN_PIN)')
