@@ -1,4 +1,4 @@
-// Netlist run with rst_n held low while the serial ports carry frames, for the SRAM pin check and power.
+// Netlist run with rst_n held low while the serial ports carry frames, for the reset checks and power.
 `timescale 1ns/1ps
 
 module held_reset_tb;
@@ -60,10 +60,12 @@ module held_reset_tb;
   );
 
   // CHECK WINDOW
-  // The SRAM pin watchers read checking and count themselves in watchers by upward names. The
-  // count is set at its declaration, since an initial block could clear it after they counted.
+  // The SRAM pin and bank gate watchers read checking and count themselves in watchers and
+  // gate_watchers by upward names. The counts are set at their declarations, since an initial
+  // block could clear them after the watchers counted.
   logic checking;
-  int   watchers = 0;
+  int   watchers      = 0;
+  int   gate_watchers = 0;
 
   initial begin
     checking = 1'b0;
@@ -173,6 +175,7 @@ module held_reset_tb;
              CHECK_FROM_NS, HOLD_NS, clk_cycles, codec_frames, link_frames, host_frames);
     $display("HELD RESET activity %.1f to %.1f ns", ACTIVITY_FROM_NS, HOLD_NS);
     $display("HELD RESET watchers %0d", watchers);
+    $display("HELD RESET gate watchers %0d", gate_watchers);
     $finish;
   end
 

@@ -12,14 +12,20 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TOP = "held_reset_tb"
 SCOPE = "held_reset_tb.dut"
-BENCH = [os.path.join(ROOT, "tests", "gate", name) for name in ("held_reset_tb.sv", "sram_pin_watch.sv")]
+BENCH = [os.path.join(ROOT, "tests", "gate", name)
+         for name in ("held_reset_tb.sv", "sram_pin_watch.sv", "bank_gate_watch.sv")]
 MACROS = ["512x64", "512x32", "256x64"]
 MACRO_INSTANCE = re.compile(r"^\s*RM_IHPSG13_1P_\w+\s+(\\\S+|\S+)\s*\(", re.MULTILINE)
 WATCH_RESULT = re.compile(r"^SRAM PINS (\S+(?: \S+)*?) (PASS|FAIL) clock_edges (\d+) enable_faults (\d+)$")
+GATE_INSTANCE = re.compile(r"^\s*sg13g2_slgcp_1\s+(\\\S+|\S+)\s*\(", re.MULTILINE)
+BANK_PREFIXES = ("u_core/u_regs/", "u_core/u_inbuf/")
+GATE_RESULT = re.compile(r"^BANK GATE (.+?) (PASS|FAIL) clock_edges (\d+)$")
+GATE_WATCHER = ".u_gate_watch"
 WINDOW = re.compile(r"^HELD RESET checked ([0-9.]+) to ([0-9.]+) ns, (\d+) clk cycles, "
                     r"frames codec (\d+) link (\d+) host (\d+)$")
 ACTIVITY_WINDOW = re.compile(r"^HELD RESET activity ([0-9.]+) to ([0-9.]+) ns$")
 WATCHERS = re.compile(r"^HELD RESET watchers (\d+)$")
+GATE_WATCHERS = re.compile(r"^HELD RESET gate watchers (\d+)$")
 ACTIVITY_FROM_PS = 1000000
 
 
@@ -84,19 +90,73 @@ def saif_window_ns(path):
     return header["DURATION"][0] * scale * units[unit]
 
 
+# BANK GATES
+# A result names its watcher by the simulator's %m, which may keep the escaped name's backslash
+# and trailing space. Gate names are compared whole, since clockgate$_1 is a prefix of
+# clockgate$_10.
+def gate_name(path):
+    prefix = SCOPE + "."
+    if not path.startswith(prefix) or not path.endswith(GATE_WATCHER):
+        return None
+    name = path[len(prefix):-len(GATE_WATCHER)].strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def judge_gates(gate_lines, gate_watchers, gates):
+    problems = []
+    results = {}
+    for line in gate_lines:
+        match = GATE_RESULT.match(line)
+        name = gate_name(match.group(1)) if match else None
+        if name is None:
+            problems.append("unparsed bank gate line: %s" % line)
+            continue
+        results.setdefault(name, []).append(match)
+    if gate_watchers is None:
+        problems.append("the testbench reported no gate watcher count")
+    elif gate_watchers != len(gates):
+        problems.append("%s gate watchers were bound, against %d bank gates in the netlist"
+                        % (gate_watchers, len(gates)))
+    passed = []
+    failed = []
+    unreported = []
+    for gate in gates:
+        found = results.get(gate, [])
+        if len(found) != 1:
+            unreported.append(gate)
+            problems.append("%d results for bank gate %s" % (len(found), gate))
+        elif found[0].group(2) != "PASS" or found[0].group(3) != "0":
+            failed.append(gate)
+            problems.append("bank gate %s passed %s clk edges" % (gate, found[0].group(3)))
+        else:
+            passed.append(gate)
+    extra = sorted(set(results) - set(gates))
+    for name in extra:
+        problems.append("result for %s, which is not a bank gate of the netlist" % name)
+    print("HELD RESET bank gates %d in the netlist, %d pass, %d fail, %d missing or repeated, %d extra"
+          % (len(gates), len(passed), len(failed), len(unreported), len(extra)))
+    return problems
+
+
 # RESULTS
-def judge(log, status, macros, activity):
+def judge(log, status, macros, gates, activity):
     with open(log) as handle:
         lines = handle.read().splitlines()
     problems = []
     window = None
     activity_window = None
     watchers = None
+    gate_watchers = None
     results = {}
+    gate_lines = []
     for line in lines:
         match = WATCH_RESULT.match(line)
         if match:
             results.setdefault(match.group(1), []).append(match)
+            print(line)
+            continue
+        if line.startswith("BANK GATE "):
+            gate_lines.append(line)
             print(line)
             continue
         if WINDOW.match(line):
@@ -107,6 +167,9 @@ def judge(log, status, macros, activity):
             print(line)
         elif WATCHERS.match(line):
             watchers = int(WATCHERS.match(line).group(1))
+            print(line)
+        elif GATE_WATCHERS.match(line):
+            gate_watchers = int(GATE_WATCHERS.match(line).group(1))
             print(line)
         elif re.search(r"\b(error|fatal)\b", line, re.IGNORECASE):
             print(line)
@@ -122,6 +185,7 @@ def judge(log, status, macros, activity):
             problems.append("%d results for macro %s" % (len(found), macro))
         elif found[0].group(2) != "PASS" or found[0].group(3) != "0" or found[0].group(4) != "0":
             problems.append("macro %s: %s" % (macro, found[0].group(0)))
+    problems += judge_gates(gate_lines, gate_watchers, gates)
     if window:
         start, stop, cycles = float(window.group(1)), float(window.group(2)), int(window.group(3))
         frames = [int(window.group(index)) for index in (4, 5, 6)]
@@ -161,10 +225,16 @@ def main():
     if missing:
         fail("missing %s" % ", ".join(missing))
     with open(args.netlist) as handle:
-        macros = [name.lstrip("\\") for name in MACRO_INSTANCE.findall(handle.read())]
-    print("%s: %d SRAM macros" % (args.netlist, len(macros)))
+        text = handle.read()
+    macros = [name.lstrip("\\") for name in MACRO_INSTANCE.findall(text)]
+    gates = [name.lstrip("\\") for name in GATE_INSTANCE.findall(text)]
+    gates = sorted(name for name in gates if name.startswith(BANK_PREFIXES))
+    print("%s: %d SRAM macros, %d bank gates of u_regs and u_inbuf"
+          % (args.netlist, len(macros), len(gates)))
     if len(macros) != 8:
         fail("expected 8 SRAM macros in the netlist, found %d" % len(macros))
+    if not gates:
+        fail("no clock gate of u_regs or u_inbuf in the netlist")
     os.makedirs(args.out, exist_ok=True)
 
     netlist = os.path.abspath(args.netlist)
@@ -208,7 +278,7 @@ def main():
             fail("the simulator ran past %.0f s (log %s)" % (args.timeout, log))
     seconds = time.monotonic() - began
 
-    problems = judge(log, status, macros, activity)
+    problems = judge(log, status, macros, gates, activity)
     for problem in problems:
         print("  " + problem)
     print("HELD RESET %s (%s, %.0f s, exit %d, log %s)"
