@@ -541,8 +541,8 @@ check-clock-tree: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	done
 
 # Max transition on every pin but the board side of the pads, at every corner on the flow's
-# extraction. Sign-off's electrical check holds the bond pads to the same limit and cannot
-# leave them out, so this check stands in for the rest of the die.
+# extraction, before the GDS stage takes the bond pads out of the database. Sign-off's electrical
+# check judges the final layout.
 check-slew: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	for corner in slow typical fast; do \
 		CHECK_CORNER=$$corner CHECK_DB=$< $(call lay_out,scripts/check_slew.tcl,$(<D)/slew_$$corner.log) \
@@ -677,7 +677,7 @@ held-reset-power:
 # The pad list with the bond pad positions, and the bond diagram it shows, for chip integration.
 # Both are committed with these rules. The final DEF is written with the GDS.
 doc/pad_list.rst: $(BUILD)/final/comber_afc.gds scripts/pad_list.py doc/figures/bond_diagram.png
-	python3 scripts/pad_list.py $(BUILD)/final/comber_afc.def $@
+	python3 scripts/pad_list.py $(BUILD)/final/comber_afc.def $(BUILD)/final/comber_afc.gds $@
 
 doc/figures/bond_diagram.png: $(BUILD)/final/comber_afc.gds scripts/bond_diagram.py scripts/pad_list.py
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/bond_diagram.py -rd def=$(BUILD)/final/comber_afc.def -rd output=$@
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/bond_diagram.py -rd def=$(BUILD)/final/comber_afc.def -rd gds=$(BUILD)/final/comber_afc.gds -rd output=$@

@@ -20,8 +20,37 @@ options.lefdef_config = config
 layout = db.Layout()
 layout.read(given["def"], options)
 
-# A cell that no GDS file holds would leave a hole in the layout.
+# BOND PADS
+# The final DEF has no bond pads. Each one is drawn here at the place and orientation that the
+# floorplan gave it, with its lower left corner at the DEF location, and carries its name as
+# property 1 for the pad list.
+DEF_ORIENTATIONS = {
+    "R0": db.Trans.R0, "R90": db.Trans.R90, "R180": db.Trans.R180, "R270": db.Trans.R270,
+    "MX": db.Trans.M0, "MY": db.Trans.M90, "MXR90": db.Trans.M45, "MYR90": db.Trans.M135,
+}
 top = layout.top_cell()
+if layout.cell(given["bond_pad"]) is not None:
+    raise RuntimeError(f"the DEF already holds {given['bond_pad']}")
+bond_source = db.Layout()
+bond_source.read(given["bond_pad_gds"])
+if bond_source.cell(given["bond_pad"]) is None:
+    raise RuntimeError(f"{given['bond_pad_gds']} has no cell {given['bond_pad']}")
+bond_cell = layout.create_cell(given["bond_pad"])
+bond_cell.copy_tree(bond_source.cell(given["bond_pad"]))
+scale = given["dbu"] * layout.dbu
+if abs(scale - 1.0) > 1e-9:
+    raise RuntimeError(f"the database has {given['dbu']} units a micron, the layout {1 / layout.dbu}")
+for pad in given["bond_pads"]:
+    if pad["orient"] not in DEF_ORIENTATIONS:
+        raise RuntimeError(f"bond pad {pad['name']} has the orientation {pad['orient']}")
+    turn = db.Trans(DEF_ORIENTATIONS[pad["orient"]], 0, 0)
+    corner = bond_cell.bbox().transformed(turn).p1
+    place = db.Trans(db.Vector(pad["x"] - corner.x, pad["y"] - corner.y)) * turn
+    name = layout.properties_id([[1, pad["name"]]])
+    top.insert(db.CellInstArray(bond_cell.cell_index(), place), name)
+print(f"drew {len(given['bond_pads'])} bond pads")
+
+# A cell that no GDS file holds would leave a hole in the layout.
 missing = [
     cell.name
     for cell in layout.each_cell()

@@ -6,8 +6,8 @@ import pya
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pad_list import BOND_SIZE, Die, fail  # noqa: E402
 
-# KLayout passes the final DEF as the variable def and the picture as output. QPainter needs
-# the GUI application, so this runs under klayout -z, not -zz.
+# KLayout passes the final DEF as the variable def, the final GDS as gds and the picture as
+# output. QPainter needs the GUI application, so this runs under klayout -z, not -zz.
 SEAL_RING = 70.0
 CORE_MARGIN = 362.88
 SCALE = 0.5
@@ -15,7 +15,7 @@ BORDER = 150
 PAD_CELL = {"sg13g2_Corner": (180.0, 180.0)}
 COLOURS = {"signal": (206, 222, 240), "core supply": (240, 206, 206), "I/O supply": (246, 226, 190)}
 
-die = Die(globals()["def"])
+die = Die(globals()["def"], gds)
 width = int(die.width * SCALE) + 2 * BORDER
 height = int(die.height * SCALE) + 2 * BORDER
 

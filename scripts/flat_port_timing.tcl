@@ -13,7 +13,6 @@ foreach file [dict get $corner_liberty $corner] {
     }
     read_liberty $file
 }
-read_liberty signoff/bondpad_70x70.lib
 
 # LAYOUT AND PARASITICS
 read_lef $tech_lef

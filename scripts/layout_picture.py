@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import sys
@@ -18,6 +19,7 @@ SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 PHYSICAL_CELL = re.compile(r"^sg13g2_(fill|decap|antenna)")
 PAD_CELL = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad_)")
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
+DATABASE_ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
 
 # Exit with a number, because KLayout takes a message alone as success.
@@ -107,7 +109,9 @@ class Layout:
         self.die = None
         self.components = {}
         self.nets = {}
+        self.bond_pads_drawn = 0
         self.read(path, wires)
+        self.read_bond_pads()
         self.check()
 
     def read(self, path, wires):
@@ -149,6 +153,20 @@ class Layout:
                     self.add_net(statement, wires)
                     statement = []
         self.declared = declared
+
+    # The final DEF goes without bond pads, which the merge draws from the list beside it.
+    def read_bond_pads(self):
+        if os.path.basename(self.path) != "comber_afc.def":
+            return
+        inputs = os.path.join(os.path.dirname(self.path), "gds_inputs.json")
+        if not os.path.isfile(inputs):
+            fail(f"{inputs} with the bond pads of the final DEF not found")
+        with open(inputs) as file:
+            given = json.load(file)
+        for pad in given["bond_pads"]:
+            orient = DATABASE_ORIENTATIONS[pad["orient"]]
+            self.components[pad["name"]] = (given["bond_pad"], pad["x"] / given["dbu"], pad["y"] / given["dbu"], orient)
+        self.bond_pads_drawn = len(given["bond_pads"])
 
     def add_net(self, words, wires):
         net = Net(unescape(words[1]))
@@ -194,7 +212,7 @@ class Layout:
             fail(f"{self.path} has no UNITS or DIEAREA line")
         if not self.ended:
             fail(f"{self.path} has no END DESIGN line, so it was cut short")
-        for section, found in (("COMPONENTS", len(self.components)), ("NETS", len(self.nets))):
+        for section, found in (("COMPONENTS", len(self.components) - self.bond_pads_drawn), ("NETS", len(self.nets))):
             if self.declared.get(section) != found:
                 fail(f"{self.path}: {found} {section.lower()} read, {self.declared.get(section)} declared")
         unknown = {master for master, *_ in self.components.values() if master not in self.macros}

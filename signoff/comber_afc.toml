@@ -97,12 +97,11 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 name = "sg13g2_Filler10000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+# The bond pads stand in the GDS alone, drawn by the merge over each pad, and are in no netlist.
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-lib = { slow = "signoff/bondpad_70x70.lib", typical = "signoff/bondpad_70x70.lib", fast = "signoff/bondpad_70x70.lib" }
-model = ["signoff/bondpad_70x70.v"]
 
 # BOARD LOAD
 # Each output pad drives the 10 pF board load, which its tables cover (to 30 pF) while its own
