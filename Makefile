@@ -557,6 +557,25 @@ check-hold-buffers: $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 
 check-layout: check-clock-tree check-hold-buffers check-slew
 
+# INSERTION SPLIT
+# The clk path to the latest flip-flop and to the latest SRAM pin at the slow corner, split into
+# pad, trunk, gates, trees and balancing, on the database of CHECK_STAGE. Its total must match
+# the figure in the clock tree check's log of that database, so that check runs first. The
+# database is read as it stands and never rebuilt, so that BUILD can name the build folder of
+# a release, and INSERTION_FOLDER then takes the table and the extraction elsewhere.
+INSERTION_FOLDER ?= $(BUILD)/$(CHECK_STAGE)
+INSERTION_DB = $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+
+.PHONY: insertion-split
+
+insertion-split:
+	@test -f $(INSERTION_DB) || { echo "FAIL  no database $(INSERTION_DB)"; exit 1; }
+	@mkdir -p $(INSERTION_FOLDER)
+	CHECK_CORNER=slow CHECK_DB=$(INSERTION_DB) CLOCK_TREE_LOG=$(BUILD)/$(CHECK_STAGE)/clock_tree_slow.log \
+		INSERTION_FOLDER=$(INSERTION_FOLDER) $(call lay_out,scripts/insertion_split.tcl,$(INSERTION_FOLDER)/insertion_split_slow.log) \
+		|| { grep -E '^(FAIL|Error)' $(INSERTION_FOLDER)/insertion_split_slow.log || tail -3 $(INSERTION_FOLDER)/insertion_split_slow.log; exit 1; }
+	@cat $(INSERTION_FOLDER)/insertion_split_slow.txt
+
 # CLOCK NETWORK
 # Cells, wire, levels and power of the clk network ahead of the clock gates and behind them, on
 # the database of CHECK_STAGE.
