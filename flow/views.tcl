@@ -12,6 +12,29 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 if {$::env(VIEW_KIND) eq "layout"} {
+    # VIA RESISTANCE
+    # The platform's wire estimate leaves a tenth of the technology LEF's via resistance in the
+    # database, so every cut layer takes the LEF's figure back before the hand-off extraction.
+    set file [open $tech_lef]
+    set layer ""
+    set cut 0
+    set cuts 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr cuts
+            set cut 0
+        }
+    }
+    close $file
+    if {$cuts != 7} {
+        error "$cuts cut layers read from $tech_lef, 7 expected"
+    }
+
     # PARASITICS
     # One extraction at the rules' nominal capacitance, scaled into a file for each corner with
     # the flow's corner margins. Port nets are left out because the pads' Liberty counts their
