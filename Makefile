@@ -254,7 +254,8 @@ signoff: place views check-layout check-scan-hops scan-shift scan-capture fault-
 # CLOSING STEPS
 # The steps that read the output of the whole sign-off run. Each runs in a make of its own, so
 # that one failure does not skip the rest, and the target fails if any of them failed.
-CLOSING_STEPS := sram-table views-readback power-breakdown clock-tree-report clock-skew-trace held-reset-power
+CLOSING_STEPS := sram-table views-readback power-breakdown clock-tree-report clock-skew-trace held-reset-power \
+	check-pad-markers
 
 signoff-closing:
 	@results=; failed=0; \
@@ -278,6 +279,15 @@ drc-extra: $(BUILD)/final/comber_afc.gds
 	{ echo 'name = "comber_afc"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(DRC_EXTRA_CONFIG)
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out build/signoff/drc_extra
+
+# BOND PAD MARKERS
+# Sign-off counts the Pad.fR markers where the kit's bond pad meets its I/O cell once the merge
+# draws the bond pads (signoff/pending). Every such marker must lie in a pad cell, beside its
+# bond pad.
+.PHONY: check-pad-markers
+
+check-pad-markers:
+	python3 scripts/check_pad_markers.py $(SIGNOFF_OUT)/drc $(BUILD)/final/comber_afc.def $(BUILD)/final/comber_afc.gds
 
 signoff-early: $(BUILD)/spares/spares.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/spares/spares.def -j $(SIGNOFF_CORES) --out build/signoff/early

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+import xml.etree.ElementTree as tree
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pad_list import BOND_SIZE, Die  # noqa: E402
+
+RULE = re.compile(r"^'?(Pad\.fR_\w+)'?$")
+POLYGON = re.compile(r"^polygon: \((.*)\)$")
+BAND = 10.0  # depth of the pad cell's metal exit beside its bond pad, um
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+# MARKERS
+def read_markers(folder):
+    files = sorted(glob.glob(os.path.join(folder, "*.lyrdb")))
+    if not files:
+        fail(f"no marker database in {folder}")
+    markers = []
+    for path in files:
+        try:
+            root = tree.parse(path).getroot()
+        except tree.ParseError as error:
+            fail(f"{path} cannot be read: {error}")
+        items = root.find("items")
+        if items is None:
+            fail(f"{path} has no item list")
+        for item in items.findall("item"):
+            rule = RULE.match(item.findtext("category", "").strip())
+            if not rule:
+                continue
+            for value in item.iter("value"):
+                shape = POLYGON.match(value.text.strip())
+                if not shape:
+                    fail(f"{path}: marker of {rule.group(1)} not understood: {value.text.strip()[:60]}")
+                points = [[float(number) for number in pair.split(",")] for pair in shape.group(1).split(";")]
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                markers.append((rule.group(1), min(xs), min(ys), max(xs), max(ys)))
+    return markers
+
+
+# JUNCTIONS
+# The band inside the pad cell along the edge that it shares with its bond pad.
+def junctions(die):
+    half = BOND_SIZE / 2
+    bands = []
+    for pad in die.pads:
+        x0, y0, x1, y1 = pad["x"] - half, pad["y"] - half, pad["x"] + half, pad["y"] + half
+        band = {"south": (x0, y1, x1, y1 + BAND), "north": (x0, y0 - BAND, x1, y0),
+                "west": (x1, y0, x1 + BAND, y1), "east": (x0 - BAND, y0, x0, y1)}[pad["side"]]
+        bands.append((pad["number"], band))
+    return bands
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("drc_folder", help="sign-off's drc folder with its marker databases")
+    parser.add_argument("final_def")
+    parser.add_argument("final_gds")
+    args = parser.parse_args()
+
+    bands = junctions(Die(args.final_def, args.final_gds))
+    markers = read_markers(args.drc_folder)
+    tolerance = 0.001
+    stray = []
+    counts = {}
+    for rule, x0, y0, x1, y1 in markers:
+        inside = [number for number, (bx0, by0, bx1, by1) in bands
+                  if x0 >= bx0 - tolerance and y0 >= by0 - tolerance and x1 <= bx1 + tolerance and y1 <= by1 + tolerance]
+        if inside:
+            counts[rule] = counts.get(rule, 0) + 1
+        else:
+            stray.append(f"{rule} at ({x0:.2f}, {y0:.2f}; {x1:.2f}, {y1:.2f})")
+    for rule in sorted(counts):
+        print(f"{rule}: {counts[rule]} markers where a bond pad meets its pad cell")
+    if stray:
+        fail(f"{len(stray)} Pad.fR markers away from the bond pads' pad cells, such as {', '.join(stray[:3])}")
+    print(f"pass  {len(markers)} Pad.fR markers, every one inside a pad cell within {BAND:.0f} um of its bond pad")
+
+
+if __name__ == "__main__":
+    main()
