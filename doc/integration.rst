@@ -23,15 +23,23 @@ die, seal ring included        2,776.32 x 2,302.02 um (6.391 mm2)
 seal ring                      the kit's ring, in the outer 70 um of the die
 core                           2,050.56 x 1,576.26 um, 362.88 um from each die edge
 pad ring                       48 ``sg13g2_IOPad*`` cells of 80 x 180 um, corners of 180 x 180 um
-bond pads                      70 x 70 um, centres 105 um from the die edge, net on Metal2 to
-                               TopMetal2
+bond pads                      70 x 70 um, centres 105 um from the die edge, metal on Metal2 to
+                               TopMetal2, in the GDS only
 smallest bond pad pitch        south 105.00 um, east 184.00 um, north 194.00 um, west 166.00 um
 =============================  =================================================================
 
 The bond-out is in ``pad_list.rst``, which numbers the pads counter-clockwise from the west end
 of the south side and gives each bond pad's centre. The bond diagram
 (``figures/bond_diagram.png``) shows the same numbering seen from above with north up, and marks
-pad 1. Both are made from the final DEF by ``make doc/pad_list.rst``.
+pad 1. Both are made from the final DEF and GDS by ``make doc/pad_list.rst``.
+
+The bond pads are the kit's ``bondpad_70x70``, one over the outer edge of each pad cell, where
+the cell's own pad pin lies. The floorplan places them and puts each port's pin on its bond
+pad, but they have no function, and from release 1.4 the final database, DEF, netlist and
+timing views leave them out. The GDS merge draws them at the floorplan's places, each named by
+GDS property 1 (``IO_BOND_`` and the pad cell's name), as it draws the seal ring. In the GDS
+each bond pad joins its pad cell's pin by overlap on Metal2 to TopMetal2. The LEF abstract of
+the die still carries every signal pin as the 70 x 70 um Metal5 square of its bond pad.
 
 .. image:: figures/bond_diagram.png
    :alt: bond diagram of the 48 pads
@@ -323,7 +331,8 @@ file                               corner or mode        use
 ``views/comber_afc_fast.lib``      fast, 1.32 V, -40 C   the same
 ``views/comber_afc.v``             none                  netlist of the final database, without
                                                          supplies, bond pads, pad corners and fill
-``views/comber_afc_slow.spef``     slow                  extracted parasitics, capacitance scaled by
+``views/comber_afc_slow.spef``     slow                  extracted parasitics with the technology
+                                                         LEF's via resistance, capacitance scaled by
                                                          1.12 as the flow's margin (sign-off's own
                                                          extraction is nominal at every corner)
 ``views/comber_afc_typical.spef``  typical               the same, unscaled
