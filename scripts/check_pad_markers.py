@@ -9,7 +9,8 @@ import xml.etree.ElementTree as tree
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pad_list import BOND_SIZE, Die  # noqa: E402
 
-RULE = re.compile(r"^'?(Pad\.fR_\w+)'?$")
+VIA_RULE = "Pad.kR"                          # TopVia2 under the pad opening, drawn inside the bond pad
+RULE = re.compile(r"^'?(Pad\.fR_\w+|Pad\.kR)'?$")
 POLYGON = re.compile(r"^polygon: \((.*)\)$")
 BAND = 10.0  # depth of the pad cell's metal exit beside its bond pad, um
 
@@ -48,17 +49,26 @@ def read_markers(folder):
     return markers
 
 
-# JUNCTIONS
-# The band inside the pad cell along the edge that it shares with its bond pad.
-def junctions(die):
+# PLACES
+# An exit marker must lie in the band inside the pad cell along the edge that it shares with its
+# bond pad, and a via marker inside the bond pad.
+def places(die):
     half = BOND_SIZE / 2
     bands = []
+    pads = []
     for pad in die.pads:
         x0, y0, x1, y1 = pad["x"] - half, pad["y"] - half, pad["x"] + half, pad["y"] + half
         band = {"south": (x0, y1, x1, y1 + BAND), "north": (x0, y0 - BAND, x1, y0),
                 "west": (x1, y0, x1 + BAND, y1), "east": (x0 - BAND, y0, x0, y1)}[pad["side"]]
-        bands.append((pad["number"], band))
-    return bands
+        bands.append(band)
+        pads.append((x0, y0, x1, y1))
+    return bands, pads
+
+
+def within(marker, boxes, tolerance=0.001):
+    x0, y0, x1, y1 = marker
+    return any(x0 >= bx0 - tolerance and y0 >= by0 - tolerance and x1 <= bx1 + tolerance and y1 <= by1 + tolerance
+               for bx0, by0, bx1, by1 in boxes)
 
 
 def main():
@@ -68,23 +78,22 @@ def main():
     parser.add_argument("final_gds")
     args = parser.parse_args()
 
-    bands = junctions(Die(args.final_def, args.final_gds))
+    bands, pads = places(Die(args.final_def, args.final_gds))
     markers = read_markers(args.drc_folder)
-    tolerance = 0.001
     stray = []
     counts = {}
-    for rule, x0, y0, x1, y1 in markers:
-        inside = [number for number, (bx0, by0, bx1, by1) in bands
-                  if x0 >= bx0 - tolerance and y0 >= by0 - tolerance and x1 <= bx1 + tolerance and y1 <= by1 + tolerance]
-        if inside:
+    for rule, *box in markers:
+        if within(box, pads if rule == VIA_RULE else bands):
             counts[rule] = counts.get(rule, 0) + 1
         else:
-            stray.append(f"{rule} at ({x0:.2f}, {y0:.2f}; {x1:.2f}, {y1:.2f})")
+            stray.append(f"{rule} at ({box[0]:.2f}, {box[1]:.2f}; {box[2]:.2f}, {box[3]:.2f})")
     for rule in sorted(counts):
-        print(f"{rule}: {counts[rule]} markers where a bond pad meets its pad cell")
+        where = "inside a bond pad" if rule == VIA_RULE else "where a bond pad meets its pad cell"
+        print(f"{rule}: {counts[rule]} markers {where}")
     if stray:
-        fail(f"{len(stray)} Pad.fR markers away from the bond pads' pad cells, such as {', '.join(stray[:3])}")
-    print(f"pass  {len(markers)} Pad.fR markers, every one inside a pad cell within {BAND:.0f} um of its bond pad")
+        fail(f"{len(stray)} Pad markers away from the bond pads, such as {', '.join(stray[:3])}")
+    print(f"pass  {len(markers)} Pad.fR and Pad.kR markers, each beside its bond pad in a pad cell (within "
+          f"{BAND:.0f} um) or inside a bond pad")
 
 
 if __name__ == "__main__":
