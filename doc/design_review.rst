@@ -573,3 +573,45 @@ and a short SRAM branch behind its gate with the trunk. It showed the faults bel
      - The window follows the AND of both synchronizers (P1), so it follows every release.
      - ``make random-starts``
      - passed: 24 of 24 runs from random starts; 12 of 24 fail without the window
+
+
+Review of release 1.4
+---------------------
+
+Release 1.4 changes the load conditions of eight register groups of ``u_regs`` and ``u_inbuf``
+so that their bank gates stay closed while the core is held in reset (``runs/rtl-fix-8.rst``),
+and draws the bond pads in the GDS alone (``runs/bondpads-1.rst``). No reviewer outside the
+work read these changes. We worked the reset cases through the RTL ourselves, and the row below
+holds what we found could go wrong at the first access after a reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 13 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - Q1
+     - A counter that holds a count when its domain's soft reset begins is cleared only because
+       its gate now opens on a nonzero value. If that term were lost, a read of ``BLOCK_COUNT``,
+       ``SLIP_*`` or ``OVERRUN_COUNT`` in the first transfer after the reset ends would return
+       the old count. The latency age, which now stays at zero until the first take after a
+       reset, would give ``LATENCY`` a false figure if an output phase could end without a take,
+       and the waiting age would give the first block after the reset a false latency if a take
+       could come without a waiting block.
+     - medium
+     - Each counter clears while its domain is in reset and it is not zero, so the next value is
+       the same as before in every cycle. The sequencer takes a block only when one waits
+       (``take_now``), and reads the latency age only in the output phase of a taken block, so
+       the ages are read only where their values are unchanged.
+     - ``test=core_reset`` (all five counters and ``LATENCY`` read as zero after a core reset
+       in the update of a counted block), ``test=port_resets`` (``SLIP_OUT`` cleared by a host
+       reset with slips counted, ``SLIP_LINK`` after a link reset), ``test=registers`` (reset
+       values over SPI),
+       ``test=sustained`` and ``test=workload`` (``LATENCY`` of the first block), and
+       ``make held-reset``, which fails if a bank gate of either unit passes a ``clk`` edge
+       while ``rst_n`` is held (``runs/held-reset-2.rst``)
+     - passed on release-14: bench 19 of 19 on the RTL, gatesim 24 of 24 on the synthesized and final netlists, held reset with 38 of 38 gates quiet

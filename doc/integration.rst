@@ -372,9 +372,12 @@ because a model folds the die's own clock tree into its arcs, and are reported b
 Open and estimated
 ------------------
 
-* The design is signed off on release-12 (SIGNOFF PASS). The kit's extra DRC rules ran on it
-  in a drc run of their own and passed (``runs/release-1.2.rst``). Sign-off does not look inside the
-  kit's SRAMs, pads and bond pads.
+* The design was signed off on release-12 (SIGNOFF PASS). Release 1.4 is not: its sign-off
+  run leaves drc open on the Pad.fR markers where the kit's bond pad meets its I/O cell, which
+  sign-off counts now that the bond pads are drawn by the merge (``runs/bondpads-1.rst``). The
+  kit's extra DRC rules on the 1.4 GDS also report 144 Pad.kR markers (TopVia2 under the pad
+  opening) inside each kit bond pad (``runs/release-1.4.rst``). Sign-off does not look inside
+  the kit's SRAMs and pads.
 * There are no deterministic capture patterns. The stuck-at figure comes from random patterns
   in our own simulator, and the SRAMs' surroundings are not observable in capture.
 * The power figures are for the testbench's workload and for a core held by ``rst_n``, at the

@@ -9,18 +9,18 @@ asynchronous clear and did not change, but they and the tree behind their gates 
 edge. The tree behind those gates took 0.335 mW (``u_regs``) and 0.147 mW (``u_inbuf``) on
 release-13, and their flip-flops 0.223 and 0.115 mW, 0.82 mW in all.
 
-==========================  ==============================================================
-register group              load condition true in reset on release 1.3
-==========================  ==============================================================
-``u_regs.block_count``      cleared in every cycle while the core is in reset
-``u_regs.slip_link``        cleared in every cycle while the link port or the core is in reset
-``u_regs.slip_ref``         cleared in every cycle while the host port or the core is in reset
-``u_regs.slip_out``         as ``slip_ref``
-``u_regs.overrun_count``    cleared in every cycle while the core is in reset
-``u_inbuf.codec_position``  low four bits cleared in every cycle while the codec port is not ready
-``u_inbuf.waiting_age``     counts up from zero in every cycle until it saturates
+=============================  ==============================================================
+register group                 load condition true in reset on release 1.3
+=============================  ==============================================================
+``u_regs.block_count``         cleared in every cycle while the core is in reset
+``u_regs.slip_link``           cleared in every cycle while the link port or the core is in reset
+``u_regs.slip_ref``            cleared in every cycle while the host port or the core is in reset
+``u_regs.slip_out``            as ``slip_ref``
+``u_regs.overrun_count``       cleared in every cycle while the core is in reset
+``u_inbuf.codec_position``     low four bits cleared in every cycle while the codec port is not ready
+``u_inbuf.waiting_age``        counts up from zero in every cycle until it saturates
 ``u_inbuf.latency_start_age``  counts up from zero in every cycle until it saturates
-==========================  ==============================================================
+=============================  ==============================================================
 
 Change
 ------
