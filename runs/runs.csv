@@ -89,3 +89,4 @@ first-14,clean-checkout make signoff THREADS=8 of 9b16d7c (SIGNOFF FAIL on drc a
 release-14,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of c7f7722 (SIGNOFF OPEN; drc open on the Pad.fR rules of the kit's bond pad; every closing step passed; held reset 1.797 mW),signoff,1.025,0.00,0.119,3,0,1018352,66539
 drc-extra-14,signoff drc with the kit's extra rules on the release-14 GDS (Pad.fR open; 6912 Pad.kR markers inside the kit's bond pads; 31 min),drc,,,,,6912,,
 release-1.4,signoff run --release on release-14 (SIGNOFF FAIL on the Pad.fR row alone; 29 passed with the record; 42 min),release run,1.025,0.00,0.119,3,0,1018352,66539
+ci-v1.4,.ci/run on a clean clone of the release commit (v1.4) with an empty HOME and THREADS=4 SIGNOFF_CORES=4 (7 passed; 0 failed; 11 min),ci,,,,,,,
