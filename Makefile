@@ -435,7 +435,11 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 KIT_KLAYOUT_ENV := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2
 
-$(eval $(call stamp,gds,flow/gds.tcl flow/merge_gds.py flow/fill_gds.py flow/settings.tcl tools/tools.mk $(BUILD)/fill/fill.odb,$(LAYOUT_COMMAND)))
+# The floorplan records the bond pads' places beside its database.
+$(BUILD)/floorplan/bond_pads.tcl: $(BUILD)/floorplan/floorplan.odb ;
+
+$(eval $(call stamp,gds,flow/gds.tcl flow/merge_gds.py flow/fill_gds.py $(FLOW_COMMON) tools/tools.mk $(BUILD)/fill/fill.odb \
+	$(BUILD)/floorplan/bond_pads.tcl,$(LAYOUT_COMMAND)))
 
 $(BUILD)/final/comber_afc.gds: $(BUILD)/stamps/gds.sha
 	@mkdir -p $(@D)

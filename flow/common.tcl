@@ -97,3 +97,33 @@ proc clear_markers {folder} {
         check_antennas -report_file $folder/antenna.rpt
     }
 }
+
+# BOND PAD EXITS
+# The gap between a bond pad's square {x0 y0 x1 y1} and the pad cell that it serves, in database
+# units, which the merge fills with a strap of each metal. The pad cell bears the bond pad's name
+# without the prefix IO_BOND_.
+proc bond_pad_exit {name square} {
+    set pad [[ord::get_db_block] findInst [string range $name [string length IO_BOND_] end]]
+    if {![string match IO_BOND_* $name] || $pad eq "NULL"} {
+        error "bond pad $name serves no pad cell"
+    }
+    lassign $square bx0 by0 bx1 by1
+    set p [$pad getBBox]
+    if {[$p yMin] >= $by1} {
+        set exit [list $bx0 $by1 $bx1 [$p yMin]]
+    } elseif {[$p yMax] <= $by0} {
+        set exit [list $bx0 [$p yMax] $bx1 $by0]
+    } elseif {[$p xMin] >= $bx1} {
+        set exit [list $bx1 $by0 [$p xMin] $by1]
+    } elseif {[$p xMax] <= $bx0} {
+        set exit [list [$p xMax] $by0 $bx0 $by1]
+    } else {
+        error "bond pad $name overlaps its pad cell"
+    }
+    lassign $exit x0 y0 x1 y1
+    set length [expr {min($x1 - $x0, $y1 - $y0)}]
+    if {$length != [ord::microns_to_dbu $::bond_pad_exit]} {
+        error "bond pad $name stands [ord::dbu_to_microns $length] um from its pad cell, not $::bond_pad_exit"
+    }
+    return $exit
+}

@@ -81,29 +81,92 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 connect_by_abutment
 
 # BOND PADS
-# Each bond pad sits outside its pad, over the pad's own bond pin (5 to 75 um along its edge).
+# Each bond pad is placed over the pad's own bond pin (5 to 75 um along its edge), where it takes
+# the port's terminal, and then moves out by the metal exit. A bond pad has no function, so the
+# database keeps only its place, in bond_pads.tcl for the GDS stage, and the port's pin over it.
+# On its net, 7 um from the pad cell's pin, it would leave the net open to extraction, and off
+# its net the router would take it for a short with the port's pin.
 set pad_cells [lmap wrapper [concat $pads_west $pads_east $pads_north $pads_south] { pad_cell $wrapper }]
 place_bondpad -bond $bond_pad -offset {5.0 -70.0} $pad_cells
 place_io_terminals IO_BOND_*/pad
 remove_io_rows
 
+set block [ord::get_db_block]
+set step [ord::microns_to_dbu $bond_pad_exit]
+set pin_boxes [dict create]
+set bond_pad_places {}
+foreach cell $pad_cells {
+    set bond [$block findInst IO_BOND_$cell]
+    set pad [[$block findInst $cell] getBBox]
+    set box [$bond getBBox]
+    set abutting [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign {0 0} dx dy
+    if {[$pad yMin] >= [$box yMax]} {
+        set dy -$step
+    } elseif {[$pad yMax] <= [$box yMin]} {
+        set dy $step
+    } elseif {[$pad xMin] >= [$box xMax]} {
+        set dx -$step
+    } else {
+        set dx $step
+    }
+    lassign [$bond getLocation] x y
+    $bond setPlacementStatus PLACED
+    $bond setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    set box [$bond getBBox]
+    set square [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set exit [bond_pad_exit [$bond getName] $square]
+    dict set pin_boxes $abutting [list $square $exit]
+    lappend bond_pad_places [list [$bond getName] {*}[$bond getLocation] [$bond getOrient] $exit]
+    odb::dbInst_destroy $bond
+}
+file mkdir $::env(FLOW_BUILD)/floorplan
+set record [open $::env(FLOW_BUILD)/floorplan/bond_pads.tcl w]
+puts $record [list set bond_pad_places $bond_pad_places]
+close $record
+
 # PORT PINS
 # A bond pad carries its net on Metal2 to TopMetal2. Each signal port's pin is moved from
-# TopMetal2 to Metal5 of the same bond pad, since no signal may stand above Metal5.
+# TopMetal2 to Metal5 of the same bond pad, since no signal may stand above Metal5. Every port's
+# pin then takes a second shape over the exit, so that it meets the pad cell's pin, as the drawn
+# metal does.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
+foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
-        set boxes [lmap box [$bpin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+            set square [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {![dict exists $pin_boxes $square]} {
+                error "port [$bterm getName] has a pin off the bond pads at $square"
+            }
+            set layer [expr {[$bterm getSigType] eq "SIGNAL" ? $metal5 : [$box getTechLayer]}]
+            foreach shape [dict get $pin_boxes $square] {
+                lappend shapes [list $layer {*}$shape]
+            }
+        }
         set status [$bpin getPlacementStatus]
         odb::dbBPin_destroy $bpin
         set moved [odb::dbBPin_create $bterm]
-        foreach box $boxes {
-            odb::dbBox_create $moved $metal5 {*}$box
+        foreach shape $shapes {
+            odb::dbBox_create $moved {*}$shape
         }
         $moved setPlacementStatus $status
+    }
+}
+
+# SUPPLY PORTS
+# A supply port's pin stands on TopMetal2 of its net's special wiring, the metal that the bond
+# pad and exit give it in the GDS. The router counts a pin of a routed supply net without metal
+# under it as a fault.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set swire [odb::dbSWire_create [$bterm getNet] ROUTED]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
     }
 }
 

@@ -1,27 +1,39 @@
 source flow/settings.tcl
+source flow/common.tcl
 
 read_db $::env(FLOW_BUILD)/fill/fill.odb
 set folder $::env(FLOW_BUILD)/final
 file mkdir $folder
 
 # BOND PADS
-# A bond pad is metal only, joined to its pad by overlap. The merge draws each one where the
-# floorplan placed it, as it draws the seal ring, and the final database goes without them. The
-# board net then ends at the pad cell's own pin, where sign-off judges the board load, and at
-# the port's pin over the bond pad, with no pin of a cell that has no function on it.
-set bond_pads {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $bond_pad} {
-        continue
+# A bond pad is metal only, joined to its pad cell by a strap of each metal across the exit. The
+# merge draws both at the places that the floorplan recorded, as it draws the seal ring. Every
+# place must carry a port's pin, its bond pad square and its exit, and every pin a place, so that
+# the GDS draws the bond pads where the database has the ports. The board net then ends at the
+# pad cell's own pin, where sign-off judges the board load, and at the port's pin.
+source $::env(FLOW_BUILD)/floorplan/bond_pads.tcl
+set bond_master [[ord::get_db] findMaster $bond_pad]
+set pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        lappend pins [lmap box [$bpin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
     }
-    lassign [$inst getLocation] x y
-    lappend bond_pads [format {{"name": "%s", "x": %d, "y": %d, "orient": "%s"}} \
-        [$inst getName] $x $y [$inst getOrient]]
-    odb::dbInst_destroy $inst
 }
-if {[llength $bond_pads] != 48} {
-    puts "Error: [llength $bond_pads] bond pads in the database, 48 expected"
-    exit 1
+set bond_pads {}
+foreach place $bond_pad_places {
+    lassign $place name x y orient exit
+    set square [list $x $y [expr {$x + [$bond_master getWidth]}] [expr {$y + [$bond_master getHeight]}]]
+    if {[bond_pad_exit $name $square] ne $exit} {
+        error "bond pad $name: its exit is not the gap to its pad cell"
+    }
+    if {[list $square $exit] ni $pins} {
+        error "bond pad $name at $square carries no port's pin"
+    }
+    lappend bond_pads [format {{"name": "%s", "x": %d, "y": %d, "orient": "%s", "exit": [%s]}} \
+        $name $x $y $orient [join $exit ", "]]
+}
+if {[llength $bond_pads] != 48 || [llength $pins] != 48} {
+    error "[llength $bond_pads] bond pads and [llength $pins] port pins, 48 of each expected"
 }
 
 # FINAL DATABASE

@@ -23,9 +23,10 @@ set shift_sdc constraints/shift.sdc
 # FLOORPLAN
 # The synthesis that fixed the outline (synth-8, with the buffers and output banks in SRAM) gave
 # 0.782 mm2 of standard cells beside 0.933 mm2 of SRAM, so 53% utilisation asks for 3.24 mm2 of
-# core: 4,272 sites by 417 rows at 1.3:1. The outline stays fixed from then on. The die adds 362.88 um on each side: seal ring 70, bond pad
-# 70, pad 180 and 42.88 for the core ring and the pad wiring. 362.88 is a multiple of both track
-# pitches (0.48 and 0.42), which puts the core's rows and the tracks on one grid.
+# core: 4,272 sites by 417 rows at 1.3:1. The outline stays fixed from then on. The die adds
+# 362.88 um on each side: seal ring and its space 63, bond pad 70, its metal exit 7, pad 180 and
+# 42.88 for the core ring and the pad wiring. 362.88 is a multiple of both track pitches (0.48
+# and 0.42), which puts the core's rows and the tracks on one grid.
 set first_synthesis_cell_area 781744
 set sram_area 932750
 set target_utilisation 0.53
@@ -42,6 +43,10 @@ set signal_layers Metal1-Metal5
 # PADS
 set io_offset 140
 set bond_pad bondpad_70x70
+# The kit's Pad.fR asks every metal that leaves a pad opening to run on at full width for 7 um.
+# Each bond pad therefore stands 7 um out from its pad cell, and a strap of each metal fills the
+# gap. The bond pads' outer edge then lies 63 um from the die edge, 26.6 um from the seal ring.
+set bond_pad_exit 7.0
 set pad_corner sg13g2_Corner
 set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 # Each side lists its pads from the west or the south end. The sides other than the south

@@ -13,6 +13,7 @@ ROW = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (
 UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+) ;")
 DIE = re.compile(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;")
 BOND_PAD = "bondpad_70x70"
+EXIT = "bond_pad_exit"
 BOND_SIZE = 70.0
 PAD_COUNT = 48
 SUPPLIES = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
@@ -50,26 +51,36 @@ def read_def(path):
     return units, die, masters, places
 
 
-# The merge draws the bond pads in the GDS alone, each named by property 1.
+# The merge draws the bond pads and their exits in the GDS alone, each named by property 1.
 def read_bond_pads(path):
     layout = layout_db.Layout()
     layout.read(path)
-    cell = layout.cell(BOND_PAD)
-    if cell is None:
-        fail(f"{path} has no cell {BOND_PAD}")
-    pads = {}
+    cells = {name: layout.cell(name) for name in (BOND_PAD, EXIT)}
+    for name, cell in cells.items():
+        if cell is None:
+            fail(f"{path} has no cell {name}")
+    found = {BOND_PAD: {}, EXIT: {}}
     for instance in layout.top_cell().each_inst():
-        if instance.cell_index != cell.cell_index():
+        kind = next((name for name, cell in cells.items() if instance.cell_index == cell.cell_index()), None)
+        if kind is None:
             continue
         name = instance.property(1)
         if not name:
-            fail(f"a bond pad of {path} carries no name")
-        if name in pads:
-            fail(f"bond pad {name} stands twice in {path}")
-        box = instance.bbox()
+            fail(f"a {kind} of {path} carries no name")
+        if name in found[kind]:
+            fail(f"{kind} {name} stands twice in {path}")
+        found[kind][name] = instance.bbox()
+    pads = {}
+    for name, box in found[BOND_PAD].items():
         if abs(box.width() * layout.dbu - BOND_SIZE) > 1e-6 or abs(box.height() * layout.dbu - BOND_SIZE) > 1e-6:
             fail(f"bond pad {name} is {box.width() * layout.dbu} x {box.height() * layout.dbu} um")
-        pads[name] = (box.center().x * layout.dbu, box.center().y * layout.dbu)
+        exit_box = found[EXIT].get(name)
+        if exit_box is None or not exit_box.touches(box) or exit_box.overlaps(box):
+            fail(f"bond pad {name} has no exit beside it")
+        pads[name] = (box.center().x * layout.dbu, box.center().y * layout.dbu,
+                      min(exit_box.width(), exit_box.height()) * layout.dbu)
+    if len(found[EXIT]) != len(pads):
+        fail(f"{len(found[EXIT])} exits for {len(pads)} bond pads")
     return pads
 
 
@@ -87,7 +98,9 @@ class Die:
 
         # Bond pads sit over the pad cells of the ring, named after them
         pads = []
-        for name, (x, y) in read_bond_pads(gds).items():
+        exits = set()
+        for name, (x, y, exit_length) in read_bond_pads(gds).items():
+            exits.add(round(exit_length, 3))
             if not name.startswith("IO_BOND_"):
                 fail(f"bond pad {name} does not name its pad cell")
             cell = name[len("IO_BOND_"):]
@@ -96,6 +109,9 @@ class Die:
             pads.append({"cell": cell, "master": masters[cell], "x": x, "y": y})
         if len(pads) != PAD_COUNT:
             fail(f"{len(pads)} bond pads found, {PAD_COUNT} expected")
+        if len(exits) != 1:
+            fail(f"the bond pads' exits differ in length: {sorted(exits)}")
+        self.exit_length = exits.pop()
 
         along = {"south": lambda pad: pad["x"], "east": lambda pad: pad["y"],
                  "north": lambda pad: -pad["x"], "west": lambda pad: -pad["y"]}
@@ -155,6 +171,7 @@ def main():
         "Pads are numbered counter-clockwise from the west end of the south side, seen from above with north",
         "up, as in the bond diagram below. Each position is the centre of the 70 x 70 um bond pad, from",
         f"the lower left corner of the {die.width:.2f} x {die.height:.2f} um die, whose outline includes the seal ring.",
+        f"Each bond pad joins its pad cell's pin through a metal exit {die.exit_length:.1f} um long, on Metal2 to TopMetal2.",
         "",
         ".. image:: figures/bond_diagram.png",
         "   :alt: bond diagram: die outline, seal ring, pad ring and the 48 numbered bond pads",
