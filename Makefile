@@ -255,7 +255,7 @@ signoff: place views check-layout check-scan-hops scan-shift scan-capture fault-
 # The steps that read the output of the whole sign-off run. Each runs in a make of its own, so
 # that one failure does not skip the rest, and the target fails if any of them failed.
 CLOSING_STEPS := sram-table views-readback power-breakdown clock-tree-report clock-skew-trace held-reset-power \
-	check-pad-markers
+	check-pad-spaces
 
 signoff-closing:
 	@results=; failed=0; \
@@ -280,14 +280,20 @@ drc-extra: $(BUILD)/final/comber_afc.gds
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out build/signoff/drc_extra
 
+# PAD OPENINGS
+# The spaces of each pad opening that the kit's rules table lists beside Pad.fR and the rule deck
+# does not check (Pad.d, Pad.dR, Pad.d1R, Pad.bR), measured on the final GDS.
+check-pad-spaces: $(BUILD)/final/comber_afc.gds
+	python3 scripts/check_pad_spaces.py $<
+
 # BOND PAD MARKERS
-# Sign-off counts the Pad.fR markers where the kit's bond pad meets its I/O cell once the merge
-# draws the bond pads (signoff/pending). Every such marker must lie in a pad cell, beside its
-# bond pad.
-.PHONY: check-pad-markers
+# The kit's extra rules count TopVia2 under a pad opening (Pad.kR), which the kit's own bond pad
+# draws. After make drc-extra every such marker must lie inside a bond pad, and no Pad.fR marker
+# may stand anywhere.
+PAD_MARKER_DRC ?= build/signoff/drc_extra/drc
 
 check-pad-markers:
-	python3 scripts/check_pad_markers.py $(SIGNOFF_OUT)/drc $(BUILD)/final/comber_afc.def $(BUILD)/final/comber_afc.gds
+	python3 scripts/check_pad_markers.py $(PAD_MARKER_DRC) $(BUILD)/final/comber_afc.def $(BUILD)/final/comber_afc.gds
 
 signoff-early: $(BUILD)/spares/spares.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/spares/spares.def -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -403,7 +409,7 @@ xcheck-netlist: $(NETLIST)
 ci:
 	scripts/ci.sh check-cases signoff-function ci-flow equiv fault-sample signoff-early xcheck
 
-.PHONY: drc-extra equiv signoff signoff-closing signoff-function signoff-early check-cases xcheck xcheck-rtl xcheck-netlist ci
+.PHONY: check-pad-markers check-pad-spaces drc-extra equiv signoff signoff-closing signoff-function signoff-early check-cases xcheck xcheck-rtl xcheck-netlist ci
 
 # CLOCK TREE AND ROUTING STAGES
 # From the clock tree on, each stage times the slow and fast corners together.

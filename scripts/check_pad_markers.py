@@ -12,7 +12,6 @@ from pad_list import BOND_SIZE, Die  # noqa: E402
 VIA_RULE = "Pad.kR"                          # TopVia2 under the pad opening, drawn inside the bond pad
 RULE = re.compile(r"^'?(Pad\.fR_\w+|Pad\.kR)'?$")
 POLYGON = re.compile(r"^polygon: \((.*)\)$")
-BAND = 10.0  # depth of the pad cell's metal exit beside its bond pad, um
 
 
 def fail(message):
@@ -50,19 +49,11 @@ def read_markers(folder):
 
 
 # PLACES
-# An exit marker must lie in the band inside the pad cell along the edge that it shares with its
-# bond pad, and a via marker inside the bond pad.
-def places(die):
+# A via marker must lie inside a bond pad. No exit marker may stand anywhere, since each bond
+# pad's metal runs on across its exit.
+def bond_pads(die):
     half = BOND_SIZE / 2
-    bands = []
-    pads = []
-    for pad in die.pads:
-        x0, y0, x1, y1 = pad["x"] - half, pad["y"] - half, pad["x"] + half, pad["y"] + half
-        band = {"south": (x0, y1, x1, y1 + BAND), "north": (x0, y0 - BAND, x1, y0),
-                "west": (x1, y0, x1 + BAND, y1), "east": (x0 - BAND, y0, x0, y1)}[pad["side"]]
-        bands.append(band)
-        pads.append((x0, y0, x1, y1))
-    return bands, pads
+    return [(pad["x"] - half, pad["y"] - half, pad["x"] + half, pad["y"] + half) for pad in die.pads]
 
 
 def within(marker, boxes, tolerance=0.001):
@@ -78,22 +69,19 @@ def main():
     parser.add_argument("final_gds")
     args = parser.parse_args()
 
-    bands, pads = places(Die(args.final_def, args.final_gds))
+    pads = bond_pads(Die(args.final_def, args.final_gds))
     markers = read_markers(args.drc_folder)
-    stray = []
-    counts = {}
+    faults = []
+    inside = 0
     for rule, *box in markers:
-        if within(box, pads if rule == VIA_RULE else bands):
-            counts[rule] = counts.get(rule, 0) + 1
+        if rule == VIA_RULE and within(box, pads):
+            inside += 1
         else:
-            stray.append(f"{rule} at ({box[0]:.2f}, {box[1]:.2f}; {box[2]:.2f}, {box[3]:.2f})")
-    for rule in sorted(counts):
-        where = "inside a bond pad" if rule == VIA_RULE else "where a bond pad meets its pad cell"
-        print(f"{rule}: {counts[rule]} markers {where}")
-    if stray:
-        fail(f"{len(stray)} Pad markers away from the bond pads, such as {', '.join(stray[:3])}")
-    print(f"pass  {len(markers)} Pad.fR and Pad.kR markers, each beside its bond pad in a pad cell (within "
-          f"{BAND:.0f} um) or inside a bond pad")
+            faults.append(f"{rule} at ({box[0]:.2f}, {box[1]:.2f}; {box[2]:.2f}, {box[3]:.2f})")
+    print(f"{VIA_RULE}: {inside} markers inside a bond pad")
+    if faults:
+        fail(f"{len(faults)} Pad.fR markers or Pad.kR markers outside a bond pad, such as {', '.join(faults[:3])}")
+    print(f"pass  no Pad.fR marker, and each of the {inside} Pad.kR markers inside a bond pad")
 
 
 if __name__ == "__main__":
