@@ -174,16 +174,17 @@ doc/figures/congestion_%.png: $(CONGESTION_BUILD)/global_route/global_route.def 
 # The placement by unit, the clk tree and the routed signal wires of the final DEF, and the small
 # routed picture that the README shows, all committed with these rules. The pictures of another
 # build take PICTURE_BUILD=FOLDER, a folder that holds final/comber_afc.def, and PICTURE_RUN
-# names the run in each picture. The final DEF is written with the GDS.
+# names the run in each picture (release-15, say), never a folder of the machine that drew it.
+# The final DEF is written with the GDS.
 PICTURE_BUILD ?= $(BUILD)
-PICTURE_RUN ?= $(PICTURE_BUILD)
+PICTURE_RUN ?= build of $(shell git rev-parse --short HEAD)
 PICTURE_DEF = $(PICTURE_BUILD)/final/comber_afc.def
 LAYOUT_FIGURES := doc/figures/placement_units.png doc/figures/clock_tree.png doc/figures/routed_wires.png \
 	doc/figures/routed.png
 
 # $(call draw_layout,SCRIPT,LOG,EXTRA)
 draw_layout = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(1) -rd def=$(PICTURE_DEF) -rd output=$@ \
-	-rd run=$(PICTURE_RUN) $(3) > $(2) 2>&1 || { grep -E '^(FAIL|ERROR)' $(2) || tail -3 $(2); exit 1; }
+	-rd run='$(PICTURE_RUN)' $(3) > $(2) 2>&1 || { grep -E '^(FAIL|ERROR)' $(2) || tail -3 $(2); exit 1; }
 
 .PHONY: layout-pictures
 
@@ -203,7 +204,6 @@ doc/figures/clock_tree.png: $(PICTURE_DEF) scripts/picture_clock.py scripts/layo
 
 # The clk network as the clock tree stage leaves it, before routing.
 doc/figures/clock_trunk_cts.png: PICTURE_DEF = $(BUILD)/cts/cts.def
-doc/figures/clock_trunk_cts.png: PICTURE_RUN = $(BUILD)/cts
 doc/figures/clock_trunk_cts.png: $(BUILD)/cts/cts.odb scripts/picture_clock.py scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
 	$(call draw_layout,scripts/picture_clock.py,$(BUILD)/pictures/clock_trunk_cts.log)

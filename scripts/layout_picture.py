@@ -28,6 +28,13 @@ def fail(message):
     sys.exit(1)
 
 
+# A picture names the run that made its layout, not a folder of the machine that drew it.
+def run_name(run):
+    if not run or "/" in run:
+        fail(f"the run is named {run!r}; give a run's name, such as release-15")
+    return run
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -110,6 +117,7 @@ class Layout:
         self.components = {}
         self.nets = {}
         self.bond_pads_drawn = 0
+        self.bond_pad_exits = []
         self.read(path, wires)
         self.read_bond_pads()
         self.check()
@@ -166,6 +174,7 @@ class Layout:
         for pad in given["bond_pads"]:
             orient = DATABASE_ORIENTATIONS[pad["orient"]]
             self.components[pad["name"]] = (given["bond_pad"], pad["x"] / given["dbu"], pad["y"] / given["dbu"], orient)
+            self.bond_pad_exits.append([value / given["dbu"] for value in pad["exit"]])
         self.bond_pads_drawn = len(given["bond_pads"])
 
     def add_net(self, words, wires):
@@ -420,6 +429,8 @@ def draw_pads(painter, canvas, names=False):
         else:
             fill = (205, 205, 205)
         outline(painter, canvas, layout.box(name), (120, 120, 120), 0.6, fill)
+    for box in layout.bond_pad_exits:
+        outline(painter, canvas, box, (120, 120, 120), 0.6, (150, 150, 150))
     if not names:
         return
     for name in layout.pads():

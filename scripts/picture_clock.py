@@ -23,7 +23,7 @@ SHIFT = (235, 140, 0)
 SINK = (40, 150, 60)
 
 layout = picture.Layout(globals()["def"], wires=True)
-run = globals().get("run", "")
+run = picture.run_name(globals().get("run", ""))
 if CLOCK_PAD not in layout.components:
     picture.fail(f"no clock pad {CLOCK_PAD}")
 

@@ -25,7 +25,7 @@ SCALE = float(globals()["scale"]) if small else 0.6
 PANEL = 0 if small else 470
 
 layout = picture.Layout(globals()["def"], wires=True)
-run = globals().get("run", "")
+run = picture.run_name(globals().get("run", ""))
 rows = [numpy.frombuffer(net.wires, numpy.int32) for net in layout.nets.values() if net.wires]
 if not rows:
     picture.fail("the DEF holds no routed signal wires")

@@ -57,7 +57,7 @@ def unit_of(name):
 
 
 layout = picture.Layout(globals()["def"])
-run = globals().get("run", "")
+run = picture.run_name(globals().get("run", ""))
 cells = list(layout.standard_cells())
 
 # NAMED CELLS AND NETS
