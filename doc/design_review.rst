@@ -615,3 +615,59 @@ holds what we found could go wrong at the first access after a reset ends.
        ``make held-reset``, which fails if a bank gate of either unit passes a ``clk`` edge
        while ``rst_n`` is held (``runs/held-reset-2.rst``)
      - passed on release-14: bench 19 of 19 on the RTL, gatesim 24 of 24 on the synthesized and final netlists, held reset with 38 of 38 gates quiet
+
+Review of release 1.5
+---------------------
+
+Release 1.5 moves every bond pad 7 um out from its pad cell and draws a strap of Metal2 to
+TopMetal2 across the gap, so that each metal leaving a pad opening runs on at its full width as
+the kit's Pad.fR asks (``runs/release-1.5.rst``). The bond pads leave the layout database
+after the floorplan, which records their places. No reviewer outside the work read the change.
+We worked its cases through the floorplan, the GDS stage and the merge ourselves, and the rows
+below hold what we found could go wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 13 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - An exit that shorts to a neighbour or to the seal ring. A strap drawn along the wrong
+       axis on the west or east side would run 70 um into the pad cell or towards the next
+       bond pad, and a bond pad moved out by more than 10.7 um would bring its opening within
+       the 25 um that the kit recommends to the seal ring for wire bonding.
+     - high
+     - The merge draws each exit from the gap that the floorplan recorded between the bond pad
+       and its pad cell, fails unless the drawn strap covers exactly that gap, and takes its
+       width from the bond pad. The bond pads move out by the exit length alone, 7 um.
+     - sign-off lvs (a short between two port nets or to a supply), sign-off drc (spacing and
+       Pad.fR), ``make check-pad-spaces`` (Pad.d, Pad.dR, Pad.d1R, Pad.bR on the final GDS)
+     - passed on release-15: lvs 25 of 25, drc 3 of 3 with no Pad.fR marker, the spaces 28.735, 15.140 and 39.275 um
+   * - S2
+     - A bond coordinate that the notes get wrong. The bonding coordinates moved by 7 um, and a
+       note that kept the 1.4 figure (centres 105 um from the die edge) or a pad list written
+       from the floorplan rather than from the layout would send the bonder 7 um off the pad
+       centre.
+     - medium
+     - ``doc/pad_list.rst`` is written from the bond pads of the final GDS, fails unless every
+       bond pad has its exit beside it, and states the exit length. ``doc/integration.rst``
+       gives the distance of the centres from each die edge, taken from that list.
+     - ``make doc/pad_list.rst`` on release-15, and the pad list against the GDS stage's
+       record of the bond pads
+     - release-15's pad list from its GDS, centres 98 um from the west and south edges, 98.32 east, 98.02 north
+   * - S3
+     - A port pin left off its bond pad. A pin left at the bond pad's 1.4 place, 7 um inward,
+       would put the abstract's pin off the bonding target and the GDS label half off the bond
+       pad's metal, and a pin on the exit alone would give the abstract no bond pad.
+     - medium
+     - Each port's pin holds its bond pad's square and its exit. The GDS stage fails unless
+       every recorded bond pad carries a pin of exactly that square and exit and every pin a
+       bond pad. ``make views-readback`` fails unless each signal pin of the abstract has a
+       70 x 70 um Metal5 square.
+     - the GDS stage of release-15, ``make views-readback``, sign-off lvs
+     - passed on release-15: GDS stage with 48 bond pads on 48 pins, read-back, lvs 25 of 25

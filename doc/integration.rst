@@ -9,7 +9,8 @@ gets its core clock, reset and scan on the south side. Ports and registers are s
 need from the design as built.
 
 Every figure here comes from release-12, the build of release 1.2 made by ``make signoff``
-from a clean checkout (``runs/release-1.2.rst``), unless another run is named. Figures marked as not
+from a clean checkout (``runs/release-1.2.rst``), unless another run is named. The die table
+and the bond pads come from release-15 (``runs/release-1.5.rst``). Figures marked as not
 measured were not measured on any run.
 
 
@@ -17,14 +18,16 @@ Die
 ---
 
 =============================  =================================================================
-item                           release-12
+item                           release-15
 =============================  =================================================================
 die, seal ring included        2,776.32 x 2,302.02 um (6.391 mm2)
 seal ring                      the kit's ring, in the outer 70 um of the die
 core                           2,050.56 x 1,576.26 um, 362.88 um from each die edge
 pad ring                       48 ``sg13g2_IOPad*`` cells of 80 x 180 um, corners of 180 x 180 um
-bond pads                      70 x 70 um, centres 105 um from the die edge, metal on Metal2 to
-                               TopMetal2, in the GDS only
+bond pads                      70 x 70 um, centres 98 um from the die edge (98.32 east, 98.02
+                               north), metal on Metal2 to TopMetal2, in the GDS only
+bond pad exits                 70 x 7 um straps on Metal2 to TopMetal2 between each bond pad
+                               and its pad cell
 smallest bond pad pitch        south 105.00 um, east 184.00 um, north 194.00 um, west 166.00 um
 =============================  =================================================================
 
@@ -33,13 +36,20 @@ of the south side and gives each bond pad's centre. The bond diagram
 (``figures/bond_diagram.png``) shows the same numbering seen from above with north up, and marks
 pad 1. Both are made from the final DEF and GDS by ``make doc/pad_list.rst``.
 
-The bond pads are the kit's ``bondpad_70x70``, one over the outer edge of each pad cell, where
-the cell's own pad pin lies. The floorplan places them and puts each port's pin on its bond
-pad, but they have no function, and from release 1.4 the final database, DEF, netlist and
-timing views leave them out. The GDS merge draws them at the floorplan's places, each named by
-GDS property 1 (``IO_BOND_`` and the pad cell's name), as it draws the seal ring. In the GDS
-each bond pad joins its pad cell's pin by overlap on Metal2 to TopMetal2. The LEF abstract of
-the die still carries every signal pin as the 70 x 70 um Metal5 square of its bond pad.
+The bond pads are the kit's ``bondpad_70x70``, one outside each pad cell, in line with the
+cell's own pad pin (5 to 75 um along its edge). From release 1.5 each stands 7 um out from its
+pad cell, and a strap of each metal, Metal2 to TopMetal2, as wide as the bond pad and with vias
+between the metals, joins it to the pad pin. The kit's recommended rule Pad.fR asks each metal
+that leaves a pad opening to run on at its full width for 7 um, and the pad cell's own metal
+beside its edge has gaps 3 to 7 um in. The move also takes the openings 15.1 um from the pad
+cells' Activ (Pad.d1R, 11.2 um recommended) and leaves 28.7 um to the seal ring (Pad.dR, 25 um
+recommended for wire bonding). The bond pad centres moved 7 um out from release 1.4 (105 um
+from the die edge), and the bond wires are 7 um shorter. The floorplan places the bond pads and
+puts each port's pin on its bond pad and exit, but they have no function, and the final
+database, DEF, netlist and timing views leave them out. The GDS merge draws the bond pads and
+exits at the floorplan's places, each named by GDS property 1 (``IO_BOND_`` and the pad cell's
+name), as it draws the seal ring. The LEF abstract of the die carries every signal pin as the
+70 x 70 um Metal5 square of its bond pad with the 7 x 70 um Metal5 rectangle of its exit.
 
 .. image:: figures/bond_diagram.png
    :alt: bond diagram of the 48 pads
@@ -322,8 +332,8 @@ file                               corner or mode        use
 ``final/comber_afc.gds``           none                  layout with seal ring and fill, for the masks
                                                          and the bonding drawings
 ``views/comber_afc.lef``           none                  abstract of the die, each signal on its
-                                                         70 x 70 um bond pad on Metal5, the supplies on
-                                                         TopMetal2
+                                                         70 x 70 um bond pad and exit on Metal5, the
+                                                         supplies on TopMetal2
 ``views/comber_afc_slow.lib``      slow, 1.08 V, 125 C   timing model of the die at its pads against
                                                          ``clk``, the bit clocks and ``spi_sck``, in
                                                          the functional mode
@@ -372,12 +382,10 @@ because a model folds the die's own clock tree into its arcs, and are reported b
 Open and estimated
 ------------------
 
-* The design was signed off on release-12 (SIGNOFF PASS). Release 1.4 is not: its sign-off
-  run leaves drc open on the Pad.fR markers where the kit's bond pad meets its I/O cell, which
-  sign-off counts now that the bond pads are drawn by the merge (``runs/bondpads-1.rst``). The
-  kit's extra DRC rules on the 1.4 GDS also report 144 Pad.kR markers (TopVia2 under the pad
-  opening) inside each kit bond pad (``runs/release-1.4.rst``). Sign-off does not look inside
-  the kit's SRAMs and pads.
+* The design is signed off on release-15 (SIGNOFF PASS at the release run), as it was on
+  release-12. The kit's extra DRC rules on the 1.5 GDS report 144 Pad.kR markers (TopVia2 under
+  the pad opening) inside each kit bond pad, and no other marker
+  (``runs/release-1.5.rst``). Sign-off does not look inside the kit's SRAMs and pads.
 * There are no deterministic capture patterns. The stuck-at figure comes from random patterns
   in our own simulator, and the SRAMs' surroundings are not observable in capture.
 * The power figures are for the testbench's workload and for a core held by ``rst_n``, at the

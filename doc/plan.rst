@@ -661,9 +661,9 @@ Pad ring
 ~~~~~~~~
 
 The pads are ``sg13g2_IOPad*`` cells of 80 x 180 um with 70 x 70 um bond pads outside them,
-and the corners are 180 x 180 um. Each side of the die adds 362.88 um to the core: 70 um of
-seal ring, 70 um of bond pad, 180 um of pad and 42.88 um for the core ring and the pad
-wiring. The figure is a multiple of both track pitches (0.48 and 0.42 um), so the core's
+and the corners are 180 x 180 um. Each side of the die adds 362.88 um to the core: 63 um for
+the seal ring and its space, 70 um of bond pad, a 7 um metal exit between bond pad and pad,
+180 um of pad and 42.88 um for the core ring and the pad wiring. The figure is a multiple of both track pitches (0.48 and 0.42 um), so the core's
 rows and the tracks share one grid.
 
 =====  ==========================================================  =====  ===========
@@ -684,9 +684,12 @@ to the end of the pad row at the south-east corner. A pitch of 125 um would have
 scan output pad outside the row. The die is core-limited, not pad-limited: the 18 south pads
 span 1,865 um of the row's 2,136 um.
 
-A bond pad carries its net on every metal from Metal2 to TopMetal2. Each signal port's pin is
-drawn on its Metal5, the top signal layer, and the supply pins on TopMetal2. The numbered pad
-list with every bond pad's centre is in ``pad_list.rst``.
+A bond pad carries its net on every metal from Metal2 to TopMetal2, and a strap of each of
+those metals, 70 um wide and 7 um long, joins it to its pad's pin, since the kit's Pad.fR asks
+each metal leaving a pad opening to run on at its full width for 7 um. The pad openings then
+stand 28.7 um from the seal ring, beyond the 25 um that the kit recommends for wire bonding. Each signal port's pin is drawn on its Metal5 over the bond pad and the exit,
+the top signal layer, and the supply pins on TopMetal2. The numbered pad list with every bond
+pad's centre is in ``pad_list.rst``.
 
 Fill
 ~~~~

@@ -85,8 +85,16 @@ route-9-renamed,sign-off parasitics slack electrical power and equiv on route-9'
 release-13,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of 0cf022e (SIGNOFF OPEN; electrical open on the bond pads; held reset 2.669 mW over 2.5),signoff,0.875,0.00,0.123,0,0,1009402,65126
 release-1.3,signoff run --release on release-13 (SIGNOFF FAIL on the bond pads slew alone; 29 passed with the record; 31 min),release run,0.875,0.00,0.123,0,0,1009402,65126
 ci-v1.3,.ci/run on a clean clone of the release commit (v1.3) with an empty HOME and THREADS=4 (7 passed; 0 failed; 14 min),ci,,,,,,,
-first-14,clean-checkout make signoff THREADS=8 of 9b16d7c (SIGNOFF FAIL on drc alone: 658 Pad.fR markers of the bond pads drawn by the merge; views read-back missed by 0.304 ns; held reset 1.797 mW),signoff,1.025,0.00,0.119,3,0,1018352,66539
-release-14,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of c7f7722 (SIGNOFF OPEN; drc open on the Pad.fR rules of the kit's bond pad; every closing step passed; held reset 1.797 mW),signoff,1.025,0.00,0.119,3,0,1018352,66539
+first-14,clean-checkout make signoff THREADS=8 of 9b16d7c (SIGNOFF FAIL on drc alone: 658 Pad.fR markers of the bond pads drawn by the merge; views read-back missed by 0.304 ns; held reset 1.797 mW),signoff,1.025,0.00,0.119,0,0,1018352,66539
+release-14,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of c7f7722 (SIGNOFF OPEN; drc open on the Pad.fR rules of the kit's bond pad; every closing step passed; held reset 1.797 mW),signoff,1.025,0.00,0.119,0,0,1018352,66539
 drc-extra-14,signoff drc with the kit's extra rules on the release-14 GDS (Pad.fR open; 6912 Pad.kR markers inside the kit's bond pads; 31 min),drc,,,,,6912,,
-release-1.4,signoff run --release on release-14 (SIGNOFF FAIL on the Pad.fR row alone; 29 passed with the record; 42 min),release run,1.025,0.00,0.119,3,0,1018352,66539
+release-1.4,signoff run --release on release-14 (SIGNOFF FAIL on the Pad.fR row alone; 29 passed with the record; 42 min),release run,1.025,0.00,0.119,0,0,1018352,66539
 ci-v1.4,.ci/run on a clean clone of the release commit (v1.4) with an empty HOME and THREADS=4 SIGNOFF_CORES=4 (7 passed; 0 failed; 11 min),ci,,,,,,,
+exit-1,release-14 layout with the bond pads moved out 7 um and the exits drawn by the merge; signoff --only drc and lvs (drc 3 of 3 with no Pad.fR marker; lvs 25 of 25),drc and lvs,,,,,0,,
+exits-a,1.5 floorplan with the bond pads on their nets and the pins over bond pad and exit (extraction of the routed stage stopped on 28 port nets open),detailed route,,,,1,0,,
+exits-b,bond pads off their nets (76 router shorts with the ports' pins and the bond pads),ECO,0.502,0.00,0.116,0,76,,
+exits-c,bond pads on their nets and the signal pins over the bond pad alone (pad nets left unrouted; extraction stopped),detailed route,,,,0,0,,
+exits-d,bond pads out of the database (12 core supply ports without metal under their pins),detailed route,0.502,0.00,0.070,0,12,,
+release-15,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of b5dd23d (SIGNOFF PASS; every closing step passed; held reset 1.737 mW),signoff,0.753,0.00,0.117,0,0,1016706,66563
+drc-extra-15,signoff drc with the kit's extra rules on the release-15 GDS (6912 Pad.kR markers inside the kit's bond pads; no Pad.fR; 34 min),drc,,,,,6912,,
+release-1.5,signoff run --release on release-15 (SIGNOFF PASS; 30 passed with the record; 36 min),release run,0.753,0.00,0.117,0,0,1016706,66563
