@@ -98,3 +98,4 @@ exits-d,bond pads out of the database (12 core supply ports without metal under 
 release-15,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of b5dd23d (SIGNOFF PASS; every closing step passed; held reset 1.737 mW),signoff,0.753,0.00,0.117,0,0,1016706,66563
 drc-extra-15,signoff drc with the kit's extra rules on the release-15 GDS (6912 Pad.kR markers inside the kit's bond pads; no Pad.fR; 34 min),drc,,,,,6912,,
 release-1.5,signoff run --release on release-15 (SIGNOFF PASS; 30 passed with the record; 36 min),release run,0.753,0.00,0.117,0,0,1016706,66563
+ci-v1.5,.ci/run on a clean clone of the release commit (v1.5) with an empty HOME and THREADS=4 SIGNOFF_CORES=4 (7 passed; 0 failed; 10 min),ci,,,,,,,
