@@ -69,18 +69,29 @@ def main():
                                                  "case, one of them at the nominal bit rate, and checks that a "
                                                  "corrupted expectation and a too early host frame fail.")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--case", action="append", choices=CASES,
+                        help="run only this case, at four times the bit rate, without the nominal run and the "
+                             "checks of the harness itself")
     options = parser.parse_args()
     binary = build(options.threads)
 
     passed = failed = 0
-    for case, rate in [(case, "four times") for case in CASES] + [("basic", "nominal")]:
+    runs = [(case, "four times") for case in options.case or CASES]
+    if not options.case:
+        runs.append(("basic", "nominal"))
+    for case, rate in runs:
         ok, output = run(binary, case, ["+nominal"] if rate == "nominal" else [])
         for line in output.splitlines():
-            if any(word in line for word in ("latency", "match", "got", "update ends", "published", "carries")):
+            if any(word in line for word in ("latency", "match", "got", "update ends", "published", "carries",
+                                             "written", "differ")):
                 print("  " + line)
         print(("PASS " if ok else "FAIL ") + case + " at the " + rate + " bit rate")
         passed += ok
         failed += not ok
+
+    if options.case:
+        print("%d passed, %d failed" % (passed, failed))
+        return 1 if failed else 0
 
     # The check itself must see a wrong expectation.
     ok, output = run(binary, "basic", ["+corrupt=20"])

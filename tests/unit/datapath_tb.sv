@@ -23,8 +23,12 @@ module datapath_tb;
   logic [31:0] link [MAX_SAMPLES];
   logic [15:0] receiver [MAX_SAMPLES];
   logic [47:0] expected [MAX_SAMPLES];
+  logic [47:0] alternative [MAX_SAMPLES];        // expect_alt.hex, or expect.hex again
+  logic        has_alternative;
   logic [31:0] config_words [4 + 68];
   logic [15:0] adapt_schedule [MAX_SAMPLES / 16];
+  logic [31:0] write_words [4];                  // block, cycles after its t_c, address, value
+  logic        has_write;
 
   // DEVICE
   logic       clk = 1'b0;
@@ -171,10 +175,14 @@ module datapath_tb;
   endtask
 
   // OUTPUT CHECK
+  // A case with expect_alt.hex passes when every triple matches expect.hex, or every triple
+  // matches expect_alt.hex. A triple that matches neither is listed.
   int   since_take;
   logic update_owed_before;
   int   received;
   int   errors;
+  int   listed;
+  int   mismatches [2];                          // against expect.hex and expect_alt.hex
   int   block_seen;
   int   published;
   logic [47:0] got;
@@ -187,11 +195,14 @@ module datapath_tb;
         $display("block %0d: output index %0d where %0d was due", received / 16, dut.out_index, received % 16);
         errors++;
       end
-      if (got !== expected[received]) begin
-        if (errors < 20) begin
+      if (compare(received, got) && listed < 20) begin
+        if (has_alternative) begin
+          $display("block %0d sample %0d: got %h, model %h or %h", received / 16, received % 16, got,
+                   expected[received], alternative[received]);
+        end else begin
           $display("block %0d sample %0d: got %h, model %h", received / 16, received % 16, got, expected[received]);
         end
-        errors++;
+        listed++;
       end
       received++;
     end
@@ -211,6 +222,13 @@ module datapath_tb;
     end
   end
 
+  // Counts the triple against both expectations and returns 1 when it matches neither.
+  function automatic logic compare(input int sample, input logic [47:0] value);
+    mismatches[0] += int'(value !== expected[sample]);
+    mismatches[1] += int'(value !== alternative[sample]);
+    return value !== expected[sample] && value !== alternative[sample];
+  endfunction
+
   // ADAPT SCHEDULE
   // CTRL is written just after the take of the block before the one that changes, so the write
   // is far from both takes.
@@ -224,6 +242,36 @@ module datapath_tb;
         $display("block %0d: ADAPT = %0d from here", block + 1, adapt_schedule[block + 1][0]);
       end
     end
+  endtask
+
+  // SETTING WRITE
+  // Rising edge 24 of the transfer, where the write takes effect, is placed the given number of
+  // core cycles after t_c of the block.
+  function automatic string register_name(input logic [6:0] address);
+    case (address)
+      7'h06: return "MU_FRONT";
+      7'h07: return "MU_REAR";
+      7'h08: return "DELTA";
+      default: return $sformatf("register 0x%02h", address);
+    endcase
+  endfunction
+
+  task automatic write_during_block();
+    int      block;
+    realtime edge_time;
+    block = write_words[0];
+    wait (capture_time[block] != 0.0);
+    edge_time = capture_time[block] + write_words[1] * 2.0 * CLK_HALF;
+    #(edge_time - 47.0 * SCK_HALF - $realtime);
+    fork
+      spi_write(write_words[2][6:0], write_words[3][15:0]);
+      begin
+        #(47.0 * SCK_HALF);
+        $display("block %0d: %s written %h, edge 24 at %0d cycles after t_c and %0d after the take", block,
+                 register_name(write_words[2][6:0]), write_words[3][15:0],
+                 int'(($realtime - capture_time[block]) / (2.0 * CLK_HALF)), since_take);
+      end
+    join
   endtask
 
   function automatic int count_lines(input string path);
@@ -281,6 +329,12 @@ module datapath_tb;
     $readmemh({case_dir, "/link.hex"}, link);
     $readmemh({case_dir, "/ref.hex"}, receiver);
     $readmemh({case_dir, "/expect.hex"}, expected);
+    has_alternative = count_lines({case_dir, "/expect_alt.hex"}) > 0;
+    if (has_alternative) begin
+      $readmemh({case_dir, "/expect_alt.hex"}, alternative);
+    end else begin
+      alternative = expected;
+    end
     $readmemh({case_dir, "/config.hex"}, config_words);
     blocks = count_lines({case_dir, "/ref.hex"}) / 16;
     for (int block = 0; block < blocks; block++) begin
@@ -289,11 +343,21 @@ module datapath_tb;
     if (count_lines({case_dir, "/adapt.hex"}) == blocks) begin
       $readmemh({case_dir, "/adapt.hex"}, adapt_schedule);
     end
+    has_write = count_lines({case_dir, "/write.hex"}) == 4;
+    if (has_write) begin
+      $readmemh({case_dir, "/write.hex"}, write_words);
+    end
     if (corrupt != 0) begin
       expected[corrupt] = expected[corrupt] ^ 48'h1;
+      alternative[corrupt] = alternative[corrupt] ^ 48'h1;
+    end
+    for (int block = 0; block < MAX_SAMPLES / 16; block++) begin
+      capture_time[block] = 0.0;
     end
     received = 0;
     errors = 0;
+    listed = 0;
+    mismatches = '{0, 0};
     block_seen = 0;
     published = 0;
 
@@ -313,8 +377,13 @@ module datapath_tb;
     end
     spi_write(7'h0C, 16'd1);
 
+    // The adapt schedule and the setting write share the SPI bus, so a case has only one of them.
     fork
-      follow_adapt_schedule();
+      if (has_write) begin
+        write_during_block();
+      end else begin
+        follow_adapt_schedule();
+      end
       tdm_frames(0, IDLE_BITS + LEAD_BITS + 128 * lead_frames);
       tdm_frames(1, IDLE_BITS + 128 * lead_frames);
       begin
@@ -354,17 +423,35 @@ module datapath_tb;
         errors++;
       end
       for (int index = 0; index < 16; index++) begin
-        if (host_triple[frame + index] !== expected[16 * block + index]) begin
-          if (errors < 20) begin
+        if (compare(16 * block + index, host_triple[frame + index]) && listed < 20) begin
+          if (has_alternative) begin
+            $display("block %0d sample %0d: host frame %0d carries %h, model %h or %h", block, index, frame + index,
+                     host_triple[frame + index], expected[16 * block + index], alternative[16 * block + index]);
+          end else begin
             $display("block %0d sample %0d: host frame %0d carries %h, model %h", block, index, frame + index,
                      host_triple[frame + index], expected[16 * block + index]);
           end
-          errors++;
+          listed++;
         end
       end
     end
+
+    // RESULT
+    if (mismatches[0] != 0 && mismatches[1] != 0) begin
+      if (has_alternative) begin
+        $display("%s: %0d triples at the bank and the host port differ from expect.hex and %0d from expect_alt.hex",
+                 case_dir, mismatches[0], mismatches[1]);
+      end
+      errors += mismatches[0];
+    end
     if (errors != 0) begin
       $error("%s: %0d mismatches against the model", case_dir, errors);
+    end else if (has_write) begin
+      $display("%s: %0d blocks match the model, on the host port too, with the %s value in block %0d's update",
+               case_dir, blocks, mismatches[0] == 0 ? "old" : "new", write_words[0]);
+    end else if (has_alternative) begin
+      $display("%s: %0d blocks match the model, on the host port too, as %s", case_dir, blocks,
+               mismatches[0] == 0 ? "expect.hex" : "expect_alt.hex");
     end else begin
       $display("%s: %0d blocks match the model, on the host port too", case_dir, blocks);
     end
