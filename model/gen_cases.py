@@ -93,7 +93,7 @@ def write_outputs(path, outputs):
                 out.write(hex_word(beam[i], 4) + hex_word(error_front[i], 4) + hex_word(error_rear[i], 4) + "\n")
 
 
-def write_case(name, signals, settings, outputs, commits=(), alternative=None, adapt=None):
+def write_case(name, signals, settings, outputs, commits=(), alternative=None, adapt=None, write=None):
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
     front, rear, cfront, crear, receiver = signals
@@ -125,6 +125,12 @@ def write_case(name, signals, settings, outputs, commits=(), alternative=None, a
     if adapt is not None:
         with open(os.path.join(folder, "adapt.hex"), "w") as out:
             out.writelines(hex_word(value, 4) + "\n" for value in adapt)
+
+    # REGISTER WRITE DURING A BLOCK
+    # The block, core cycles from its t_c to rising edge 24 of the write, address and value.
+    if write is not None:
+        with open(os.path.join(folder, "write.hex"), "w") as out:
+            out.writelines(hex_word(value, 8) + "\n" for value in write)
 
 
 def case_basic():
@@ -291,6 +297,26 @@ def case_floor():
     return signals, default_settings([[], [], [1.0], [1.0]]), blocks
 
 
+SETTING_ADDRESS = {"mu_front": 0x06, "mu_rear": 0x07, "delta": 0x08}
+
+
+def case_busy(register, old_value, new_value, cycles):
+    # One setting is written in block 1 while its bin power, reciprocals and steps are formed.
+    # expect.hex has the old value for block 1's update and expect_alt.hex the new one.
+    blocks = 4
+    generator = random.Random(61)
+    signals = [[generator.randint(-32768, 32767) for _ in range(blocks * BLOCK)] for _ in range(5)]
+    firs = [[0.5, 0.25, -0.125], [0.0, 0.4, 0.1, -0.05], [0.3, -0.1], [0.0, 0.0, 0.2, 0.1, 0.05]]
+    values = {"adapt": 1, "mu_front": 0x7FFF, "mu_rear": 0x7FFF, "delta": 0x0000,
+              "weights": weights_from_firs(firs)}
+    old = Settings(**dict(values, **{register: old_value}))
+    new = Settings(**dict(values, **{register: new_value}))
+    schedule = [old, old] + [new] * (blocks - 2)
+    alternative_schedule = [old] + [new] * (blocks - 1)
+    write = (1, cycles, SETTING_ADDRESS[register], new_value)
+    return signals, old, schedule, alternative_schedule, write
+
+
 def write_edge_cases(check_only):
     signals, settings, blocks = case_floor()
     check_tap_rule(settings.weights)
@@ -419,6 +445,22 @@ def main():
         write_case("quiet", signals, settings, quiet)
 
     write_edge_cases(options.check_only)
+
+    for register, old_value, new_value, cycles in (("mu_front", 0x0400, 0x7FFF, 2500),
+                                                   ("mu_rear", 0x0400, 0x7FFF, 2700),
+                                                   ("delta", 0x0000, 0xFFFF, 2300)):
+        name = "busy_" + register
+        signals, settings, schedule, alternative_schedule, write = case_busy(register, old_value, new_value, cycles)
+        check_tap_rule(settings.weights)
+        outputs = run_schedule(signals, schedule)
+        alternative = run_schedule(signals, alternative_schedule)
+        first_samples_nonzero(name, outputs)
+        differ = [sum(a != b for a, b in zip(outputs[n][1] + outputs[n][2], alternative[n][1] + alternative[n][2]))
+                  for n in range(len(outputs))]
+        if differ[:2] != [0, 0] or min(differ[2:]) < 8:
+            raise SystemExit("%s: old and new value differ in %s cancelled samples by block" % (name, differ))
+        if not options.check_only:
+            write_case(name, signals, settings, outputs, alternative=alternative, write=write)
 
     ratios = check_cancellation()
     print("cancellation: front %.1f dB to %.1f dB, rear %.1f dB to %.1f dB" % (ratios[0] + ratios[1]))

@@ -8,7 +8,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 BUILD = os.path.join(ROOT, "build", "datapath", "unit")
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-CASES = ("basic", "multitap", "zero", "freeze")
+CASES = ("basic", "multitap", "zero", "freeze", "busy_mu_front", "busy_mu_rear", "busy_delta")
 SKIP = re.compile(r"^(comber_afc|pad_.*)\.sv$")
 
 # Behaviour of the four library cells that the wrappers instantiate.
