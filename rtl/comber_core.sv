@@ -430,6 +430,9 @@ module comber_core
   logic [LANES-1:0][31:0]       lane_res1;
   logic                         parity;
   logic                         sub_enable;
+  logic [15:0]                  block_mu_front;
+  logic [15:0]                  block_mu_rear;
+  logic [15:0]                  block_delta;
 
   seq u_seq (
     .clk               (clk),
@@ -437,6 +440,12 @@ module comber_core
     .scan_en           (scan_en),
     .reset_edge        (units_reset_edge),
     .adapt             (adapt),
+    .mu_front          (mu_front),
+    .mu_rear           (mu_rear),
+    .delta             (delta),
+    .block_mu_front    (block_mu_front),
+    .block_mu_rear     (block_mu_rear),
+    .block_delta       (block_delta),
     .commit_req        (commit_req),
     .commit_pending    (commit_pending),
     .commit_done       (commit_done),
@@ -578,7 +587,7 @@ module comber_core
     .clk         (step_clk),
     .rst_n       (rst_core_n),
     .start       (step_start),
-    .delta       (delta),
+    .delta       (block_delta),
     .square      (square),
     .coef_rdata  (coef_rdata),
     .power_write (step_power_write),
@@ -602,8 +611,8 @@ module comber_core
     .recip_load_rear  (recip_load_rear[0]),
     .recip_value      (recip_value),
     .shift_value      (shift_value),
-    .mu_front         (mu_front),
-    .mu_rear          (mu_rear),
+    .mu_front         (block_mu_front),
+    .mu_rear          (block_mu_rear),
     .xf_a             (xf_a[0]),
     .xf_b             (xf_b[0]),
     .xf_w             (xf_w[0]),
@@ -631,8 +640,8 @@ module comber_core
     .recip_load_rear  (recip_load_rear[1]),
     .recip_value      (recip_value),
     .shift_value      (shift_value),
-    .mu_front         (mu_front),
-    .mu_rear          (mu_rear),
+    .mu_front         (block_mu_front),
+    .mu_rear          (block_mu_rear),
     .xf_a             (xf_a[1]),
     .xf_b             (xf_b[1]),
     .xf_w             (xf_w[1]),
@@ -660,8 +669,8 @@ module comber_core
     .recip_load_rear  (recip_load_rear[2]),
     .recip_value      (recip_value),
     .shift_value      (shift_value),
-    .mu_front         (mu_front),
-    .mu_rear          (mu_rear),
+    .mu_front         (block_mu_front),
+    .mu_rear          (block_mu_rear),
     .xf_a             (xf_a[2]),
     .xf_b             (xf_b[2]),
     .xf_w             (xf_w[2]),
@@ -762,8 +771,8 @@ module comber_core
       .recip_load_rear  (recip_load_rear[3]),
       .recip_value      (recip_value),
       .shift_value      (shift_value),
-      .mu_front         (mu_front),
-      .mu_rear          (mu_rear),
+      .mu_front         (block_mu_front),
+      .mu_rear          (block_mu_rear),
       .xf_a             (xf_a[3]),
       .xf_b             (xf_b[3]),
       .xf_w             (xf_w[3]),

@@ -7,6 +7,12 @@ module seq
   input  logic              scan_en,
   input  logic              reset_edge,      // open the unit gates for a clock edge in reset
   input  logic              adapt,
+  input  logic [15:0]       mu_front,
+  input  logic [15:0]       mu_rear,
+  input  logic [15:0]       delta,
+  output logic [15:0]       block_mu_front,  // step settings held for the taken block
+  output logic [15:0]       block_mu_rear,
+  output logic [15:0]       block_delta,
   input  logic              commit_req,
   output logic              commit_pending,
   output logic              commit_done,
@@ -952,6 +958,9 @@ module seq
       slot_part <= '0;
       parity <= 1'b0;
       block_adapt <= 1'b0;
+      block_mu_front <= '0;
+      block_mu_rear <= '0;
+      block_delta <= '0;
       inbuf_enable <= 1'b0;
       blk_take <= 1'b0;
       pem_start <= 1'b0;
@@ -1049,6 +1058,9 @@ module seq
       if (take_now) begin
         blk_take <= 1'b1;
         block_adapt <= adapt;
+        block_mu_front <= mu_front;
+        block_mu_rear <= mu_rear;
+        block_delta <= delta;
         update_owed <= adapt;
         pem_started <= 1'b0;
         pw_seen <= 1'b0;
