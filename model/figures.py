@@ -81,9 +81,9 @@ MEASURE_BLOCKS = 50
 GROWTH_LIMIT = 1.0                  # dB from the 50 blocks before to the last 50
 
 
-def acoustic_path(generator):
-    index = np.arange(PATH_TAPS)
-    taps = generator.standard_normal(PATH_TAPS) * np.exp(-(index - PATH_DELAY) / PATH_DECAY)
+def acoustic_path(generator, length, decay):
+    index = np.arange(length)
+    taps = generator.standard_normal(length) * np.exp(-(index - PATH_DELAY) / decay)
     taps[:PATH_DELAY] = 0.0
     return taps * PATH_NORM / np.sqrt(np.sum(taps * taps))
 
@@ -94,20 +94,20 @@ def quantize(signal):
 
 # The receiver noise, both paths and the microphone noise depend on the seed only, so every
 # step size sees the same signals.
-def feedback_signals(seed, count):
+def feedback_signals(seed, count, length, decay):
     generator = np.random.default_rng(seed)
     receiver = np.round(generator.standard_normal(count) * RECEIVER_RMS * FULL_SCALE)
     microphones = []
     for _ in range(2):
-        path = acoustic_path(generator)
+        path = acoustic_path(generator, length, decay)
         noise = generator.standard_normal(count) * MIC_NOISE_RMS
         microphones.append(quantize(np.convolve(receiver, path)[:count] + noise))
     return quantize(receiver), microphones
 
 
 def stability_run(job):
-    mu, delta, seed, blocks = job
-    receiver, microphones = feedback_signals(seed, blocks * BLOCK)
+    mu, delta, seed, blocks, length, decay = job
+    receiver, microphones = feedback_signals(seed, blocks * BLOCK, length, decay)
     settings = Settings(adapt=1, mu_front=mu, mu_rear=mu, delta=delta)
     core = Core()
     silence = [0] * BLOCK
@@ -133,7 +133,8 @@ def stability_run(job):
 def stability(options):
     results = {}
     with multiprocessing.Pool(PROCESSES) as pool:
-        jobs = [(mu, delta, options.seed, options.blocks) for delta in DELTAS for mu in MU_COARSE]
+        path = (options.path_taps, options.path_decay)
+        jobs = [(mu, delta, options.seed, options.blocks) + path for delta in DELTAS for mu in MU_COARSE]
         for result in pool.imap_unordered(stability_run, jobs):
             results[result[:2]] = result
 
@@ -144,13 +145,14 @@ def stability(options):
             unstable = [mu for mu in MU_COARSE if not results[(mu, delta)][4]]
             if stable and unstable:
                 low = max(mu for mu in stable if mu < min(unstable))
-                jobs += [(mu, delta, options.seed, options.blocks)
+                jobs += [(mu, delta, options.seed, options.blocks) + path
                          for mu in range(low + MU_FINE, min(unstable), MU_FINE)]
         for result in pool.imap_unordered(stability_run, jobs):
             results[result[:2]] = result
 
-    print("error power against the microphone over blocks %d to %d, seed %d"
-          % (options.blocks - MEASURE_BLOCKS, options.blocks - 1, options.seed))
+    print("error power against the microphone over blocks %d to %d, seed %d, path of %d taps decaying by 1/e in %g"
+          % (options.blocks - MEASURE_BLOCKS, options.blocks - 1, options.seed, options.path_taps,
+             options.path_decay))
     print("%-8s %-8s %9s %9s %9s %9s  %s" % ("MU", "DELTA", "front dB", "rear dB", "front +dB", "rear +dB",
                                             "stable"))
     for key in sorted(results):
@@ -175,6 +177,8 @@ def main():
     stability_parser = commands.add_parser("stability", help="error power against MU_FRONT = MU_REAR")
     stability_parser.add_argument("--blocks", type=int, default=400, help="blocks per step size")
     stability_parser.add_argument("--seed", type=int, default=1, help="seed of the signals and paths")
+    stability_parser.add_argument("--path-taps", type=int, default=PATH_TAPS, help="taps of each acoustic path")
+    stability_parser.add_argument("--path-decay", type=float, default=PATH_DECAY, help="samples per 1/e of amplitude")
     options = parser.parse_args()
 
     start = time.time()
