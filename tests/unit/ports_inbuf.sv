@@ -156,7 +156,8 @@ module ports_inbuf;
   typedef struct {
     int written;                  // frames written since the core reset
     int read_position;
-    bit fresh;
+    bit first;                    // first block since the crossing left reset
+    bit fresh;                    // the block takes the newest 16 frames
     bit arrived;
     int valid_from;               // first position written since the crossing left reset
     int number [int];             // frame number held at each position
@@ -187,6 +188,7 @@ module ports_inbuf;
   function automatic void buffer_reset(ref buffer_t buffer);
     buffer.written       = 0;
     buffer.read_position = 0;
+    buffer.first         = 1;
     buffer.fresh         = 1;
     buffer.arrived       = 0;
     buffer.valid_from    = 0;
@@ -212,9 +214,11 @@ module ports_inbuf;
     end else begin
       base = buffer.read_position;
     end
-    if (ready && !buffer.fresh && (!buffer.arrived || fill < 16 || fill > 18)) begin
+    // Every block without a frame counts a slip, except the first one after the release.
+    if (ready && !buffer.first && (!buffer.arrived || (!buffer.fresh && (fill < 16 || fill > 18)))) begin
       slips++;
     end
+    buffer.first         = !ready;
     buffer.fresh         = !buffer.arrived || !ready;
     buffer.arrived       = 0;
     buffer.read_position = base + 16;
@@ -372,6 +376,7 @@ module ports_inbuf;
       // frames written in this cycle
       if (!link_ready) begin
         link_model.valid_from = link_model.written;
+        link_model.first      = 1;
         link_model.fresh      = 1;
       end else if (link_valid) begin
         link_model.number[link_model.written] = link_sent;
@@ -380,6 +385,7 @@ module ports_inbuf;
       end
       if (!ref_ready) begin
         ref_model.valid_from = ref_model.written;
+        ref_model.first      = 1;
         ref_model.fresh      = 1;
       end else if (ref_valid) begin
         ref_model.number[ref_model.written] = ref_sent;
@@ -590,6 +596,66 @@ module ports_inbuf;
     $display("%s: %0d events with F >= 32", name, overfull_events - events_before);
   endtask
 
+  // A source stops at a block event, so every block of the gap finds no frame or only a frame of
+  // the event's own cycle. With reset set, the crossing is reset at the start of the gap and
+  // released while the source is still stopped.
+  int gap_cases;
+
+  task automatic check_gap(input string name, input bit link, input int blocks, input bit reset);
+    int events;
+    int seen;
+    int expected;
+    int want;
+
+    events = blocks_events;
+    wait (blocks_events != events);
+    if (link) begin
+      link_period = 100000;
+    end else begin
+      ref_period = 100000;
+    end
+    repeat (10) @(negedge clk);
+    if (reset) begin
+      if (link) begin
+        link_ready = 1'b0;
+      end else begin
+        ref_ready = 1'b0;
+      end
+      repeat (150) @(negedge clk);
+      if (link) begin
+        link_ready = 1'b1;
+      end else begin
+        ref_ready = 1'b1;
+      end
+    end
+
+    // one slip in each block, none in the first after the restart
+    for (int block = 1; block <= blocks + 1; block++) begin
+      seen     = link ? slips_link_seen : slips_ref_seen;
+      expected = link ? slips_link_expected : slips_ref_expected;
+      events   = blocks_events;
+      wait (blocks_events != events);
+      if (block == blocks) begin
+        if (link) begin
+          link_period = 60;
+        end else begin
+          ref_period = 60;
+        end
+      end
+      repeat (10) @(negedge clk);
+      want = (block > blocks || (reset && block == 1)) ? 0 : 1;
+      seen     = (link ? slips_link_seen : slips_ref_seen) - seen;
+      expected = (link ? slips_link_expected : slips_ref_expected) - expected;
+      if (seen != want || expected != want) begin
+        $error("%s: block %0d %s counts %0d slips, expected %0d (model %0d)", name, block,
+               block > blocks ? "after the gap" : "of the gap", seen, want, expected);
+        errors++;
+      end
+    end
+    gap_cases++;
+    $display("%s: %0d blocks checked", name, blocks + 1);
+  endtask
+
   task automatic finish_run(input bit passed);
     $display("%0d block events, %0d taken, %0d dropped, %0d pairs overwritten in overruns",
              blocks_events, blocks_taken, blocks_dropped, overwritten);
@@ -719,6 +785,19 @@ module ports_inbuf;
     end
     check_counts("codec gaps");
 
+    // link and reference gaps of several blocks, also from a crossing reset
+    gap_cases = 0;
+    run_blocks(3);
+    check_gap("link gap of 3 blocks", 1, 3, 0);
+    run_blocks(3);
+    check_gap("reference gap of 4 blocks", 0, 4, 0);
+    run_blocks(3);
+    check_gap("link gap of 3 blocks from a crossing reset", 1, 3, 1);
+    run_blocks(3);
+    check_gap("reference gap of 3 blocks from a crossing reset", 0, 3, 1);
+    run_blocks(3);
+    check_counts("source gaps");
+
     // blocks that take longer than a block period: one waits, further ones are dropped
     overrun_phase  = 1;
     process_cycles = 16 * codec_period * 2 + 100;
@@ -745,7 +824,7 @@ module ports_inbuf;
     $display("after the core reset: slips %0d link %0d reference, %0d overruns",
              slips_link_seen, slips_ref_seen, overruns_seen);
     finish_run(blocks_dropped > 2 && blocks_taken > 80 && directed_done == 2 && reference_done == 2 &&
-               resync_cases == 3);
+               resync_cases == 3 && gap_cases == 4);
   end
 
 endmodule
