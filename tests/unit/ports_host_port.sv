@@ -12,6 +12,7 @@ module ports_host_port;
   logic [3:0] soft_reset;
   real        period;
   logic       wrong;
+  logic       bclk_stopped;           // host_bclk held low after its next falling edge
 
   initial begin
     clk = 1'b0;
@@ -19,10 +20,12 @@ module ports_host_port;
   end
 
   initial begin
-    host_bclk = 1'b0;
-    period    = ($test$plusargs("fast") ? 61.04 : 244.14) * (0.98 + 0.04 * ($urandom % 1000) / 1000.0);
+    host_bclk    = 1'b0;
+    bclk_stopped = 1'b0;
+    period       = ($test$plusargs("fast") ? 61.04 : 244.14) * (0.98 + 0.04 * ($urandom % 1000) / 1000.0);
     #(($urandom % 1000) * period / 1000.0);
     forever begin
+      wait (!bclk_stopped);
       #(period / 2.0) host_bclk = 1'b1;
       #(period / 2.0) host_bclk = 1'b0;
     end
@@ -130,6 +133,9 @@ module ports_host_port;
   int  frame_number;
   int  good_frames;               // whole frames in a row whose sync was seen out of reset
   logic frame_good;
+  logic regular;                  // no random short frames
+  int   moved_frames;             // short frames still to send
+  logic silent;                   // frames go on without a frame sync
 
   initial begin
     host_fsync   = 1'b0;
@@ -137,17 +143,27 @@ module ports_host_port;
     bit_index    = -1;
     frame_length = 128;
     frame_number = -1;
+    regular      = 1'b0;
+    moved_frames = 0;
+    silent       = 1'b0;
     repeat (50) @(posedge host_bclk);
     forever begin
       @(posedge host_bclk);
       #(period / 8.0);
       if (bit_index == -1 || bit_index == frame_length - 1) begin
-        bit_index    = 0;
-        frame_length = (($urandom % 40) == 0) ? 20 + ($urandom % 108) : 128;
+        bit_index = 0;
+        if (moved_frames > 0) begin
+          frame_length = 60 + ($urandom % 61);
+          moved_frames--;
+        end else if (regular) begin
+          frame_length = 128;
+        end else begin
+          frame_length = (($urandom % 40) == 0) ? 20 + ($urandom % 108) : 128;
+        end
       end else begin
         bit_index++;
       end
-      host_fsync = (bit_index == 0);
+      host_fsync = (bit_index == 0) && !silent;
       host_sdin  = $urandom;
     end
   end
@@ -163,39 +179,54 @@ module ports_host_port;
     logic [15:0] front [16];
     logic [15:0] rear  [16];
     int          edges;           // host edges seen since the publish
+    int          number;          // blocks published before it
+    realtime     time_published;
   } bank_t;
   bank_t published [$];
   int    published_total;
+  logic  directed_writer;         // blocks are written only by the sequence
+  logic  writing;
+
+  // The publish is sampled 24.5 core cycles after the first falling edge of the write.
+  task automatic write_block();
+    writing = 1'b1;
+    @(negedge clk);
+    // four triples a group, two idle cycles between groups, as the beamformer sends them
+    for (int index = 0; index < 16; index++) begin
+      out_we    <= 1'b1;
+      out_index <= index;
+      out_beam  <= $urandom;
+      out_front <= $urandom;
+      out_rear  <= $urandom;
+      @(negedge clk);
+      if (index % 4 == 3) begin
+        out_we <= 1'b0;
+        repeat (2) @(negedge clk);
+      end
+    end
+    out_we      <= 1'b0;
+    out_publish <= 1'b1;
+    @(negedge clk);
+    out_publish <= 1'b0;
+    writing = 1'b0;
+  endtask
 
   initial begin
-    out_we      = 1'b0;
-    out_publish = 1'b0;
-    out_index   = 4'd0;
-    out_beam    = 16'd0;
-    out_front   = 16'd0;
-    out_rear    = 16'd0;
+    out_we          = 1'b0;
+    out_publish     = 1'b0;
+    out_index       = 4'd0;
+    out_beam        = 16'd0;
+    out_front       = 16'd0;
+    out_rear        = 16'd0;
+    directed_writer = 1'b0;
+    writing         = 1'b0;
     forever begin
       // About one block of host frames, so that frames are dropped and repeated. Writes change at
       // the falling edge, clear of the arbiter's grant.
       #(16.0 * 128.0 * period * (0.85 + 0.3 * ($urandom % 1000) / 1000.0));
-      @(negedge clk);
-      // four triples a group, two idle cycles between groups, as the beamformer sends them
-      for (int index = 0; index < 16; index++) begin
-        out_we    <= 1'b1;
-        out_index <= index;
-        out_beam  <= $urandom;
-        out_front <= $urandom;
-        out_rear  <= $urandom;
-        @(negedge clk);
-        if (index % 4 == 3) begin
-          out_we <= 1'b0;
-          repeat (2) @(negedge clk);
-        end
+      if (!directed_writer) begin
+        write_block();
       end
-      out_we      <= 1'b0;
-      out_publish <= 1'b1;
-      @(negedge clk);
-      out_publish <= 1'b0;
     end
   end
 
@@ -219,10 +250,12 @@ module ports_host_port;
       end
       if (out_publish) begin
         bank_t entry;
-        entry.beam  = fill_beam[fill_bank];
-        entry.front = fill_front[fill_bank];
-        entry.rear  = fill_rear[fill_bank];
-        entry.edges = 0;
+        entry.beam           = fill_beam[fill_bank];
+        entry.front          = fill_front[fill_bank];
+        entry.rear           = fill_rear[fill_bank];
+        entry.edges          = 0;
+        entry.number         = published_total;
+        entry.time_published = $realtime;
         published.push_back(entry);
         published_total++;
         fill_bank = ~fill_bank;
@@ -250,6 +283,36 @@ module ports_host_port;
   int          got_bits;
   logic        sent;
   logic        after_short;         // bit 0 was launched before the early sync was seen
+  int          expect_block;
+  int          expect_sample;
+
+  // Directed cases. The phase names the case in the error messages.
+  string       phase;
+  logic        unchecked;           // the frame in progress when host_bclk stopped
+  logic        restart_pending;
+  int          restart_edges;
+  int          restarts_checked;
+  logic        lock_pending;        // the next frame that carries data is a relock or first lock
+  logic        sent_before;
+  logic        lock_switched;
+  realtime     lock_time;
+  int          lock_block;
+  int          locks_checked;
+
+  // The block and sample of a sent triple, found by its two microphone outputs
+  function automatic string describe(input logic [15:0] front, input logic [15:0] rear);
+    if (front === 16'd0 && rear === 16'd0) begin
+      return "zeros";
+    end
+    foreach (published[p]) begin
+      for (int index = 0; index < 16; index++) begin
+        if (published[p].front[index] === front && published[p].rear[index] === rear) begin
+          return $sformatf("block %0d sample %0d", published[p].number, index);
+        end
+      end
+    end
+    return $sformatf("%h %h", front, rear);
+  endfunction
 
   initial begin
     current         = -1;
@@ -267,6 +330,19 @@ module ports_host_port;
     got_bits        = 0;
     sent            = 1'b0;
     after_short     = 1'b0;
+    expect_block    = -1;
+    expect_sample   = 0;
+    phase           = "";
+    unchecked       = 1'b0;
+    restart_pending = 1'b0;
+    restart_edges   = 0;
+    restarts_checked = 0;
+    lock_pending    = 1'b0;
+    sent_before     = 1'b0;
+    lock_switched   = 1'b0;
+    lock_time       = 0;
+    lock_block      = -1;
+    locks_checked   = 0;
   end
 
   always @(posedge host_bclk) begin
@@ -283,7 +359,8 @@ module ports_host_port;
     end
 
     // the frame sampled so far ends here
-    if (bit_index == frame_length - 1 && frame_length == 128 && frame_good && got_bits == 128) begin
+    if (bit_index == frame_length - 1 && frame_length == 128 && frame_good && got_bits == 128 &&
+        !unchecked) begin
       if (wrong) begin
         expect_rear = expect_rear ^ 16'h0001;
       end
@@ -294,8 +371,13 @@ module ports_host_port;
       if (got_beam[127:112] !== (sent ? expect_beam : 16'd0) ||
           got_mic[127:112] !== (sent ? expect_front : 16'd0) ||
           got_mic[111:96] !== (sent ? expect_rear : 16'd0)) begin
-        $error("frame %h %h %h, expected %h %h %h (sent %0d)", got_beam[127:112], got_mic[127:112],
-               got_mic[111:96], expect_beam, expect_front, expect_rear, sent);
+        if (phase != "") begin
+          $error("%s: frame carries %s, expected %s", phase, describe(got_mic[127:112], got_mic[111:96]),
+                 sent ? $sformatf("block %0d sample %0d", expect_block, expect_sample) : "zeros");
+        end else begin
+          $error("frame %h %h %h, expected %h %h %h (sent %0d)", got_beam[127:112], got_mic[127:112],
+                 got_mic[111:96], expect_beam, expect_front, expect_rear, sent);
+        end
         errors++;
       end
       if (got_beam[111:0] !== 112'd0 || got_mic[95:0] !== 96'd0) begin
@@ -307,12 +389,14 @@ module ports_host_port;
     if (bit_index == frame_length - 1) begin
       good_frames = (frame_length == 128 && frame_good) ? good_frames + 1 : 0;
       after_short = (frame_length != 128);
+      unchecked   = 1'b0;
     end
 
     // count host edges since each publish
     foreach (published[p]) begin
       published[p].edges++;
     end
+    restart_edges++;
 
     // this edge launches bit 0 of the next frame
     if (bit_index == frame_length - 1 && rst_host_n) begin
@@ -323,18 +407,21 @@ module ports_host_port;
           newest = p;
         end
       end
-      sent         = (good_frames >= 2);
-      expect_beam  = 16'd0;
-      expect_front = 16'd0;
-      expect_rear  = 16'd0;
+      sent_before   = sent;
+      sent          = (good_frames >= 2);
+      expect_beam   = 16'd0;
+      expect_front  = 16'd0;
+      expect_rear   = 16'd0;
+      lock_switched = 1'b0;
       if (sent) begin
         if (newest > current) begin
           if (current >= 0 && sample < 16) begin
             slips_expected++;
             drops++;
           end
-          current = newest;
-          sample  = 0;
+          current       = newest;
+          sample        = 0;
+          lock_switched = 1'b1;
           switches++;
         end
         if (current >= 0) begin
@@ -345,13 +432,41 @@ module ports_host_port;
           expect_beam  = published[current].beam[(sample == 16) ? 15 : sample];
           expect_front = published[current].front[(sample == 16) ? 15 : sample];
           expect_rear  = published[current].rear[(sample == 16) ? 15 : sample];
+          expect_block  = published[current].number;
+          expect_sample = (sample == 16) ? 15 : sample;
           if (sample < 16) begin
             sample++;
           end
         end
       end
+
+      // The first frame after a restart, and the first that carries data after a relock or a
+      // first lock, must switch to the newest bank.
+      if (restart_pending) begin
+        if (restart_edges >= 3 && sent && lock_switched) begin
+          restarts_checked++;
+        end else begin
+          $error("%s: the first frame after the restart does not switch banks", phase);
+          errors++;
+        end
+        restart_pending = 1'b0;
+        lock_time       = $realtime;
+        lock_block      = expect_block;
+        lock_pending    = 1'b0;
+      end else if (lock_pending && sent && !sent_before) begin
+        if (lock_switched) begin
+          lock_time  = $realtime;
+          lock_block = expect_block;
+          locks_checked++;
+        end else begin
+          $error("%s: the first frame that carries data does not switch banks", phase);
+          errors++;
+        end
+        lock_pending = 1'b0;
+      end
+
       got_bits   = 0;
-      frame_good = 1'b1;
+      frame_good = !silent;
     end
   end
 
@@ -368,6 +483,143 @@ module ports_host_port;
   end
 
   // SEQUENCE
+  // Compare slips in the middle of a frame, when no slip is in flight, and count again from 0.
+  task automatic check_slips(input string name);
+    wait (bit_index == 64);
+    #(10.0 * CLK_PERIOD);
+    if (slips_seen != slips_expected) begin
+      $error("%s: %0d slips counted, %0d expected", name, slips_seen, slips_expected);
+      errors++;
+    end
+    $display("%s: %0d slips", name, slips_seen);
+    slips_seen     = 0;
+    slips_expected = 0;
+  endtask
+
+  // host_bclk stops low in the middle of a frame while blocks are published, and starts again at
+  // its old rate. With split set it stops twice and runs one edge between the stops, after the
+  // first publication.
+  task automatic stop_clock(input int publications, input bit split);
+    int stop_bit;
+    int total;
+
+    phase    = $sformatf("host_bclk stopped across %0d publications%s", publications,
+                         split ? " in two stops" : "");
+    stop_bit = 20 + $urandom % 80;
+    wait (bit_index == stop_bit);
+    bclk_stopped = 1'b1;
+    unchecked    = 1'b1;
+    total        = published_total;
+    if (split) begin
+      wait (published_total == total + 1);
+      #(0.2 * 16.0 * 128.0 * period);
+      bclk_stopped = 1'b0;
+      @(posedge host_bclk);
+      bclk_stopped = 1'b1;
+    end
+    wait (published_total == total + publications);
+    #(0.2 * 16.0 * 128.0 * period);
+    restart_edges   = 0;
+    restart_pending = 1'b1;
+    bclk_stopped    = 1'b0;
+
+    // two more blocks, each of which must start at its sample 0
+    #(2.0 * 16.0 * 128.0 * period);
+  endtask
+
+  // The first frame after a restart, or the first that carries data after a relock or a first
+  // lock, is loaded at the given time. The next block is published offset core cycles before that
+  // load, and the frames until two after it are checked.
+  realtime lock_earliest;
+  realtime lock_latest;
+  int      lock_newest;
+
+  task automatic place_publication(input string name, input realtime load, input real offset);
+    realtime measured;
+
+    lock_pending = 1'b1;
+    #(load - (offset + 24.5) * CLK_PERIOD - $realtime);
+    write_block();
+    wait (!lock_pending);
+    measured = (lock_time - published[$].time_published) / CLK_PERIOD;
+    phase    = $sformatf("%s loaded %0d cycles %s the publication of block %0d", name,
+                         (measured < 0.0) ? -int'(measured) : int'(measured),
+                         (measured < 0.0) ? "before" : "after", published[$].number);
+    if (lock_block == published[$].number) begin
+      lock_newest++;
+    end
+    lock_earliest = (measured < lock_earliest) ? measured : lock_earliest;
+    lock_latest   = (measured > lock_latest) ? measured : lock_latest;
+    repeat (3) begin
+      wait (bit_index == 64);
+      wait (bit_index == 0);
+    end
+  endtask
+
+  // host_bclk stopped across two publications, with the first frame after the restart loaded
+  // near a third
+  task automatic restart(input real offset);
+    int      stop_bit;
+    realtime load;
+
+    phase    = "restart";
+    stop_bit = 20 + $urandom % 80;
+    wait (bit_index == stop_bit);
+    bclk_stopped = 1'b1;
+    unchecked    = 1'b1;
+    repeat (2) begin
+      #(0.6 * 16.0 * 128.0 * period);
+      write_block();
+    end
+    #(0.3 * 16.0 * 128.0 * period);
+    restart_edges   = 0;
+    restart_pending = 1'b1;
+    bclk_stopped    = 1'b0;
+    load = $realtime + period / 2.0 + (127 - stop_bit) * period;
+    place_publication("restart", load, offset);
+  endtask
+
+  // Moved frame syncs for four frames, with a block published in the third. The relock frame
+  // starts with the third regular frame sync, 256 bits after the first.
+  task automatic relock(input real offset);
+    realtime load;
+
+    phase        = "relock";
+    moved_frames = 4;
+    wait (moved_frames == 1);
+    write_block();
+    wait (moved_frames == 0);
+    wait (bit_index == 0 && frame_length == 128);
+    load = $realtime - period / 8.0 + 256.0 * period;
+    place_publication("relock", load, offset);
+  endtask
+
+  // A host reset with the frame syncs held off, a block published after the release, and the
+  // first frame sync more than a block later. The third frame sync starts the first frame that
+  // carries data.
+  task automatic first_lock(input real offset);
+    realtime load;
+
+    phase         = "first lock after a host reset";
+    silent        = 1'b1;
+    soft_reset[2] = 1'b1;
+    repeat (20) @(posedge host_bclk);
+    soft_reset[2] = 1'b0;
+    wait (xing_host_n);
+    repeat (100) @(negedge clk);
+    write_block();
+    #(1.2 * 16.0 * 128.0 * period);
+    wait (bit_index == 126);
+    wait (bit_index == 127);
+    silent = 1'b0;
+    load   = $realtime - period / 8.0 + 257.0 * period;
+    place_publication("first lock after a host reset", load, offset);
+  endtask
+
+  int restarts;
+  int relocks;
+  int first_locks;
+
   initial begin
     wrong      = $test$plusargs("wrong");
     rst_n      = 1'b0;
@@ -385,17 +637,72 @@ module ports_host_port;
     #(($urandom % 100) * period);
     soft_reset[3] = 1'b0;
     #(150.0 * 128.0 * period);
+    check_slips("random frames");
 
-    // compare slips in the middle of a frame, when no slip is in flight
-    wait (bit_index == 64);
-    #(10.0 * CLK_PERIOD);
-    if (slips_seen != slips_expected) begin
-      $error("%0d slips counted, %0d expected", slips_seen, slips_expected);
-      errors++;
+    // The directed cases run at four times the nominal bit rate and with regular frames.
+    period  = 61.04 * (0.98 + 0.04 * ($urandom % 1000) / 1000.0);
+    regular = 1'b1;
+    #(3.0 * 16.0 * 128.0 * period);
+
+    // host_bclk stopped across two, three and four publications, and across two in two stops
+    stop_clock(2, 0);
+    stop_clock(3, 0);
+    stop_clock(4, 0);
+    stop_clock(2, 1);
+    phase = "";
+    check_slips("host_bclk stops");
+
+    // Restarts, relocks and first locks from 54 cycles before the next publication to 26 after
+    // it, the span in which that block's sample 0 is written and its publication crosses to
+    // host_bclk.
+    directed_writer = 1'b1;
+    @(negedge clk);
+    wait (!writing);
+    lock_earliest = 1.0e9;
+    lock_latest   = -1.0e9;
+    lock_newest   = 0;
+    restarts      = 0;
+    for (real offset = -54.0; offset <= 26.0; offset += 8.0) begin
+      restart(offset);
+      restarts++;
     end
-    $display("%0d frames checked, %0d banks published, %0d switches, %0d drops, %0d repeats, %0d slips",
-             checked, published_total, switches, drops, repeats, slips_seen);
-    if (errors == 0 && checked > 500 && drops > 2 && repeats > 2) begin
+    phase = "";
+    check_slips("restarts");
+    $display("%0d restarts loaded from %0d to %0d cycles after the next publication, %0d of them took that block",
+             restarts, int'(lock_earliest), int'(lock_latest), lock_newest);
+
+    lock_earliest = 1.0e9;
+    lock_latest   = -1.0e9;
+    lock_newest   = 0;
+    relocks       = 0;
+    for (real offset = -54.0; offset <= 26.0; offset += 1.5) begin
+      relock(offset);
+      relocks++;
+    end
+    phase = "";
+    check_slips("relocks");
+    $display("%0d relocks loaded from %0d to %0d cycles after the next publication, %0d of them took that block",
+             relocks, int'(lock_earliest), int'(lock_latest), lock_newest);
+
+    lock_earliest = 1.0e9;
+    lock_latest   = -1.0e9;
+    lock_newest   = 0;
+    first_locks   = 0;
+    for (real offset = -54.0; offset <= 26.0; offset += 8.0) begin
+      first_lock(offset);
+      first_locks++;
+    end
+    phase = "";
+    $display("%0d first locks loaded from %0d to %0d cycles after the next publication, %0d of them took that block",
+             first_locks, int'(lock_earliest), int'(lock_latest), lock_newest);
+    directed_writer = 1'b0;
+    #(2.0 * 16.0 * 128.0 * period);
+    check_slips("first locks");
+
+    $display("%0d frames checked, %0d banks published, %0d switches, %0d drops, %0d repeats, %0d restarts, %0d locks",
+             checked, published_total, switches, drops, repeats, restarts_checked, locks_checked);
+    if (errors == 0 && checked > 500 && drops > 2 && repeats > 2 && restarts_checked == 4 + restarts &&
+        locks_checked == relocks + first_locks) begin
       $display("PASS");
     end else begin
       $error("FAIL with %0d errors", errors);
