@@ -38,13 +38,15 @@ module frame_pointer (
   // READ POINTER
   // F = frames written and not yet read. Below 16 a frame repeats, from 19 to 31 one is dropped,
   // and from 32 on the block takes the newest 16. A block in which no frame arrived reads
-  // positions not yet written, so its samples are zero. The first block after the crossing
-  // leaves reset or after such a gap takes the newest 16 without a slip.
+  // positions not yet written, so its samples are zero, and counts a slip unless it is the
+  // first block after the crossing leaves reset. That first block and the first block with
+  // frames after one without take the newest 16 without a slip.
   // F is counted in its own register and saturates at -64 and 63, because the six-bit positions
   // can't tell F = 40 after a codec gap from F = -24. For the same reason the count of the
   // block's frames already written comes from F, since a block that reads 32 or more frames
   // ahead of the writer would otherwise find old frames at its positions.
-  logic              fresh;
+  logic              first;           // no block event since the crossing left reset
+  logic              fresh;           // first block, or the last block found no frame
   logic [5:0]        read_position;
   logic signed [6:0] fill;
   logic signed [6:0] fill_left;       // F after the event's step
@@ -90,6 +92,7 @@ module frame_pointer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      first            <= 1'b1;
       fresh            <= 1'b1;
       written          <= 1'b0;
       read_position    <= 6'd0;
@@ -104,10 +107,12 @@ module frame_pointer (
       taken_count      <= 5'd0;
       slip_pulse       <= 1'b0;
     end else begin
-      slip_pulse <= block_event & ~fresh & ready & (stopped | fill_low | fill_high);
+      slip_pulse <= block_event & ready & (stopped ? ~first : ~fresh & (fill_low | fill_high));
       if (!ready) begin
+        first <= 1'b1;
         fresh <= 1'b1;
       end else if (block_event) begin
+        first <= 1'b0;
         fresh <= stopped;
       end
       if (block_event) begin
