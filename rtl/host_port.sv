@@ -43,37 +43,51 @@ module host_port
   );
 
   // OUTPUT WRITES
-  // The core fills the bank named by the publish toggle, so a publish hands the filled bank over
-  // and the level of the toggle tells the transmitter which bank is newest. A triple that the
+  // The core fills the bank that the parity of the publish count names, so a publish hands the
+  // filled bank over and the count tells the transmitter which bank is newest. A triple that the
   // memory refuses waits one cycle here, and the weight port never refuses two cycles in a row.
-  // Sample 0 of the bank is also held in a register, so that the transmitter can start a new
-  // bank in the first frame after its publish is seen.
+  // Sample 0 of each bank is also held in a register, so that the transmitter can start a bank
+  // in the first frame after its publish is seen, and later too.
   // The held triple, bank and index load with every triple, although only a refused one is
   // read, because the grant is too late in the cycle for a clock gate.
-  logic        publish_toggle;
-  logic [47:0] first_triple;
-  logic        write_pending;
-  logic        write_bank;
-  logic [3:0]  write_index;
-  logic [47:0] write_triple;
-  logic        write_request;
+  logic [1:0]       publish_count;      // Gray, one step a publish
+  logic [1:0]       publish_next;
+  logic             fill_bank;
+  logic [1:0]       taken_count;        // publish count of the bank that the transmitter took last
+  logic [1:0][47:0] first_triple;
+  logic             write_pending;
+  logic             write_bank;
+  logic [3:0]       write_index;
+  logic [47:0]      write_triple;
+  logic             write_request;
 
   assign write_request = write_pending | out_we;
+  assign fill_bank     = publish_count[1] ^ publish_count[0];
+
+  // A publish steps the count back instead of forward where forward would reach the count that
+  // the transmitter still holds. The parity alternates either way, and a transmitter that saw
+  // no edge through any number of publishes still finds a count other than its own.
+  always_comb begin
+    publish_next = {publish_count[0], ~publish_count[1]};
+    if (publish_next == taken_count) begin
+      publish_next = {~publish_count[0], publish_count[1]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_xing_n) begin
     if (!rst_xing_n) begin
-      publish_toggle <= 1'b0;
-      first_triple   <= '0;
-      write_pending  <= 1'b0;
-      write_bank     <= 1'b0;
-      write_index    <= '0;
-      write_triple   <= '0;
+      publish_count <= 2'd0;
+      first_triple  <= '0;
+      write_pending <= 1'b0;
+      write_bank    <= 1'b0;
+      write_index   <= '0;
+      write_triple  <= '0;
     end else begin
       if (out_publish) begin
-        publish_toggle <= ~publish_toggle;
+        publish_count <= publish_next;
       end
       if (out_we && out_index == 4'd0) begin
-        first_triple <= {out_beam, out_front, out_rear};
+        first_triple[fill_bank] <= {out_beam, out_front, out_rear};
       end
       if (out_we && (write_pending || !aux_gnt)) begin
         write_pending <= 1'b1;
@@ -81,7 +95,7 @@ module host_port
         write_pending <= 1'b0;
       end
       if (out_we) begin
-        write_bank   <= publish_toggle;
+        write_bank   <= fill_bank;
         write_index  <= out_index;
         write_triple <= {out_beam, out_front, out_rear};
       end
@@ -148,20 +162,24 @@ module host_port
   // MEMORY PORT
   assign aux_req   = write_request | read_request;
   assign aux_we    = write_request;
-  assign aux_addr  = write_request ? AUX_OUT_BASE + {3'd0, write_pending ? write_bank : publish_toggle,
+  assign aux_addr  = write_request ? AUX_OUT_BASE + {3'd0, write_pending ? write_bank : fill_bank,
                                                       write_pending ? write_index : out_index}
                                    : AUX_OUT_BASE + {3'd0, read_word};
   assign aux_wdata = write_pending ? {16'd0, write_triple} : {16'd0, out_beam, out_front, out_rear};
 
   // TRANSMITTER
-  logic slip_toggle;
+  logic       slip_toggle;
+  logic       take_toggle;
+  logic [1:0] held_count;
 
   host_tx u_tx (
     .bclk           (host_bclk),
     .rst_n          (rst_host_n),
     .fsync          (host_fsync),
-    .publish_toggle (publish_toggle),
+    .publish_count  (publish_count),
     .first_triple   (first_triple),
+    .take_toggle    (take_toggle),
+    .held_count     (held_count),
     .request_toggle (request_toggle),
     .request_bank   (request_bank),
     .request_index  (request_index),
@@ -171,6 +189,29 @@ module host_port
     .mic_sdout      (host_mic_sdout),
     .slip_toggle    (slip_toggle)
   );
+
+  // TAKEN BANK
+  logic take_synced;
+  logic take_previous;
+
+  sync_bit u_take_sync (
+    .clk   (clk),
+    .rst_n (rst_xing_n),
+    .d     (take_toggle),
+    .q     (take_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_xing_n) begin
+    if (!rst_xing_n) begin
+      take_previous <= 1'b0;
+      taken_count   <= 2'd0;
+    end else begin
+      take_previous <= take_synced;
+      if (take_synced != take_previous) begin
+        taken_count <= held_count;
+      end
+    end
+  end
 
   // SLIP CROSSING
   logic slip_synced;

@@ -3,8 +3,10 @@ module host_tx (
   input  logic        bclk,
   input  logic        rst_n,
   input  logic        fsync,
-  input  logic        publish_toggle,   // from clk, level gives the newest bank
-  input  logic [47:0] first_triple,     // held in clk: beam, front, rear of sample 0 of the newest bank
+  input  logic [1:0]  publish_count,    // from clk, Gray, parity names the bank being filled
+  input  logic [1:0][47:0] first_triple, // held in clk: beam, front, rear of sample 0 of each bank
+  output logic        take_toggle,      // flips at each bank switch
+  output logic [1:0]  held_count,       // held with the toggle: publish count of the bank being sent
   output logic        request_toggle,   // flips after each frame start that leaves a bank to send from
   output logic        request_bank,     // held with the toggle: the sample for the next frame
   output logic [3:0]  request_index,
@@ -42,18 +44,29 @@ module host_tx (
   end
 
   // PUBLISHED BANK
-  logic toggle_synced;
-  logic toggle_previous;
-  logic primed;
-  logic published;                      // a newer bank has been seen before this edge
-  logic newer;                          // a bank newer than the one being sent is waiting
+  // A newer bank is waiting while the synchronized publish count differs from the count taken
+  // with the bank being sent. A count compare, where a toggle compare would be blind to an even
+  // number of publishes, also finds the publishes made while host_bclk was stopped.
+  logic [1:0] count_synced;
+  logic       newer;
+  logic       newest_bank;
 
-  sync_bit u_publish_sync (
+  sync_bit u_count_sync0 (
     .clk   (bclk),
     .rst_n (rst_n),
-    .d     (publish_toggle),
-    .q     (toggle_synced)
+    .d     (publish_count[0]),
+    .q     (count_synced[0])
   );
+
+  sync_bit u_count_sync1 (
+    .clk   (bclk),
+    .rst_n (rst_n),
+    .d     (publish_count[1]),
+    .q     (count_synced[1])
+  );
+
+  assign newer       = count_synced != held_count;
+  assign newest_bank = ~(count_synced[1] ^ count_synced[0]);
 
   // BANK STATE
   logic       current_bank;
@@ -64,7 +77,6 @@ module host_tx (
   logic       repeat_sample;
   logic       dropped;
 
-  assign newer         = published | (primed & (toggle_synced != toggle_previous));
   assign switch_bank   = frame_start & newer;
   assign next_sample   = frame_start & ~newer & have_bank & ~sample_index[4];
   assign repeat_sample = frame_start & ~newer & have_bank & sample_index[4];
@@ -72,26 +84,18 @@ module host_tx (
 
   always_ff @(posedge bclk or negedge rst_n) begin
     if (!rst_n) begin
-      primed          <= 1'b0;
-      toggle_previous <= 1'b0;
-      published       <= 1'b0;
-    end else begin
-      primed          <= 1'b1;
-      toggle_previous <= toggle_synced;
-      published       <= newer & ~frame_start;
-    end
-  end
-
-  always_ff @(posedge bclk or negedge rst_n) begin
-    if (!rst_n) begin
       current_bank <= 1'b0;
       have_bank    <= 1'b0;
+      held_count   <= 2'd0;
+      take_toggle  <= 1'b0;
       sample_index <= 5'd0;
       slip_toggle  <= 1'b0;
     end else begin
       if (switch_bank) begin
-        current_bank <= ~toggle_synced;
+        current_bank <= newest_bank;
         have_bank    <= 1'b1;
+        held_count   <= count_synced;
+        take_toggle  <= ~take_toggle;
         sample_index <= 5'd1;
       end else if (next_sample) begin
         sample_index <= sample_index + 5'd1;
@@ -105,7 +109,7 @@ module host_tx (
   // NEXT SAMPLE
   // One edge after each frame start the sample of the following frame is asked for, and the core
   // end holds it long before that frame starts. After sample 15 it is sample 15 again. Sample 0 of
-  // a new bank is held by the core end before the bank is published.
+  // each bank is held by the core end from before the bank is published until it is refilled.
   logic ask;
   logic ack_synced;
   logic ack_previous;
@@ -119,7 +123,7 @@ module host_tx (
     .q     (ack_synced)
   );
 
-  assign answered = ~waiting | (primed & (ack_synced != ack_previous));
+  assign answered = ~waiting | (ack_synced != ack_previous);
 
   always_ff @(posedge bclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,7 +155,7 @@ module host_tx (
   logic [30:0] mic_shift;
 
   assign load   = switch_bank | (frame_start & have_bank & answered);
-  assign triple = switch_bank ? first_triple : next_triple;
+  assign triple = switch_bank ? first_triple[newest_bank] : next_triple;
 
   always_ff @(posedge bclk or negedge rst_n) begin
     if (!rst_n) begin

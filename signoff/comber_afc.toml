@@ -182,9 +182,14 @@ reason = "soft resets enter each port domain through its reset synchronizer, and
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_codec_rx.toggle", "u_core.u_link_rx.toggle", "u_core.u_host_port.u_ref_rx.toggle",
-        "u_core.u_host_port.publish_toggle", "u_core.u_host_port.ack_toggle",
-        "u_core.u_host_port.u_tx.request_toggle", "u_core.u_host_port.u_tx.slip_toggle", "u_core.u_spi.req_toggle"]
+        "u_core.u_host_port.ack_toggle", "u_core.u_host_port.u_tx.request_toggle", "u_core.u_host_port.u_tx.take_toggle",
+        "u_core.u_host_port.u_tx.slip_toggle", "u_core.u_spi.req_toggle"]
 reason = "each transfer between domains is announced by a toggle through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_port.publish_count"]
+reason = "the two-bit publish count is Gray coded and steps at most once a block, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -195,12 +200,17 @@ reason = "a frame's samples are held in the port domain and taken in clk one cyc
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_port.first_triple", "u_core.u_host_port.next_triple"]
-reason = "the output triple is held in clk and taken by the transmitter after the synchronized publish toggle"
+reason = "the output triple is held in clk and taken by the transmitter after the synchronized publish count or acknowledge toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_port.u_tx.request_bank", "u_core.u_host_port.u_tx.request_index"]
 reason = "the transmitter's read request is held in host_bclk and taken in clk after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_port.u_tx.held_count"]
+reason = "the publish count of the bank that the transmitter took is held in host_bclk and taken in clk after the synchronized take toggle"
 
 [[crossing]]
 scheme = "qualified"
