@@ -202,13 +202,14 @@ its transmit register, on the rising edge that launches bit 15 of slot 0. Both o
 all zeros in these cases:
 
 * before the first bank after a reset of the host port or the core has been published,
-* until a frame sync has come exactly 128 bits after the one before it, so the first frame
-  that can carry data after a reset is the one that starts with the third frame sync.
+* until a frame sync has come 128 bits, or a whole number of frames with the syncs between
+  missing, after the one before it, so the first frame that can carry data after a reset is
+  the one that starts with the third frame sync.
 
 When a frame sync comes at another position, the bit sampled with it was launched from the
 old frame and is not defined. The transmitter then sends zeros for the rest of that frame
-and until a frame sync has again come 128 bits after the one before it. No triple is taken
-from the bank in those frames and no slip is counted.
+and until a frame sync has again come 128 bits, or a whole number of frames, after the one
+before it. No triple is taken from the bank in those frames and no slip is counted.
 
 Sample slips
 ~~~~~~~~~~~~
@@ -231,13 +232,17 @@ F >= 32        the block takes the 16 newest frames                 +1
 
 ``F`` counts the frames that crossed before the cycle of the block event. A frame that
 crosses in that cycle belongs to the next block. ``F`` is held between -64 and 63, so a
-longer run of frames without a block event still counts as ``F`` >= 32.
+longer run of frames without a block event still counts as ``F`` >= 32. After ``F`` has been
+held at -64, which frames a block takes from that port is not specified until ``F`` has
+again reached 32 or more.
 
 The check is made at every block event, also at one that is dropped for overrun. A block
 in which no frame arrived since the previous block event (a stopped bit clock) takes zeros
-and counts one slip. The first block after the buffer's crossing leaves reset, and the first
-block after such a gap, takes the 16 newest frames without counting a slip. Link slips are
-counted in ``SLIP_LINK`` and reference slips in ``SLIP_REF``.
+and counts one slip, unless it is the first block after the buffer's crossing leaves reset.
+A gap of several blocks therefore counts one slip for each block. That first block, and
+the first block that finds frames after one without, take the 16 newest frames without
+counting a slip. Link slips are counted in ``SLIP_LINK`` and reference slips in
+``SLIP_REF``.
 
 A gap in the codec stream (a codec reset or a stopped codec bit clock) with the link or host
 running leaves ``F`` at 32 or more at the next block event, because no block events come
@@ -274,8 +279,11 @@ the bank to the host port. A new bank never waits, because a wait of one frame w
 exceed the latency bound.
 
 * When a newer bank has been published, the transmitter switches to it at the next frame
-  and starts at its sample 0. Unsent triples of the old bank are dropped, and the switch
-  counts one slip.
+  and starts at its sample 0. This also holds when several banks were published while
+  ``host_bclk`` was stopped or the frame syncs were moved. The first frame that starts three
+  or more host bit clock edges after the restart, or the first that can carry data again,
+  then carries sample 0 of the newest bank. A switch that drops unsent triples of the old
+  bank counts one slip.
 * When all 16 triples have been sent and no newer bank is there, the last triple is sent
   again. Every repeated frame counts one slip.
 * The three outputs always slip together. Output slips are counted in ``SLIP_OUT``.
@@ -379,7 +387,7 @@ Unused bits read 0 and ignore writes.
    the present bin power and the autocorrelation of the last 512 samples.
 
    A block with ``ADAPT`` = 0 keeps ``STATUS.BUSY`` at 1 until its bin power and step and its
-   autocorrelations are done, and ``BLOCK_CYCLES`` reads about 3,680 for it.
+   autocorrelations are done, and ``BLOCK_CYCLES`` reads 3,679 for it (see ``BLOCK_CYCLES``).
 
    The bit is sampled once, when a block is taken from the input buffer, and holds for the
    whole block in the lanes and in the prediction-error unit alike.
@@ -402,6 +410,17 @@ Unused bits read 0 and ignore writes.
    prewhitened receiver spectrum in that bin, with 2^28 standing for 1.0. ``MU_FRONT`` and
    ``MU_REAR`` are Q1.15, and values from 0x8000 up act as 0x7FFF. ``DELTA`` is added to the
    bin power as ``DELTA`` x 2^8, so one step of ``DELTA`` is 2^-20.
+
+   The step is normalized by the power of one partition but applied to all 24, so large
+   values make the update unstable. In the model, with the receiver's noise fed back to
+   the microphones through a fixed path of 256 taps, the update is stable for ``MU_FRONT``
+   and ``MU_REAR`` up to 0x0800, with the error 14 to 17 dB below the microphone after 400
+   blocks for 0x0200 to 0x0600. 0x0900 converges slowly and fails with a path that fills
+   all 384 taps, and from 0x0A00 up the error ends 10 to 21 dB above the microphone.
+   ``DELTA`` = 0 and 0x0010 give the same range (``runs/model-1.rst``).
+
+   The three are sampled once, when a block is taken from the input buffer, and hold for the
+   whole of that block's update.
 
 ``WEIGHT_ADDR``
    The weight index ``w = 17 j + k`` selects bin ``k`` (0 to 16) of beamformer input ``j``
@@ -452,8 +471,13 @@ Unused bits read 0 and ignore writes.
    Core cycles for which the last processed block kept ``STATUS.BUSY`` at 1, from its start
    to its end as given under ``STATUS``. A wait for the block before is not counted. The
    prediction-error unit decides the figure, with its fit when ``ADAPT`` = 1 and with its
-   autocorrelations when ``ADAPT`` = 0. The figure can differ by a few cycles from block to
-   block with the traffic at the auxiliary memory.
+   autocorrelations when ``ADAPT`` = 0. Without other traffic at the auxiliary memory it is
+   6,859 with ``ADAPT`` = 1 and 3,679 with ``ADAPT`` = 0. Two things move it:
+
+   * every cycle in which a request of higher priority holds the prediction-error unit off
+     the auxiliary memory adds one cycle (`Concurrent requests`_),
+   * with ``ADAPT`` = 1, each reflection coefficient that the divider's limit clamps shortens
+     the fit by 16 cycles. There are 40 coefficients a block.
 
 Interrupt
 ~~~~~~~~~
@@ -493,9 +517,11 @@ part must fit Q2.14. The imaginary parts of bins 0 and 16 are 0 for a real FIR.
 As an example, take a one-sample delay of the cancelled front microphone, with the other three inputs
 off. Here ``h_0[1] = 1`` and every other tap is 0, so ``W_0[k] = cos(pi k / 16) + i sin(pi
 k / 16)`` and ``W_1 = W_2 = W_3 = 0``. Then ``z[t]`` is ``e_f[t - 1]`` to within the
-rounding of the transforms (the model differs by up to 10 LSB), and output sample 0 of block
-``n`` is close to cancelled front sample 15 of block ``n - 1``. Rounded to Q2.14 (round half
-up) the weights at indexes 0 to 16 are:
+rounding of the transforms, and output sample 0 of block ``n`` is close to cancelled front
+sample 15 of block ``n - 1``. With ``ADAPT`` = 0 and random inputs of 12 to 16 bits the
+model differs by up to 22 LSB in 240,000 blocks, and by more than 10 LSB in 0.7% of samples
+(``runs/model-1.rst``). That is the largest difference seen, not a bound. Rounded to Q2.14
+(round half up) the weights at indexes 0 to 16 are:
 
 ===  =======  =======  ===  =======  =======  ===  =======  =======
 k    re       im       k    re       im       k    re       im
@@ -586,8 +612,9 @@ banks. It serves one request a cycle, in this order:
 A register weight access is answered two core cycles after the registers issue it, in every
 state (during the memory clear with 0, or refused), well within the dummy byte of an SPI
 read. The other users wait, the prediction-error unit longest, and the ports do not show it.
-No frame, triple or weight is lost and the output frames are the same. ``BLOCK_CYCLES`` can
-move by a few cycles, and ``LATENCY`` within the range given for it under `Registers`_.
+No frame, triple or weight is lost and the output frames are the same. ``BLOCK_CYCLES``
+moves by the cycles that the prediction-error unit waits, and ``LATENCY`` within the range
+given for it under `Registers`_.
 Where two requests can meet on one address or resource, the outcome is as follows.
 
 ==============================================  =================================================
@@ -612,9 +639,8 @@ commit request meeting a block start            The copy is made at this block o
                                                 one. The order is free. Every block uses one
                                                 whole set.
 commit request while one is pending             No further effect.
-setting written while ``STATUS.BUSY`` = 1       ``ADAPT`` takes effect at the next block.
-                                                Whether ``MU_FRONT``, ``MU_REAR`` and ``DELTA``
-                                                act in the current block or the next is free.
+setting written while ``STATUS.BUSY`` = 1       ``ADAPT``, ``MU_FRONT``, ``MU_REAR`` and
+                                                ``DELTA`` take effect at the next block.
 register access during any soft reset           Served normally. The SPI target and the
                                                 registers are reset only by ``rst_n``.
 ``rst_n`` released during a transfer            The rest of the transfer is ignored. The SPI
@@ -656,8 +682,8 @@ reset          clears                             keeps                         
                their crossings, every memory                                      to 3 set, weight writes
                                                                                   refused
 ``CODEC``      codec receiver, its crossing and   the core, the other ports, the  no block events, the host
-               the pairs of the block in          block being processed           port repeats its last triple
-               progress                                                           and counts slips, the next
+               the pairs of the block in          block being processed and a     port repeats its last triple
+               progress                           block waiting in an overrun     and counts slips, the next
                                                                                   block resynchronizes the
                                                                                   link and reference buffers
                                                                                   (`Sample slips`_)
@@ -695,9 +721,9 @@ reset          first access after release
                values. Weight writes are refused until ``STATUS.CORE_RST`` is 0.
 ``CORE``       ``STATUS.CORE_RST`` stays 1 until the memory clear has finished. The first
                codec pair to cross after that is pair 0 of block 0. ``LATENCY`` and
-               ``BLOCK_CYCLES`` read 0 until the first block has set them. A pending
-               commit is cancelled without ``COMMIT_DONE``, and a commit written while the
-               core is held in reset is lost. A commit written during the memory clear
+               ``BLOCK_CYCLES`` read 0 from the reset until the first block has set them.
+               A pending commit is cancelled without ``COMMIT_DONE``, and a commit written
+               while the core is held in reset is lost. A commit written during the memory clear
                stays pending and is copied at block 0.
 ``CODEC``      A frame sync sampled on the first rising edge after the port end's release
                starts a frame. The pairs that follow make up the block that was in
@@ -707,8 +733,8 @@ reset          first access after release
                the release (`Sample slips`_). A block whose event came before the reset
                reads its frames as they were at the event.
 ``HOST``       As for the link on receive. The transmitter sends zeros until a frame
-               sync has come 128 bits after the one before it and a new bank has been
-               published.
+               sync has come 128 bits, or a whole number of frames with the syncs between
+               missing, after the one before it and a new bank has been published.
 =============  ===========================================================================
 
 One outcome of a host reset is not specified. When the core end of the host crossing leaves
