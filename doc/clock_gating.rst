@@ -255,13 +255,14 @@ Host port, core side
 =================================  =====  ===============================  ==========================
 Registers                          Bits   Loads in                         Gate
 =================================  =====  ===============================  ==========================
-``first_triple``                   48     sample 0 of a block's output     bank
+``first_triple``                   96     sample 0 of each bank's output   bank
 ``write_triple``,                  53     every output triple              bank
 ``write_index``, ``write_bank``
 ``next_triple``                    48     a transmitter read               bank
 ``u_ref_rx/slot0``                 16     a reference frame                bank
-request, slip and reference        27     every cycle                      none
-crossings and their state
+request, take, slip and reference  33     every cycle                      none
+crossings, the publish count and
+their state
 =================================  =====  ===============================  ==========================
 
 The held triple loaded under the memory grant, which is too late for a gate. It now loads with

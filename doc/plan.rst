@@ -36,7 +36,8 @@ scan shift                 25 MHz, 40 ns          on the ``clk`` pad
 filter                     2 x 24 x 17            paths x partitions x bins, 32-point
                                                   transforms, 384 taps a path
 lanes                      3                      sizing parameter ``LANES``, accepted 3 to 4
-block work, three lanes    6,859 cycles           ``BLOCK_CYCLES``, set by the predictor fit
+block work, three lanes    6,859 cycles           ``BLOCK_CYCLES``, set by the predictor fit,
+                                                  against about 1,500 in the specification
 =========================  =====================  ===========================================
 
 
@@ -208,6 +209,12 @@ fit about 6,317 cycles after it (1,375 and 6,277 in its own unit test without me
 contention). The predictor fit decides the block length, which leaves 7,540 cycles of the
 block period of 14,400 with four-times serial clocks.
 
+The specification puts a block with its update at about 1,500 cycles with three lanes. We
+miss that figure by a factor of 4.6, because ``u_pem`` runs its whole fit on its one
+16 x 16 multiply-accumulate lane (the table below). The update and the output path meet
+their own budgets, a block still ends long before the next one, and the latency bound
+holds, so the miss is listed and not mended.
+
 With ``ADAPT`` at 0 a block skips only the coefficient update, Levinson-Durbin and the
 predictor store. Every state that is built up block by block still moves:
 
@@ -238,7 +245,8 @@ correlation                    1,704   2 signals x 21 lags x 32 products (16 lea
                                        16 entering), and a merge of each lag
 Levinson-Durbin numerators     732     2 x (1 + 2 + ... + 20) = 420 products, and the
                                        lane's pipeline for each sum
-division                       1,200   2 x 20 reflection coefficients, 30 cycles each
+division                       1,200   2 x 20 reflection coefficients, 30 cycles each,
+                                       16 fewer for one that the divider's limit clamps
 predictor update               1,192   2 x 2 x (1 + 2 + ... + 20) = 840 products, and
                                        waits for the window memory
 carry, copy, set-up and store  82
@@ -264,17 +272,25 @@ codec bit to block event            4          4            4               4   
                                                                                             detection, capture
 block event to ``blk_avail``        1          1            1               1               register
 ``blk_avail`` to publication        880        880          750 to 755      750 to 755      ``LATENCY``
-publication to transmit register    85.4       22.1         85.4            22.1            toggle flop, then at most
+publication to transmit register    85.4       22.1         85.4            22.1            count flop, then at most
                                                                                             3 bit periods
 total                               970.4      907.1        840.4 to 845.4  777.1 to 782.1
 ==================================  =========  ===========  ==============  ==============  ==========================
 
-The host crossing is the largest step after the processing. The publish pulse flips a
-toggle one core cycle later. The toggle passes two synchronizer flops in ``host_bclk``, and
-the transmitter switches to the new bank on the next edge if that edge starts a frame. A
-toggle that flips just after a bit clock edge therefore waits at most 3 bit periods, 84.4
-core cycles at the nominal rate. The target of 880 for ``LATENCY`` leaves 53 core cycles of
-the bound at the nominal rate, and the largest simulated figure of 755 leaves 178.
+The host crossing is the largest step after the processing. The publish pulse steps a
+two-bit Gray count one core cycle later, and the count's parity names the bank that the core
+fills next. The count passes two synchronizer flops in ``host_bclk``, and the transmitter
+switches to the newest bank on the next edge that starts a frame while the count differs
+from the one it took with its bank. A count that steps just after a bit clock edge therefore
+waits at most 3 bit periods, 84.4 core cycles at the nominal rate. The transmitter returns
+its taken count through a toggle, and a publish steps the count back instead of forward
+where forward would reach that count. So a transmitter whose clock stood still through any
+number of publishes still sees a newer bank when it restarts. Sample 0 of each bank is held
+in a register of its own, so that a late switch loads the sample 0 of the bank it switches
+to.
+
+The target of 880 for ``LATENCY`` leaves 53 core cycles of the bound at the nominal rate,
+and the largest simulated figure of 755 leaves 178.
 
 ``LATENCY`` is 750 without contention at ``u_aux_ram`` and at most 755. The output path's
 reads there have no slack, so the transmitter's reads of the next triple wait for them, and
@@ -721,7 +737,8 @@ clock           source       ``func``      ``shift``                  tree
 ==============  ===========  ============  =========================  ========================
 
 The five clocks are asynchronous to each other. Every crossing is a two-flop synchronizer
-on a toggle or a reset, or held data taken one cycle after its synchronized toggle. The
+on a toggle, a two-bit Gray count or a reset, or held data taken one cycle after its
+synchronized toggle or count. The
 crossings are bounded with ``set_max_delay -ignore_clock_latency`` of one core period and
 have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2_2`` whose
 select is ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
