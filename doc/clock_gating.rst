@@ -26,28 +26,31 @@ every cycle in which anything reads it.
 
 The table counts the flip-flops of each synthesized netlist whose clock pin reaches the
 ``clk`` pad through buffers, inverters and clock muxes with no gate in between ("free"). The
-last three columns come from ``make free-flops`` (``scripts/count_free_flops.py``) on the
-synthesis of release 1.2 and of the RTL of ``runs/rtl-fix-6.rst`` and ``runs/rtl-fix-7.rst``.
+last four columns come from ``make free-flops`` (``scripts/count_free_flops.py``) on the
+synthesis of release 1.2, of the RTL of ``runs/rtl-fix-6.rst`` and ``runs/rtl-fix-7.rst``, and
+of release 1.6 (``runs/rtl-fix-9.rst``).
 The 1.0 and 1.1 columns were counted by an earlier script on those release builds, and the 1.2
 count agrees with the 1.1 column unit by unit.
 
-=======================  ===========  ===========  ===========  ===========  ===========
-Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6    rtl-fix-7
-=======================  ===========  ===========  ===========  ===========  ===========
-``u_seq``                460          70           70           47           30
-``u_inbuf``              361          47           47           47           13
-``u_host_port``          192          26           26           26           26
-``u_regs``               255          15           15           15           15
-``u_sub``                274          0            0            0            0
-``u_codec_rx``           38           6            6            6            6
-``u_link_rx``            38           6            6            6            6
-``u_reset_ctrl``         10           10           10           12           12
-SRAM wrappers (8)        424          8            8            8            8
-Total                    2,052        188          188          167          116
-=======================  ===========  ===========  ===========  ===========  ===========
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6    rtl-fix-7    1.6
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+``u_seq``                460          70           70           47           30           29
+``u_inbuf``              361          47           47           47           13           13
+``u_host_port``          192          26           26           26           26           32
+``u_regs``               255          15           15           15           15           15
+``u_sub``                274          0            0            0            0            0
+``u_codec_rx``           38           6            6            6            6            6
+``u_link_rx``            38           6            6            6            6            6
+``u_reset_ctrl``         10           10           10           12           12           12
+SRAM wrappers (8)        424          8            8            8            8            8
+Total                    2,052        188          188          167          116          121
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
 
 In the rtl-fix-7 column the two frame pointers of ``u_inbuf`` (34 flip-flops) and the
-window-load registers of ``u_seq`` (17) are behind gates of their own.
+window-load registers of ``u_seq`` (17) are behind gates of their own. Release 1.6 adds six
+free flip-flops in ``u_host_port`` for the publish count and the crossing that returns the
+transmitter's taken count.
 
 A further 334 flip-flops reach ``clk`` only through a clock mux, so they take it in shift
 alone. They are the bit-clock sides of the receivers and the transmitter (265), the port ends
@@ -236,7 +239,7 @@ and ``valid``, ``block_event``, ``block_store`` (a block event that is kept), ``
 ``slip_pulse`` are low. In such a cycle:
 
 - ``write_position`` and ``filled`` change only with ``!ready`` or ``valid``.
-- ``fresh``, ``written``, ``read_position`` and ``fill`` change only with ``!ready``,
+- ``first``, ``fresh``, ``written``, ``read_position`` and ``fill`` change only with ``!ready``,
   ``block_event`` or ``valid``.
 - ``waiting_*`` load only with ``block_store``, and ``taken_*`` only with ``take``.
 - ``slip_pulse`` takes a value that is zero without ``block_event``, and it is already zero.
@@ -293,13 +296,13 @@ ungated flip-flop in the power table of release 1.0.
 Registers                                                  Bits   uW
 =========================================================  =====  =======
 Reset synchronizers in ``u_reset_ctrl``                    12     54
-Toggle synchronizers and edge detectors of the crossings   33     150
+Toggle synchronizers and edge detectors of the crossings   36     162
 into ``clk`` and of the register requests
 SRAM wrappers' ``read_pending``                            8      36
-Control flags, counts and pointers of ``u_seq``,           63     284
+Control flags, counts and pointers of ``u_seq``,           65     293
 ``u_inbuf``, ``u_host_port`` and ``u_regs`` left with
 their multiplexers
-Total                                                      116    524
+Total                                                      121    545
 =========================================================  =====  =======
 
 These stay free for the following reasons:
@@ -328,7 +331,7 @@ One tree runs from the ``clk`` pad. The library's ``default_max_fanout`` of 8 ap
 output, clock nets and gate outputs included, so the tree builder clusters at most eight sinks
 under a buffer, and a gate that drives more than eight flip-flops gets a tree of its own
 behind it. From release 1.3 a planned trunk from the pad reaches the gates on the pad's net at
-the centre of their loads, and the 116 free flip-flops on taps of their own, and the balancing
+the centre of their loads, and the free flip-flops on taps of their own, and the balancing
 delay stands behind the gates (``doc/plan.rst``, Clocking). The eight SRAM clock pins are
 reached through their gates and clocked about 0.85 ns ahead of the flip-flops at the slow corner
 for the macros' internal clock delay. ``make clock-tree-report`` lists each level of the built
