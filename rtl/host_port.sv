@@ -54,6 +54,7 @@ module host_port
   logic [1:0]       publish_next;
   logic             fill_bank;
   logic [1:0]       taken_count;        // publish count of the bank that the transmitter took last
+  logic [1:0][1:0]  bank_count;         // publish count of each bank's contents
   logic [1:0][47:0] first_triple;
   logic             write_pending;
   logic             write_bank;
@@ -77,6 +78,7 @@ module host_port
   always_ff @(posedge clk or negedge rst_xing_n) begin
     if (!rst_xing_n) begin
       publish_count <= 2'd0;
+      bank_count    <= '0;
       first_triple  <= '0;
       write_pending <= 1'b0;
       write_bank    <= 1'b0;
@@ -84,7 +86,8 @@ module host_port
       write_triple  <= '0;
     end else begin
       if (out_publish) begin
-        publish_count <= publish_next;
+        publish_count         <= publish_next;
+        bank_count[fill_bank] <= publish_next;
       end
       if (out_we && out_index == 4'd0) begin
         first_triple[fill_bank] <= {out_beam, out_front, out_rear};
@@ -177,6 +180,7 @@ module host_port
     .rst_n          (rst_host_n),
     .fsync          (host_fsync),
     .publish_count  (publish_count),
+    .bank_count     (bank_count),
     .first_triple   (first_triple),
     .take_toggle    (take_toggle),
     .held_count     (held_count),

@@ -4,6 +4,7 @@ module host_tx (
   input  logic        rst_n,
   input  logic        fsync,
   input  logic [1:0]  publish_count,    // from clk, Gray, parity names the bank being filled
+  input  logic [1:0][1:0] bank_count,  // held in clk: publish count of each bank's contents
   input  logic [1:0][47:0] first_triple, // held in clk: beam, front, rear of sample 0 of each bank
   output logic        take_toggle,      // flips at each bank switch
   output logic [1:0]  held_count,       // held with the toggle: publish count of the bank being sent
@@ -44,9 +45,12 @@ module host_tx (
   end
 
   // PUBLISHED BANK
-  // A newer bank is waiting while the synchronized publish count differs from the count taken
-  // with the bank being sent. A count compare, where a toggle compare would be blind to an even
-  // number of publishes, also finds the publishes made while host_bclk was stopped.
+  // A newer bank is waiting while the synchronized publish count differs from the count of the
+  // bank being sent. A count compare, where a toggle compare would be blind to an even number
+  // of publishes, also finds the publishes made while host_bclk was stopped. In the first two
+  // edges after such a stop the synchronized count is still the old one, so a switch then
+  // takes the count that the core holds for the bank's contents, and a bank that was refilled
+  // during the stop is not started twice.
   logic [1:0] count_synced;
   logic       newer;
   logic       newest_bank;
@@ -94,7 +98,7 @@ module host_tx (
       if (switch_bank) begin
         current_bank <= newest_bank;
         have_bank    <= 1'b1;
-        held_count   <= count_synced;
+        held_count   <= bank_count[newest_bank];
         take_toggle  <= ~take_toggle;
         sample_index <= 5'd1;
       end else if (next_sample) begin

@@ -199,8 +199,8 @@ reason = "a frame's samples are held in the port domain and taken in clk one cyc
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_host_port.first_triple", "u_core.u_host_port.next_triple"]
-reason = "the output triple is held in clk and taken by the transmitter after the synchronized publish count or acknowledge toggle"
+from = ["u_core.u_host_port.first_triple", "u_core.u_host_port.bank_count", "u_core.u_host_port.next_triple"]
+reason = "the output triple and each bank's publish count are held in clk and taken by the transmitter after the synchronized publish count or acknowledge toggle; in the first two host_bclk edges after a stopped clock the count can be stale, and the interface leaves the frames that start on those edges open"
 
 [[crossing]]
 scheme = "qualified"
