@@ -279,11 +279,15 @@ the bank to the host port. A new bank never waits, because a wait of one frame w
 exceed the latency bound.
 
 * When a newer bank has been published, the transmitter switches to it at the next frame
-  and starts at its sample 0. This also holds when several banks were published while
-  ``host_bclk`` was stopped or the frame syncs were moved. The first frame that starts three
-  or more host bit clock edges after the restart, or the first that can carry data again,
-  then carries sample 0 of the newest bank. A switch that drops unsent triples of the old
-  bank counts one slip.
+  and starts at its sample 0. The publication crosses into ``host_bclk`` through a
+  synchronizer, so a frame loaded on the fourth rising edge of ``host_bclk`` after the
+  publication or later carries the new bank, and one loaded on the third edge may.
+* This also holds when several banks were published while ``host_bclk`` was stopped or the
+  frame syncs were moved. The first frame that starts three or more host bit clock edges
+  after the restart, or the first that can carry data again, carries sample 0 of the newest
+  bank, and the rest of that bank follows in order. A frame that starts on the first or
+  second edge after a restart can carry sample 0 of an older bank.
+* A switch that drops unsent triples of the old bank counts one slip.
 * When all 16 triples have been sent and no newer bank is there, the last triple is sent
   again. Every repeated frame counts one slip.
 * The three outputs always slip together. Output slips are counted in ``SLIP_OUT``.
@@ -569,8 +573,8 @@ the block. The bound holds at the nominal bit rate and with the serial clocks fo
 fast.
 
 Inside the chip the bound is shared between the codec crossing, the processing up to the
-publication of the bank, and the host crossing. ``LATENCY`` must not exceed 880 core cycles.
-The plan derives this share.
+publication of the bank, and the host crossing, which is given under `Sample slips`_
+(Output). ``LATENCY`` must not exceed 880 core cycles. The plan derives this share.
 
 A block's processing (``BLOCK_CYCLES``) must end within 14,400 core cycles, the block period
 with the serial clocks four times fast. At the nominal rate the block period is 57,600
@@ -641,6 +645,9 @@ commit request meeting a block start            The copy is made at this block o
 commit request while one is pending             No further effect.
 setting written while ``STATUS.BUSY`` = 1       ``ADAPT``, ``MU_FRONT``, ``MU_REAR`` and
                                                 ``DELTA`` take effect at the next block.
+setting written within two core cycles after a  The setting acts in that block or in the next
+block event                                     one. The order is free. Every block uses one
+                                                value throughout.
 register access during any soft reset           Served normally. The SPI target and the
                                                 registers are reset only by ``rst_n``.
 ``rst_n`` released during a transfer            The rest of the transfer is ignored. The SPI
