@@ -298,6 +298,11 @@ module ports_host_port;
   realtime     lock_time;
   int          lock_block;
   int          locks_checked;
+  logic        open_restart;        // a restart one or two edges before a frame start
+  logic        open_frame;          // the frame in progress started on edge 1 or 2 of it
+  int          open_edge;
+  int          open_restarts_checked;
+  int          started;
 
   // The block and sample of a sent triple, found by its two microphone outputs
   function automatic string describe(input logic [15:0] front, input logic [15:0] rear);
@@ -312,6 +317,18 @@ module ports_host_port;
       end
     end
     return $sformatf("%h %h", front, rear);
+  endfunction
+
+  // Index into published of the block whose sample 0 is the given triple, -1 for none
+  function automatic int started_block(input logic [15:0] beam, input logic [15:0] front,
+                                       input logic [15:0] rear);
+    started_block = -1;
+    foreach (published[p]) begin
+      if (published[p].beam[0] === beam && published[p].front[0] === front &&
+          published[p].rear[0] === rear) begin
+        started_block = p;
+      end
+    end
   endfunction
 
   initial begin
@@ -343,6 +360,9 @@ module ports_host_port;
     lock_time       = 0;
     lock_block      = -1;
     locks_checked   = 0;
+    open_restart    = 1'b0;
+    open_frame      = 1'b0;
+    open_restarts_checked = 0;
   end
 
   always @(posedge host_bclk) begin
@@ -368,7 +388,36 @@ module ports_host_port;
         got_beam[127] = 1'b0;
         got_mic[127]  = 1'b0;
       end
-      if (got_beam[127:112] !== (sent ? expect_beam : 16'd0) ||
+      if (open_frame) begin
+        // The next sample of the bank being sent, or sample 0 of a newer bank
+        started = started_block(got_beam[127:112], got_mic[127:112], got_mic[111:96]);
+        if (current >= 0 &&
+            got_beam[127:112] === published[current].beam[(sample == 16) ? 15 : sample] &&
+            got_mic[127:112] === published[current].front[(sample == 16) ? 15 : sample] &&
+            got_mic[111:96] === published[current].rear[(sample == 16) ? 15 : sample]) begin
+          if (sample == 16) begin
+            slips_expected++;
+            repeats++;
+          end else begin
+            sample++;
+          end
+        end else if (started > current) begin
+          if (current >= 0 && sample < 16) begin
+            slips_expected++;
+            drops++;
+          end
+          current = started;
+          sample  = 1;
+          switches++;
+        end else begin
+          $error("%s: frame carries %s, expected block %0d sample %0d or sample 0 of a newer block",
+                 phase, describe(got_mic[127:112], got_mic[111:96]), published[current].number,
+                 (sample == 16) ? 15 : sample);
+          errors++;
+        end
+        $display("%s: frame on edge %0d carries %s", phase, open_edge,
+                 describe(got_mic[127:112], got_mic[111:96]));
+      end else if (got_beam[127:112] !== (sent ? expect_beam : 16'd0) ||
           got_mic[127:112] !== (sent ? expect_front : 16'd0) ||
           got_mic[111:96] !== (sent ? expect_rear : 16'd0)) begin
         if (phase != "") begin
@@ -390,6 +439,7 @@ module ports_host_port;
       good_frames = (frame_length == 128 && frame_good) ? good_frames + 1 : 0;
       after_short = (frame_length != 128);
       unchecked   = 1'b0;
+      open_frame  = 1'b0;
     end
 
     // count host edges since each publish
@@ -413,7 +463,12 @@ module ports_host_port;
       expect_front  = 16'd0;
       expect_rear   = 16'd0;
       lock_switched = 1'b0;
-      if (sent) begin
+
+      // A frame that starts on the first or second edge after the restart may carry sample 0 of
+      // an older bank, so its bank is taken from what it carries, at its end.
+      open_frame = open_restart && restart_edges <= 2 && sent;
+      open_edge  = restart_edges;
+      if (sent && !open_frame) begin
         if (newest > current) begin
           if (current >= 0 && sample < 16) begin
             slips_expected++;
@@ -438,6 +493,19 @@ module ports_host_port;
             sample++;
           end
         end
+      end
+
+      // The first frame three or more edges after a restart carries the newest block, from
+      // sample 0 unless a frame on edge 1 or 2 has started it.
+      if (open_restart && !open_frame) begin
+        if (restart_edges >= 3 && sent && current == published.size() - 1) begin
+          open_restarts_checked++;
+        end else begin
+          $error("%s: the first frame three edges after the restart does not carry block %0d",
+                 phase, published[$].number);
+          errors++;
+        end
+        open_restart = 1'b0;
       end
 
       // The first frame after a restart, and the first that carries data after a relock or a
@@ -525,6 +593,42 @@ module ports_host_port;
 
     // two more blocks, each of which must start at its sample 0
     #(2.0 * 16.0 * 128.0 * period);
+  endtask
+
+  // host_bclk stops low one or two edges before a frame start while blocks are published, and
+  // the first or second edge after the restart starts a frame. One block is published 20 edges
+  // into a frame before the stop. With seen set the clock stops in that frame, so the
+  // transmitter has seen the publication and not yet taken it. Otherwise the block is taken and
+  // four of its samples are sent first.
+  task automatic restart_before_frame(input int edges_before, input int publications, input bit seen);
+    phase = $sformatf("restart on edge %0d before a frame start, %0d publications in the stop%s",
+                      edges_before, publications, seen ? ", one seen and not taken before it" : "");
+    wait (bit_index == 16);
+    write_block();
+    if (!seen) begin
+      repeat (4) begin
+        wait (bit_index == 0);
+        wait (bit_index == 16);
+      end
+    end
+
+    wait (bit_index == 128 - edges_before);
+    bclk_stopped = 1'b1;
+    repeat (publications) begin
+      #(0.3 * 16.0 * 128.0 * period);
+      write_block();
+    end
+    #(0.3 * 16.0 * 128.0 * period);
+    restart_edges = 0;
+    open_restart  = 1'b1;
+    bclk_stopped  = 1'b0;
+
+    // Slips are compared before the newest block ends, where a second start of it would be
+    // hidden by one repeat fewer, and again after its repeats.
+    #(8.0 * 128.0 * period);
+    check_slips(phase);
+    #(10.0 * 128.0 * period);
+    check_slips({phase, ", repeats"});
   endtask
 
   // The first frame after a restart, or the first that carries data after a relock or a first
@@ -671,6 +775,15 @@ module ports_host_port;
     $display("%0d restarts loaded from %0d to %0d cycles after the next publication, %0d of them took that block",
              restarts, int'(lock_earliest), int'(lock_latest), lock_newest);
 
+    // Restarts on the first and second edge before a frame start
+    for (int edges_before = 1; edges_before <= 2; edges_before++) begin
+      for (int publications = 2; publications <= 3; publications++) begin
+        restart_before_frame(edges_before, publications, 1'b1);
+        restart_before_frame(edges_before, publications, 1'b0);
+      end
+    end
+    phase = "";
+
     lock_earliest = 1.0e9;
     lock_latest   = -1.0e9;
     lock_newest   = 0;
@@ -699,10 +812,11 @@ module ports_host_port;
     #(2.0 * 16.0 * 128.0 * period);
     check_slips("first locks");
 
-    $display("%0d frames checked, %0d banks published, %0d switches, %0d drops, %0d repeats, %0d restarts, %0d locks",
-             checked, published_total, switches, drops, repeats, restarts_checked, locks_checked);
+    $display("%0d frames checked, %0d banks published, %0d switches, %0d drops, %0d repeats, %0d restarts, %0d restarts before a frame start, %0d locks",
+             checked, published_total, switches, drops, repeats, restarts_checked, open_restarts_checked,
+             locks_checked);
     if (errors == 0 && checked > 500 && drops > 2 && repeats > 2 && restarts_checked == 4 + restarts &&
-        locks_checked == relocks + first_locks) begin
+        open_restarts_checked == 8 && locks_checked == relocks + first_locks) begin
       $display("PASS");
     end else begin
       $error("FAIL with %0d errors", errors);
