@@ -671,3 +671,89 @@ below hold what we found could go wrong.
        70 x 70 um Metal5 square.
      - the GDS stage of release-15, ``make views-readback``, sign-off lvs
      - passed on release-15: GDS stage with 48 bond pads on 48 pins, read-back, lvs 25 of 25
+
+Review of release 1.6
+---------------------
+
+Release 1.6 mends four faults that RTL simulation of release 1.5 showed at the ports, each
+with legal input (``runs/rtl-fix-9.rst``): step settings written during a block's update,
+publications while ``host_bclk`` is stopped, slips in a gap of several blocks, and late bank
+switches. One reviewer who had no part in the mends read them with the requirements, the plan
+and the interface, worked cases through the host port, the frame pointer and the sequencer,
+and ran its own directed and random stops of ``host_bclk`` against the host port. It found no
+fault of high or medium severity and showed T5 to T7. It found the Gray count, its step back,
+the take crossing, the resets of both ends, moved frame syncs, the first lock, the frame
+pointer's gaps and releases, and the held step settings sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 13 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - T1
+     - ``MU_FRONT`` written 2,500 cycles after a block's ``t_c``, inside the step phase. Bins
+       whose step was formed after the write used the new value, so block 2 matched the
+       model with neither value.
+     - high
+     - The sequencer holds ``MU_FRONT``, ``MU_REAR`` and ``DELTA`` from the block take, and
+       the step unit and the lanes read the held values.
+     - ``make unit-datapath``, cases ``busy_mu_front``, ``busy_mu_rear``, ``busy_delta``
+     - passed, 10 of 10
+   * - T2
+     - ``host_bclk`` stopped across two publications. The publish toggle came back to its
+       level, the transmitter went on in its refilled bank, and the newest block was never
+       sent from sample 0.
+     - high
+     - A two-bit Gray publish count, compared with the count of the bank being sent, and a
+       step back where a step forward would reach that count.
+     - ``make unit-ports-host_port``, stops across 2, 3 and 4 publications and a split stop
+     - passed, seeds 1 to 5
+   * - T3
+     - A link gap of three blocks counted one slip, because every block without frames set
+       the flag that also meant the first block after the release.
+     - medium
+     - A flag of its own for the first block after the release. Every other block without
+       frames counts its slip.
+     - ``make unit-ports-inbuf``, source gaps phase
+     - passed, seeds 1 to 5
+   * - T4
+     - A relock loaded 23 cycles before a publication sent the next block's sample 0, which
+       the core had already written to the one sample 0 register, then sent it again.
+     - medium
+     - Sample 0 held for each bank. A switch loads the one of the bank it switches to.
+     - ``make unit-ports-host_port``, 11 restarts, 54 relocks and 11 first locks around a
+       publication
+     - passed, seeds 1 to 5
+   * - T5
+     - ``host_bclk`` restarted on the edge before a frame start, with one publication seen
+       but not taken before the stop and two during it. The transmitter switched on the
+       stale count into the refilled bank, switched again at the next frame and sent sample 0
+       twice, with one slip too many.
+     - low
+     - The core holds the publish count of each bank's contents, and a switch takes that
+       count. The interface states that frames starting on the first two edges after a
+       restart can carry an older bank's sample 0.
+     - ``make unit-ports-host_port``, restarts on the first and second edge before a frame
+       start (34 errors on the RTL before the fix)
+     - passed, seeds 1 to 3
+   * - T6
+     - The interface gave no allowance for the host crossing of an ordinary switch, so a
+       reader would expect a bank published just before a load edge in that frame.
+     - low
+     - The interface states that a frame loaded on the fourth ``host_bclk`` edge after a
+       publication carries the new bank, and one on the third may.
+     - ``make unit-ports-host_port`` (switches near a publication)
+     - passed
+   * - T7
+     - A setting written in the two core cycles after a block event, while ``STATUS.BUSY``
+       is still 0, had no stated outcome.
+     - low
+     - The interface states that such a setting acts in that block or the next, with one
+       value for the whole block.
+     - ``make unit-datapath`` accepts either outcome
+     - passed

@@ -114,7 +114,7 @@ After ``rst_n`` rises:
 #. Block 0 is made of the first 16 codec pairs that cross after the clear. It starts 3 to 4 core
    cycles after the last bit of its 16th pair is sampled.
 #. The host outputs send zeros until the first output bank has been published and a frame sync
-   has come 128 bits after the one before it.
+   has come 128 bits, or a whole number of frames, after the one before it.
 
 The four soft resets in ``SOFT_RESET`` act as follows at the ports. The registers and the SPI
 target are reset by ``rst_n`` alone and serve transfers during any soft reset.
@@ -127,7 +127,8 @@ CORE    ``host_sdout`` and ``host_mic_sdout`` send zeros, ``STATUS`` bits 0 to 3
 CODEC   No new blocks start. The host outputs repeat the last triple and count output slips.
 LINK    Blocks take zeros for the contralateral pair.
 HOST    Blocks take a zero reference. The host outputs send zeros until a new bank has been
-        published and a frame sync has come 128 bits after the one before it.
+        published and a frame sync has come 128 bits, or a whole number of frames, after the
+        one before it.
 ======  =================================================================================
 
 

@@ -53,6 +53,14 @@ Causes and changes
 - Late switches (04fca25). A switch loaded ``first_triple``, which the core overwrites with
   the next block's sample 0 about 30 cycles before it publishes that block. Sample 0 is now
   held for each bank, and a switch loads the one of the bank it switches to.
+- Restarts on the edge before a frame start (a7a841c). A review of the mends (T5 in
+  ``doc/design_review.rst``) restarted ``host_bclk`` on the edge before a frame start, with
+  one publication seen but not taken before the stop and two during it. On the first two
+  edges the synchronized count is still the old one, so the transmitter switched on it into
+  the refilled bank and took the old count, then switched to the same bank again at the next
+  frame, sending sample 0 twice with one slip too many. The core now holds the publish count
+  of each bank's contents, and a switch takes that count. The host port harness's restart
+  case fails on 04fca25 with 34 errors and passes after.
 
 Checks
 ------
@@ -61,7 +69,8 @@ Checks
 run                                      release 1.5       mended RTL
 =======================================  ================  ==================================
 ``make unit-datapath``                   7 of 10 pass      10 of 10 pass
-``make unit-ports-host_port``            66 errors         pass, seeds 1 to 5
+``make unit-ports-host_port``            66 errors         pass, seeds 1 to 5 (restart case
+                                                           added after a7a841c: seeds 1 to 3)
 ``make unit-ports-inbuf``                15 errors         pass, seeds 1 to 5
 ``make unit-ports-tdm_rx``, ``-spi_regs``,  pass           pass
 ``-wrappers``
