@@ -199,9 +199,17 @@ proc overlaps {a b low high} {
     expr {max(min($a, $b), $low) < min(max($a, $b), $high)}
 }
 
+# The SRAMs count here with a margin, because detailed placement still moves the flops by a
+# few rows after the chains are fixed.
+set scan_margin 15.0
+
 proc blocked {x0 y0 x1 y1} {
     foreach sram $::srams {
         lassign [lrange $sram end-3 end] left bottom right top
+        set left [expr {$left - $::scan_margin}]
+        set bottom [expr {$bottom - $::scan_margin}]
+        set right [expr {$right + $::scan_margin}]
+        set top [expr {$top + $::scan_margin}]
         if {[overlaps $x0 $x1 $left $right] && [overlaps $y0 $y1 $bottom $top]} {
             return [lindex $sram 0]
         }
@@ -234,33 +242,22 @@ proc hop_cost {from to} {
 # Each chain starts with the flops of one bit clock or spi_sck, then a lockup latch, then clk
 # flops, so that every clock change in a chain is a crossing into clk, which the functional
 # constraints already bound. The clk flops form one tour of the core, cut into four pieces that
-# fill the chains to the same length. Each group and each piece may run either way, and the
-# groups go to the pieces in the order that makes the hops from group to piece shortest.
+# fill the chains to the same length. Each piece may run either way, each group may end at any
+# of its units, and the groups go to the pieces in the order that makes the hops from group to
+# piece shortest.
 set total 0
 dict for {clock list} $units {
     incr total [flop_count $list]
 }
-set chain_length [expr {int(ceil(double($total) / $scan_chains))}]
+
 set group_clocks [lsort [lmap clock [dict keys $units] { if {$clock eq "clk"} continue; set clock }]]
 if {[llength $group_clocks] > $scan_chains} {
     error "[llength $group_clocks] clocks besides clk for $scan_chains chains"
 }
 
-# A group is small and may lie in several clusters, so it is ordered nearest first, from the
-# unit farthest from its centre.
-proc nearest_order {units} {
-    set count [llength $units]
-    set centre_x [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 0 }]] / $count}]
-    set centre_y [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 1 }]] / $count}]
-    set start 0
-    set far -1
-    foreach unit $units index [lsearch -all $units *] {
-        set distance [expr {abs([lindex $unit 0] - $centre_x) + abs([lindex $unit 1] - $centre_y)}]
-        if {$distance > $far} {
-            set far $distance
-            set start $index
-        }
-    }
+# A group is small and may lie in several clusters, so it is ordered nearest first from a
+# given unit.
+proc nearest_order {units start} {
     set order [list [lindex $units $start]]
     set left [lreplace $units $start $start]
     while {[llength $left]} {
@@ -280,10 +277,36 @@ proc nearest_order {units} {
     return $order
 }
 
-set group_tours {}
-foreach clock $group_clocks {
-    dict set group_tours $clock [nearest_order [dict get $units $clock]]
+# A group spread over pockets between SRAMs can leave the nearest-first order no next unit but
+# one across an SRAM. Reversing stretches of the order while that makes it cheaper (2-opt)
+# removes such hops and the long jumps back that a nearest-first order leaves.
+proc two_opt {order} {
+    set last [expr {[llength $order] - 1}]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set index 0} {$index < $last - 1} {incr index} {
+            set from [lindex $order $index]
+            set next [lindex $order [expr {$index + 1}]]
+            for {set end [expr {$index + 2}]} {$end <= $last} {incr end} {
+                set head [lindex $order $end]
+                set change [expr {[hop_cost $from $head] - [hop_cost $from $next]}]
+                if {$end < $last} {
+                    set after [lindex $order [expr {$end + 1}]]
+                    set change [expr {$change + [hop_cost $next $after] - [hop_cost $head $after]}]
+                }
+                if {$change < -0.001} {
+                    set order [concat [lrange $order 0 $index] [lreverse [lrange $order [expr {$index + 1}] $end]] \
+                                   [lrange $order [expr {$end + 1}] end]]
+                    set next [lindex $order [expr {$index + 1}]]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $order
 }
+
 set core_tour [tour [dict get $units clk]]
 
 proc permutations {items} {
@@ -303,18 +326,31 @@ set padded $group_clocks
 while {[llength $padded] < $scan_chains} {
     lappend padded ""
 }
+# A hop from a group to its piece that runs longer than long_hop costs a hundred times its
+# excess, so that the plan takes another order or direction where one avoids it.
+set long_hop 1000.0
 set best ""
+# Each chain fills to its share of the running total, so the lengths differ by a flop or two
+# whatever the total. A synchronizer pair is left for the next chain where taking it would
+# overshoot the share by more than it falls short.
 foreach order [permutations $padded] {
     set pieces {}
     set rest $core_tour
+    set filled 0
     foreach clock $order {
-        set size [expr {$clock eq "" ? 0 : [flop_count [dict get $group_tours $clock]]}]
+        set size [expr {$clock eq "" ? 0 : [flop_count [dict get $units $clock]]}]
         set take {}
-        set filled $size
-        while {[llength $rest] && ($filled < $chain_length || [llength $pieces] == $scan_chains - 1)} {
-            set rest [lassign $rest unit]
+        incr filled $size
+        set share [expr {round(double($total) * ([llength $pieces] + 1) / $scan_chains)}]
+        while {[llength $rest]} {
+            set unit [lindex $rest 0]
+            set count [llength [lindex $unit 2]]
+            if {[llength $pieces] < $scan_chains - 1 && $filled + $count - $share >= $share - $filled} {
+                break
+            }
+            set rest [lrange $rest 1 end]
             lappend take $unit
-            incr filled [llength [lindex $unit 2]]
+            incr filled $count
         }
         lappend pieces $take
     }
@@ -323,13 +359,14 @@ foreach order [permutations $padded] {
     foreach clock $order piece $pieces {
         set choice [list 0 [list $clock {} $piece]]
         if {$clock ne ""} {
-            set group [dict get $group_tours $clock]
+            set group [dict get $units $clock]
             set choice ""
-            foreach group_way [list $group [lreverse $group]] {
-                foreach piece_way [list $piece [lreverse $piece]] {
-                    set hop [hop_cost [lindex $group_way end] [lindex $piece_way 0]]
+            foreach piece_way [list $piece [lreverse $piece]] {
+                foreach unit $group index [lsearch -all $group *] {
+                    set hop [hop_cost $unit [lindex $piece_way 0]]
+                    set hop [expr {$hop + 100.0 * max(0.0, $hop - $long_hop)}]
                     if {$choice eq "" || $hop < [lindex $choice 0]} {
-                        set choice [list $hop [list $clock $group_way $piece_way]]
+                        set choice [list $hop [list $clock $index $piece_way]]
                     }
                 }
             }
@@ -342,11 +379,14 @@ foreach order [permutations $padded] {
     }
 }
 
-# A reversed piece still takes each synchronizer's first stage ahead of its second.
+# Each group is ordered from the unit that the plan joins to its piece, and then reversed so
+# that it ends there. A reversed group or piece still takes each synchronizer's first stage
+# ahead of its second.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lassign [lindex $best 1 $chain] clock group piece
+    lassign [lindex $best 1 $chain] clock join piece
     set groups($chain) {}
     if {$clock ne ""} {
+        set group [lreverse [two_opt [nearest_order [dict get $units $clock] $join]]]
         lappend groups($chain) [list $clock $group]
     }
     lappend groups($chain) [list clk $piece]
