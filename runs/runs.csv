@@ -99,3 +99,10 @@ release-15,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of b5dd2
 drc-extra-15,signoff drc with the kit's extra rules on the release-15 GDS (6912 Pad.kR markers inside the kit's bond pads; no Pad.fR; 34 min),drc,,,,,6912,,
 release-1.5,signoff run --release on release-15 (SIGNOFF PASS; 30 passed with the record; 36 min),release run,0.753,0.00,0.117,0,0,1016706,66563
 ci-v1.5,.ci/run on a clean clone of the release commit (v1.5) with an empty HOME and THREADS=4 SIGNOFF_CORES=4 (7 passed; 0 failed; 10 min),ci,,,,,,,
+model-1,model/figures.py delay (240000 blocks; up to 22 LSB) and stability (stable up to MU 0x0800; runs/model-1.rst),model,,,,,,,
+ports-1,first layout of the mended port and step RTL without the per-bank publish count (make gds THREADS=8; 10 min),GDS,0.704,0.00,0.120,0,0,,
+stitch-1,first release-16 attempt stopped at make check-scan-hops (chains 1718/1718/1718/1715; one hop of 1227 um across u_coef_ram2),scan stitch,,,,,,,
+stitch-2,scan stitching by running shares and 2-opt group orders joined at their best unit on the same placement (chains 1717/1718/1717/1717; longest hop 1002 um; none across an SRAM),scan stitch,,,,,,,
+release-16,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of 6518a8b (SIGNOFF PASS; every closing step passed; held reset 1.987 mW; 53 min),signoff,0.864,0.00,0.053,0,0,1017240,65138
+drc-extra-16,signoff drc with the kit's extra rules on the release-16 GDS (6912 Pad.kR markers inside the kit's bond pads; no Pad.fR; 35 min),drc,,,,,6912,,
+release-1.6,signoff run --release on release-16 (SIGNOFF PASS; 30 passed with the record; 33 min),release run,0.864,0.00,0.053,0,0,1017240,65138
