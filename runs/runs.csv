@@ -106,3 +106,4 @@ stitch-2,scan stitching by running shares and 2-opt group orders joined at their
 release-16,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of 6518a8b (SIGNOFF PASS; every closing step passed; held reset 1.987 mW; 53 min),signoff,0.864,0.00,0.053,0,0,1017240,65138
 drc-extra-16,signoff drc with the kit's extra rules on the release-16 GDS (6912 Pad.kR markers inside the kit's bond pads; no Pad.fR; 35 min),drc,,,,,6912,,
 release-1.6,signoff run --release on release-16 (SIGNOFF PASS; 30 passed with the record; 33 min),release run,0.864,0.00,0.053,0,0,1017240,65138
+ci-v1.6,.ci/run on a clean clone of the release commit (v1.6) with an empty HOME and THREADS=4 SIGNOFF_CORES=4 (7 passed; 0 failed; 9 min),ci,,,,,,,
