@@ -43,19 +43,24 @@ module host_port
   );
 
   // OUTPUT WRITES
-  // The core fills the bank that the parity of the publish count names, so a publish hands the
-  // filled bank over and the count tells the transmitter which bank is newest. A triple that the
-  // memory refuses waits one cycle here, and the weight port never refuses two cycles in a row.
-  // Sample 0 of each bank is also held in a register, so that the transmitter can start a bank
-  // in the first frame after its publish is seen, and later too.
-  // The held triple, bank and index load with every triple, although only a refused one is
-  // read, because the grant is too late in the cycle for a clock gate.
-  logic [1:0]       publish_count;      // Gray, one step a publish
-  logic [1:0]       publish_next;
+  // The core fills the bank that the parity of the publish count names, and a publish changes
+  // one bit of the count, so it hands the filled bank over. Sample 0 of each block is also held
+  // in a register of the count that the block will be published under, so that the transmitter
+  // can start a bank in the first frame after its publish is seen. That count is chosen when
+  // sample 0 is written, and never as the count that the transmitter holds or last synchronized.
+  // A transmitter whose clock stood through any number of publishes therefore still finds a
+  // newer count when it restarts, and the register that a stale count selects in its first two
+  // edges is never rewritten under it. Three bits leave a choice whatever those two counts are.
+  // A triple that the memory refuses waits one cycle here, and the weight port never refuses two
+  // cycles in a row. The held triple, bank and index load with every triple, although only a
+  // refused one is read, because the grant is too late in the cycle for a clock gate.
+  logic [2:0]       publish_count;
+  logic [2:0]       next_count;         // count of the block being written
+  logic [2:0]       count_choice;
   logic             fill_bank;
-  logic [1:0]       taken_count;        // publish count of the bank that the transmitter took last
-  logic [1:0][1:0]  bank_count;         // publish count of each bank's contents
-  logic [1:0][47:0] first_triple;
+  logic [2:0]       taken_count;        // count that the transmitter took last
+  logic [2:0]       seen_count;         // count that the transmitter synchronized last
+  logic [7:0][47:0] first_triple;       // sample 0 of the block of each count
   logic             write_pending;
   logic             write_bank;
   logic [3:0]       write_index;
@@ -63,22 +68,24 @@ module host_port
   logic             write_request;
 
   assign write_request = write_pending | out_we;
-  assign fill_bank     = publish_count[1] ^ publish_count[0];
+  assign fill_bank     = ^publish_count;
 
-  // A publish steps the count back instead of forward where forward would reach the count that
-  // the transmitter still holds. The parity alternates either way, and a transmitter that saw
-  // no edge through any number of publishes still finds a count other than its own.
   always_comb begin
-    publish_next = {publish_count[0], ~publish_count[1]};
-    if (publish_next == taken_count) begin
-      publish_next = {~publish_count[0], publish_count[1]};
+    count_choice = publish_count ^ 3'b001;
+    if (count_choice == taken_count || count_choice == seen_count) begin
+      count_choice = publish_count ^ 3'b010;
+      if (count_choice == taken_count || count_choice == seen_count) begin
+        count_choice = publish_count ^ 3'b100;
+      end
     end
   end
 
+  // The reset value of next_count is the choice from the reset state, so a block whose sample 0
+  // was written before a reset of the crossing is still published, with sample 0 as zeros.
   always_ff @(posedge clk or negedge rst_xing_n) begin
     if (!rst_xing_n) begin
-      publish_count <= 2'd0;
-      bank_count    <= '0;
+      publish_count <= 3'd0;
+      next_count    <= 3'b001;
       first_triple  <= '0;
       write_pending <= 1'b0;
       write_bank    <= 1'b0;
@@ -86,11 +93,11 @@ module host_port
       write_triple  <= '0;
     end else begin
       if (out_publish) begin
-        publish_count         <= publish_next;
-        bank_count[fill_bank] <= publish_next;
+        publish_count <= next_count;
       end
       if (out_we && out_index == 4'd0) begin
-        first_triple[fill_bank] <= {out_beam, out_front, out_rear};
+        next_count                 <= count_choice;
+        first_triple[count_choice] <= {out_beam, out_front, out_rear};
       end
       if (out_we && (write_pending || !aux_gnt)) begin
         write_pending <= 1'b1;
@@ -173,17 +180,20 @@ module host_port
   // TRANSMITTER
   logic       slip_toggle;
   logic       take_toggle;
-  logic [1:0] held_count;
+  logic [2:0] held_count;
+  logic       seen_toggle;
+  logic [2:0] tx_seen_count;
 
   host_tx u_tx (
     .bclk           (host_bclk),
     .rst_n          (rst_host_n),
     .fsync          (host_fsync),
     .publish_count  (publish_count),
-    .bank_count     (bank_count),
     .first_triple   (first_triple),
     .take_toggle    (take_toggle),
     .held_count     (held_count),
+    .seen_toggle    (seen_toggle),
+    .seen_count     (tx_seen_count),
     .request_toggle (request_toggle),
     .request_bank   (request_bank),
     .request_index  (request_index),
@@ -194,9 +204,11 @@ module host_port
     .slip_toggle    (slip_toggle)
   );
 
-  // TAKEN BANK
+  // TAKEN AND SEEN COUNTS
   logic take_synced;
   logic take_previous;
+  logic seen_synced;
+  logic seen_previous;
 
   sync_bit u_take_sync (
     .clk   (clk),
@@ -205,14 +217,27 @@ module host_port
     .q     (take_synced)
   );
 
+  sync_bit u_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_xing_n),
+    .d     (seen_toggle),
+    .q     (seen_synced)
+  );
+
   always_ff @(posedge clk or negedge rst_xing_n) begin
     if (!rst_xing_n) begin
       take_previous <= 1'b0;
-      taken_count   <= 2'd0;
+      taken_count   <= 3'd0;
+      seen_previous <= 1'b0;
+      seen_count    <= 3'd0;
     end else begin
       take_previous <= take_synced;
+      seen_previous <= seen_synced;
       if (take_synced != take_previous) begin
         taken_count <= held_count;
+      end
+      if (seen_synced != seen_previous) begin
+        seen_count <= tx_seen_count;
       end
     end
   end

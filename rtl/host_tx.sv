@@ -3,11 +3,12 @@ module host_tx (
   input  logic        bclk,
   input  logic        rst_n,
   input  logic        fsync,
-  input  logic [1:0]  publish_count,    // from clk, Gray, parity names the bank being filled
-  input  logic [1:0][1:0] bank_count,  // held in clk: publish count of each bank's contents
-  input  logic [1:0][47:0] first_triple, // held in clk: beam, front, rear of sample 0 of each bank
+  input  logic [2:0]  publish_count,    // from clk, one bit a publish, parity names the fill bank
+  input  logic [7:0][47:0] first_triple, // held in clk: beam, front, rear of sample 0 of each count's block
   output logic        take_toggle,      // flips at each bank switch
-  output logic [1:0]  held_count,       // held with the toggle: publish count of the bank being sent
+  output logic [2:0]  held_count,       // held with the toggle: publish count of the bank being sent
+  output logic        seen_toggle,      // flips when the synchronized publish count changes
+  output logic [2:0]  seen_count,       // held with the toggle: the synchronized publish count
   output logic        request_toggle,   // flips after each frame start that leaves a bank to send from
   output logic        request_bank,     // held with the toggle: the sample for the next frame
   output logic [3:0]  request_index,
@@ -46,12 +47,11 @@ module host_tx (
 
   // PUBLISHED BANK
   // A newer bank is waiting while the synchronized publish count differs from the count of the
-  // bank being sent. A count compare, where a toggle compare would be blind to an even number
-  // of publishes, also finds the publishes made while host_bclk was stopped. In the first two
-  // edges after such a stop the synchronized count is still the old one, so a switch then
-  // takes the count that the core holds for the bank's contents, and a bank that was refilled
-  // during the stop is not started twice.
-  logic [1:0] count_synced;
+  // bank being sent. In the first two edges after a stopped clock the synchronized count can be
+  // one from before the stop, and a switch then takes that older block. The core never reuses
+  // the count of the block being sent or the synchronized count, so the next frame finds the
+  // newest block, and the sample 0 that an older count selects is still that block's own.
+  logic [2:0] count_synced;
   logic       newer;
   logic       newest_bank;
 
@@ -69,8 +69,25 @@ module host_tx (
     .q     (count_synced[1])
   );
 
+  sync_bit u_count_sync2 (
+    .clk   (bclk),
+    .rst_n (rst_n),
+    .d     (publish_count[2]),
+    .q     (count_synced[2])
+  );
+
   assign newer       = count_synced != held_count;
-  assign newest_bank = ~(count_synced[1] ^ count_synced[0]);
+  assign newest_bank = ~^count_synced;
+
+  always_ff @(posedge bclk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_count  <= 3'd0;
+      seen_toggle <= 1'b0;
+    end else if (count_synced != seen_count) begin
+      seen_count  <= count_synced;
+      seen_toggle <= ~seen_toggle;
+    end
+  end
 
   // BANK STATE
   logic       current_bank;
@@ -90,7 +107,7 @@ module host_tx (
     if (!rst_n) begin
       current_bank <= 1'b0;
       have_bank    <= 1'b0;
-      held_count   <= 2'd0;
+      held_count   <= 3'd0;
       take_toggle  <= 1'b0;
       sample_index <= 5'd0;
       slip_toggle  <= 1'b0;
@@ -98,7 +115,7 @@ module host_tx (
       if (switch_bank) begin
         current_bank <= newest_bank;
         have_bank    <= 1'b1;
-        held_count   <= bank_count[newest_bank];
+        held_count   <= count_synced;
         take_toggle  <= ~take_toggle;
         sample_index <= 5'd1;
       end else if (next_sample) begin
@@ -112,8 +129,8 @@ module host_tx (
 
   // NEXT SAMPLE
   // One edge after each frame start the sample of the following frame is asked for, and the core
-  // end holds it long before that frame starts. After sample 15 it is sample 15 again. Sample 0 of
-  // each bank is held by the core end from before the bank is published until it is refilled.
+  // end holds it long before that frame starts. After sample 15 it is sample 15 again. Sample 0
+  // comes from the register of the count that the switch takes.
   logic ask;
   logic ack_synced;
   logic ack_previous;
@@ -159,7 +176,7 @@ module host_tx (
   logic [30:0] mic_shift;
 
   assign load   = switch_bank | (frame_start & have_bank & answered);
-  assign triple = switch_bank ? first_triple[newest_bank] : next_triple;
+  assign triple = switch_bank ? first_triple[count_synced] : next_triple;
 
   always_ff @(posedge bclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -183,13 +183,13 @@ reason = "soft resets enter each port domain through its reset synchronizer, and
 scheme = "synchroniser"
 from = ["u_core.u_codec_rx.toggle", "u_core.u_link_rx.toggle", "u_core.u_host_port.u_ref_rx.toggle",
         "u_core.u_host_port.ack_toggle", "u_core.u_host_port.u_tx.request_toggle", "u_core.u_host_port.u_tx.take_toggle",
-        "u_core.u_host_port.u_tx.slip_toggle", "u_core.u_spi.req_toggle"]
+        "u_core.u_host_port.u_tx.seen_toggle", "u_core.u_host_port.u_tx.slip_toggle", "u_core.u_spi.req_toggle"]
 reason = "each transfer between domains is announced by a toggle through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_host_port.publish_count"]
-reason = "the two-bit publish count is Gray coded and steps at most once a block, each bit through a two-flop synchronizer"
+reason = "the three-bit publish count changes one bit a publish, at most once a block, and each bit passes a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -199,8 +199,8 @@ reason = "a frame's samples are held in the port domain and taken in clk one cyc
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_host_port.first_triple", "u_core.u_host_port.bank_count", "u_core.u_host_port.next_triple"]
-reason = "the output triple and each bank's publish count are held in clk and taken by the transmitter after the synchronized publish count or acknowledge toggle; in the first two host_bclk edges after a stopped clock the count can be stale, and the interface leaves the frames that start on those edges open"
+from = ["u_core.u_host_port.first_triple", "u_core.u_host_port.next_triple"]
+reason = "the output triple is held in clk and taken by the transmitter after the synchronized acknowledge toggle, and sample 0 of each count's block is written with the block's sample 0, before the count is published, and never while its count is the one published, taken or synchronized by the transmitter (a count from before a stopped clock included)"
 
 [[crossing]]
 scheme = "qualified"
@@ -209,8 +209,8 @@ reason = "the transmitter's read request is held in host_bclk and taken in clk a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_host_port.u_tx.held_count"]
-reason = "the publish count of the bank that the transmitter took is held in host_bclk and taken in clk after the synchronized take toggle"
+from = ["u_core.u_host_port.u_tx.held_count", "u_core.u_host_port.u_tx.seen_count"]
+reason = "the publish counts that the transmitter took and synchronized last are held in host_bclk and taken in clk after their synchronized take and seen toggles"
 
 [[crossing]]
 scheme = "qualified"
