@@ -304,6 +304,21 @@ module ports_host_port;
   int          open_restarts_checked;
   int          started;
 
+  // Restarts placed against a publication
+  logic        placed_check;        // data frames are checked by check_placed_frame alone
+  logic        placed_restart;      // no frame three or more edges after the restart yet
+  realtime     placed_restart_time;
+  int          placed_block;        // index into published of the block being sent
+  int          placed_sample;       // its next sample, 16 once sample 15 has been sent
+  realtime     placed_load_time;
+  int          placed_load_edge;
+  int          placed_newest;       // newest block published three edges before the load
+  realtime     placed_first_load;   // the first frame after the restart
+  int          placed_frames;       // data frames loaded after the restart
+  string       placed_carried;      // what the first two of them carried
+  string       placed_fault;
+  int unsigned placed_sent [int];   // samples sent of each block number, one bit each
+
   // The block and sample of a sent triple, found by its two microphone outputs
   function automatic string describe(input logic [15:0] front, input logic [15:0] rear);
     if (front === 16'd0 && rear === 16'd0) begin
@@ -328,6 +343,91 @@ module ports_host_port;
           published[p].rear[0] === rear) begin
         started_block = p;
       end
+    end
+  endfunction
+
+  // 16 times the index into published plus the sample of a sent triple, -1 for none
+  function automatic int find_triple(input logic [15:0] beam, input logic [15:0] front,
+                                     input logic [15:0] rear);
+    find_triple = -1;
+    foreach (published[p]) begin
+      for (int index = 0; index < 16; index++) begin
+        if (published[p].beam[index] === beam && published[p].front[index] === front &&
+            published[p].rear[index] === rear) begin
+          find_triple = 16 * p + index;
+        end
+      end
+    end
+  endfunction
+
+  // A data frame while the restarts are placed. Only the first fault of a restart is kept.
+  function automatic void check_placed_frame();
+    int    found;
+    int    block;
+    int    index;
+    int    number;
+    logic  after_restart;
+    logic  in_order;
+    logic  newer_start;
+    string carried;
+    string expected;
+    string fault;
+
+    found         = find_triple(got_beam[127:112], got_mic[127:112], got_mic[111:96]);
+    block         = (found < 0) ? -1 : found / 16;
+    index         = (found < 0) ? -1 : found % 16;
+    number        = (found < 0) ? -1 : published[block].number;
+    after_restart = placed_load_time > placed_restart_time;
+    in_order      = found >= 0 && block == placed_block &&
+                    (index == placed_sample || (index == 15 && placed_sample == 16));
+    newer_start   = found >= 0 && index == 0 && block > placed_block;
+    carried       = describe(got_mic[127:112], got_mic[111:96]);
+    expected      = (placed_block < 0) ? "zeros" :
+                    $sformatf("block %0d sample %0d", published[placed_block].number,
+                              (placed_sample == 16) ? 15 : placed_sample);
+    fault         = "";
+
+    if (found < 0) begin
+      fault = $sformatf("edge %0d carries %s", placed_load_edge, carried);
+    end else if (published[block].time_published > placed_load_time) begin
+      fault = $sformatf("edge %0d carries %s before its publication", placed_load_edge, carried);
+    end else if (!in_order && placed_sent.exists(number) && placed_sent[number][index]) begin
+      fault = $sformatf("edge %0d carries %s a second time", placed_load_edge, carried);
+    end else if (after_restart && placed_restart && placed_load_edge <= 2) begin
+      if (!in_order && !newer_start) begin
+        fault = $sformatf("edge %0d carries %s, expected %s or an older block's sample 0",
+                          placed_load_edge, carried, expected);
+      end
+    end else if (after_restart && placed_restart) begin
+      if (index != 0 || block != placed_newest) begin
+        fault = $sformatf("edge %0d carries %s, expected block %0d sample 0", placed_load_edge,
+                          carried, published[placed_newest].number);
+      end
+      placed_restart = 1'b0;
+    end else if (!in_order && !newer_start) begin
+      fault = $sformatf("edge %0d carries %s, expected %s", placed_load_edge, carried, expected);
+    end
+
+    if (found >= 0) begin
+      placed_block  = block;
+      placed_sample = (index == 15) ? 16 : index + 1;
+      if (!placed_sent.exists(number)) begin
+        placed_sent[number] = 0;
+      end
+      placed_sent[number][index] = 1'b1;
+    end
+    if (after_restart) begin
+      if (placed_frames == 0) begin
+        placed_first_load = placed_load_time;
+      end
+      if (placed_frames < 2) begin
+        placed_carried = {placed_carried, (placed_frames == 0) ? "" : ", ",
+                          $sformatf("edge %0d %s", placed_load_edge, carried)};
+      end
+      placed_frames++;
+    end
+    if (placed_fault == "") begin
+      placed_fault = fault;
     end
   endfunction
 
@@ -363,6 +463,14 @@ module ports_host_port;
     open_restart    = 1'b0;
     open_frame      = 1'b0;
     open_restarts_checked = 0;
+    placed_check    = 1'b0;
+    placed_restart  = 1'b0;
+    placed_restart_time = 0;
+    placed_block    = -1;
+    placed_sample   = 0;
+    placed_frames   = 0;
+    placed_carried  = "";
+    placed_fault    = "";
   end
 
   always @(posedge host_bclk) begin
@@ -388,7 +496,9 @@ module ports_host_port;
         got_beam[127] = 1'b0;
         got_mic[127]  = 1'b0;
       end
-      if (open_frame) begin
+      if (placed_check && sent) begin
+        check_placed_frame();
+      end else if (open_frame) begin
         // The next sample of the bank being sent, or sample 0 of a newer bank
         started = started_block(got_beam[127:112], got_mic[127:112], got_mic[111:96]);
         if (current >= 0 &&
@@ -457,6 +567,9 @@ module ports_host_port;
           newest = p;
         end
       end
+      placed_load_time = $realtime;
+      placed_load_edge = restart_edges;
+      placed_newest    = newest;
       sent_before   = sent;
       sent          = (good_frames >= 2);
       expect_beam   = 16'd0;
@@ -468,7 +581,7 @@ module ports_host_port;
       // an older bank, so its bank is taken from what it carries, at its end.
       open_frame = open_restart && restart_edges <= 2 && sent;
       open_edge  = restart_edges;
-      if (sent && !open_frame) begin
+      if (sent && !open_frame && !placed_check) begin
         if (newest > current) begin
           if (current >= 0 && sample < 16) begin
             slips_expected++;
@@ -720,6 +833,105 @@ module ports_host_port;
     place_publication("first lock after a host reset", load, offset);
   endtask
 
+  // RESTARTS AGAINST A PUBLICATION
+  int      placed_points;
+  int      placed_failing;
+  int      placed_total;
+  real     placed_earliest;
+  real     placed_latest;
+
+  task automatic next_frame();
+    wait (bit_index == 1);
+    wait (bit_index == 0);
+  endtask
+
+  // The frame start on the second edge after the restart is loaded offset core cycles after the
+  // publication of the block written here. The sweeps use offsets of a whole number of cycles
+  // and a half, so that this edge never meets a rising edge of clk in one time step.
+  task automatic restart_on_write(input real offset);
+    realtime publish_time;
+    real     measured;
+
+    // write from 40 cycles on, publish 24.5 cycles later
+    @(negedge clk);
+    publish_time = $realtime + 64.5 * CLK_PERIOD;
+    fork
+      begin
+        #(publish_time + offset * CLK_PERIOD - 1.5 * period - $realtime);
+        placed_restart      = 1'b1;
+        placed_restart_time = $realtime;
+        placed_frames       = 0;
+        placed_carried      = "";
+        restart_edges       = 0;
+        bclk_stopped        = 1'b0;
+      end
+      begin
+        #(39.5 * CLK_PERIOD);
+        write_block();
+      end
+    join
+
+    // the new block and one repeat
+    wait (placed_frames == 18);
+
+    measured        = (placed_first_load - published[$].time_published) / CLK_PERIOD;
+    placed_earliest = (measured < placed_earliest) ? measured : placed_earliest;
+    placed_latest   = (measured > placed_latest) ? measured : placed_latest;
+    placed_points++;
+    placed_total++;
+    if (placed_fault != "") begin
+      $error("%s, load %.1f cycles %s the publication of block %0d: %s (%s)", phase,
+             (measured < 0.0) ? -measured : measured, (measured < 0.0) ? "before" : "after",
+             published[$].number, placed_fault, placed_carried);
+      placed_failing++;
+      errors++;
+    end
+    placed_fault = "";
+  endtask
+
+  // Block n is published ten bits into a frame and host_bclk stops after bit 125 of it, so the
+  // transmitter has seen the publication and had no frame start to take it. Block n + 1 is
+  // published in the stop and the restart is placed against block n + 2.
+  task automatic restart_one_behind(input real offset);
+    wait (bit_index == 7);
+    write_block();
+    wait (bit_index == 126);
+    bclk_stopped = 1'b1;
+    #(0.9 * 16.0 * 128.0 * period);
+    write_block();
+    #(0.9 * 16.0 * 128.0 * period);
+    restart_on_write(offset);
+  endtask
+
+  // Frame syncs move while blocks n + 1 and n + 2 are published, so the transmitter keeps block n.
+  // Two regular frame syncs follow, and host_bclk stops two edges before the first frame that
+  // can carry data. Block n + 3 is published in the stop and the restart is placed against
+  // block n + 4.
+  task automatic restart_three_behind(input real offset);
+    moved_frames = 1000;
+    repeat (2) begin
+      next_frame();
+    end
+    write_block();
+    repeat (5) begin
+      next_frame();
+    end
+
+    // block n + 2 at the end of the last moved frame
+    wait (bit_index == frame_length - 8);
+    moved_frames = 0;
+    write_block();
+
+    // frame A, then frame B 128 bits later
+    next_frame();
+    wait (bit_index == 126);
+    bclk_stopped = 1'b1;
+    #(0.3 * 16.0 * 128.0 * period);
+    write_block();
+    #(0.3 * 16.0 * 128.0 * period);
+    restart_on_write(offset);
+  endtask
+
   int restarts;
   int relocks;
   int first_locks;
@@ -812,11 +1024,54 @@ module ports_host_port;
     #(2.0 * 16.0 * 128.0 * period);
     check_slips("first locks");
 
+    // Restarts against the next block's sample-0 write and publication, in steps of one core
+    // cycle. Slips are not compared in these cases.
+    directed_writer = 1'b1;
+    @(negedge clk);
+    wait (!writing);
+    wait (bit_index == 64);
+    placed_block  = current;
+    placed_sample = sample;
+    placed_check  = 1'b1;
+    unchecked     = 1'b1;
+    placed_total  = 0;
+
+    phase           = "restart one publication behind";
+    placed_points   = 0;
+    placed_failing  = 0;
+    placed_earliest = 1.0e9;
+    placed_latest   = -1.0e9;
+    for (real offset = -40.5; offset < 10.0; offset += 1.0) begin
+      restart_one_behind(offset);
+    end
+    $display("%0d restarts one publication behind, loaded from %.1f to %.1f cycles after the next publication, %0d failing",
+             placed_points, placed_earliest, placed_latest, placed_failing);
+
+    phase           = "restart three publications behind";
+    placed_points   = 0;
+    placed_failing  = 0;
+    placed_earliest = 1.0e9;
+    placed_latest   = -1.0e9;
+    for (real offset = -28.5; offset < 10.0; offset += 1.0) begin
+      restart_three_behind(offset);
+    end
+    $display("%0d restarts three publications behind, loaded from %.1f to %.1f cycles after the next publication, %0d failing",
+             placed_points, placed_earliest, placed_latest, placed_failing);
+
+    // The model takes over while the newest bank repeats its last triple, where the next frame
+    // does not depend on the one in progress.
+    phase = "";
+    wait (bit_index == 64);
+    current      = placed_block;
+    sample       = placed_sample;
+    placed_check = 1'b0;
+    unchecked    = 1'b1;
+
     $display("%0d frames checked, %0d banks published, %0d switches, %0d drops, %0d repeats, %0d restarts, %0d restarts before a frame start, %0d locks",
              checked, published_total, switches, drops, repeats, restarts_checked, open_restarts_checked,
              locks_checked);
     if (errors == 0 && checked > 500 && drops > 2 && repeats > 2 && restarts_checked == 4 + restarts &&
-        open_restarts_checked == 8 && locks_checked == relocks + first_locks) begin
+        open_restarts_checked == 8 && locks_checked == relocks + first_locks && placed_total == 90) begin
       $display("PASS");
     end else begin
       $error("FAIL with %0d errors", errors);
