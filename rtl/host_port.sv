@@ -44,23 +44,25 @@ module host_port
 
   // OUTPUT WRITES
   // The core fills the bank that the parity of the publish count names, and a publish changes
-  // one bit of the count, so it hands the filled bank over. Sample 0 of each block is also held
-  // in a register of the count that the block will be published under, so that the transmitter
-  // can start a bank in the first frame after its publish is seen. That count is chosen when
-  // sample 0 is written, and never as the count that the transmitter holds or last synchronized.
-  // A transmitter whose clock stood through any number of publishes therefore still finds a
-  // newer count when it restarts, and the register that a stale count selects in its first two
-  // edges is never rewritten under it. Three bits leave a choice whatever those two counts are.
+  // one bit of the count, so it hands the filled bank over. At the publish, sample 0 of the block
+  // is copied into a register of its new count, so that the transmitter can start the bank in
+  // the first frame after the count is seen. The new count is never the count that the
+  // transmitter holds, so a transmitter whose clock stood through any number of publishes still
+  // finds a newer count when it restarts. Nor is it the count in the last stage of the
+  // transmitter's synchronizer, which a switch loads. A count reaches synced_count within five
+  // core cycles of entering that stage, less than a host_bclk period at four times the nominal
+  // rate, so a register is never written close to a switch that loads it, also on the first
+  // edges after a stopped clock. Three bits leave a choice whatever the two excluded counts are.
   // A triple that the memory refuses waits one cycle here, and the weight port never refuses two
   // cycles in a row. The held triple, bank and index load with every triple, although only a
   // refused one is read, because the grant is too late in the cycle for a clock gate.
   logic [2:0]       publish_count;
-  logic [2:0]       next_count;         // count of the block being written
   logic [2:0]       count_choice;
   logic             fill_bank;
   logic [2:0]       taken_count;        // count that the transmitter took last
-  logic [2:0]       seen_count;         // count that the transmitter synchronized last
-  logic [7:0][47:0] first_triple;       // sample 0 of the block of each count
+  logic [2:0]       synced_count;       // last stage of the transmitter's count synchronizer
+  logic [47:0]      block_first;        // sample 0 of the block being written
+  logic [7:0][47:0] first_triple;       // sample 0 of the block published under each count
   logic             write_pending;
   logic             write_bank;
   logic [3:0]       write_index;
@@ -72,20 +74,18 @@ module host_port
 
   always_comb begin
     count_choice = publish_count ^ 3'b001;
-    if (count_choice == taken_count || count_choice == seen_count) begin
+    if (count_choice == taken_count || count_choice == synced_count) begin
       count_choice = publish_count ^ 3'b010;
-      if (count_choice == taken_count || count_choice == seen_count) begin
+      if (count_choice == taken_count || count_choice == synced_count) begin
         count_choice = publish_count ^ 3'b100;
       end
     end
   end
 
-  // The reset value of next_count is the choice from the reset state, so a block whose sample 0
-  // was written before a reset of the crossing is still published, with sample 0 as zeros.
   always_ff @(posedge clk or negedge rst_xing_n) begin
     if (!rst_xing_n) begin
       publish_count <= 3'd0;
-      next_count    <= 3'b001;
+      block_first   <= '0;
       first_triple  <= '0;
       write_pending <= 1'b0;
       write_bank    <= 1'b0;
@@ -93,11 +93,11 @@ module host_port
       write_triple  <= '0;
     end else begin
       if (out_publish) begin
-        publish_count <= next_count;
+        publish_count              <= count_choice;
+        first_triple[count_choice] <= block_first;
       end
       if (out_we && out_index == 4'd0) begin
-        next_count                 <= count_choice;
-        first_triple[count_choice] <= {out_beam, out_front, out_rear};
+        block_first <= {out_beam, out_front, out_rear};
       end
       if (out_we && (write_pending || !aux_gnt)) begin
         write_pending <= 1'b1;
@@ -181,8 +181,7 @@ module host_port
   logic       slip_toggle;
   logic       take_toggle;
   logic [2:0] held_count;
-  logic       seen_toggle;
-  logic [2:0] tx_seen_count;
+  logic [2:0] tx_synced_count;
 
   host_tx u_tx (
     .bclk           (host_bclk),
@@ -192,8 +191,7 @@ module host_port
     .first_triple   (first_triple),
     .take_toggle    (take_toggle),
     .held_count     (held_count),
-    .seen_toggle    (seen_toggle),
-    .seen_count     (tx_seen_count),
+    .count_synced   (tx_synced_count),
     .request_toggle (request_toggle),
     .request_bank   (request_bank),
     .request_index  (request_index),
@@ -204,11 +202,15 @@ module host_port
     .slip_toggle    (slip_toggle)
   );
 
-  // TAKEN AND SEEN COUNTS
-  logic take_synced;
-  logic take_previous;
-  logic seen_synced;
-  logic seen_previous;
+  // TAKEN AND SYNCHRONIZED COUNTS
+  // The synchronized count passes two flops after its synchronizer, so that a count taken at a
+  // switch is in taken_count no later than it leaves synced_count. It changes one bit at a time
+  // while host_bclk runs. A mixed value after a restart lasts a cycle and only widens the choice
+  // for a publish that the transmitter cannot read before it has settled.
+  logic       take_synced;
+  logic       take_previous;
+  logic [2:0] count_returned;
+  logic [2:0] count_delayed;
 
   sync_bit u_take_sync (
     .clk   (clk),
@@ -217,28 +219,40 @@ module host_port
     .q     (take_synced)
   );
 
-  sync_bit u_seen_sync (
+  sync_bit u_count_return0 (
     .clk   (clk),
     .rst_n (rst_xing_n),
-    .d     (seen_toggle),
-    .q     (seen_synced)
+    .d     (tx_synced_count[0]),
+    .q     (count_returned[0])
+  );
+
+  sync_bit u_count_return1 (
+    .clk   (clk),
+    .rst_n (rst_xing_n),
+    .d     (tx_synced_count[1]),
+    .q     (count_returned[1])
+  );
+
+  sync_bit u_count_return2 (
+    .clk   (clk),
+    .rst_n (rst_xing_n),
+    .d     (tx_synced_count[2]),
+    .q     (count_returned[2])
   );
 
   always_ff @(posedge clk or negedge rst_xing_n) begin
     if (!rst_xing_n) begin
       take_previous <= 1'b0;
       taken_count   <= 3'd0;
-      seen_previous <= 1'b0;
-      seen_count    <= 3'd0;
+      count_delayed <= 3'd0;
+      synced_count  <= 3'd0;
     end else begin
       take_previous <= take_synced;
-      seen_previous <= seen_synced;
       if (take_synced != take_previous) begin
         taken_count <= held_count;
       end
-      if (seen_synced != seen_previous) begin
-        seen_count <= tx_seen_count;
-      end
+      count_delayed <= count_returned;
+      synced_count  <= count_delayed;
     end
   end
 

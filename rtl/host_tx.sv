@@ -7,8 +7,7 @@ module host_tx (
   input  logic [7:0][47:0] first_triple, // held in clk: beam, front, rear of sample 0 of each count's block
   output logic        take_toggle,      // flips at each bank switch
   output logic [2:0]  held_count,       // held with the toggle: publish count of the bank being sent
-  output logic        seen_toggle,      // flips when the synchronized publish count changes
-  output logic [2:0]  seen_count,       // held with the toggle: the synchronized publish count
+  output logic [2:0]  count_synced,     // last synchronizer stage of the publish count
   output logic        request_toggle,   // flips after each frame start that leaves a bank to send from
   output logic        request_bank,     // held with the toggle: the sample for the next frame
   output logic [3:0]  request_index,
@@ -48,10 +47,9 @@ module host_tx (
   // PUBLISHED BANK
   // A newer bank is waiting while the synchronized publish count differs from the count of the
   // bank being sent. In the first two edges after a stopped clock the synchronized count can be
-  // one from before the stop, and a switch then takes that older block. The core never reuses
-  // the count of the block being sent or the synchronized count, so the next frame finds the
-  // newest block, and the sample 0 that an older count selects is still that block's own.
-  logic [2:0] count_synced;
+  // one from before the stop, and a switch then takes that older block. The core never publishes
+  // the count of the bank being sent again while it is held, so the next frame finds the newest
+  // block.
   logic       newer;
   logic       newest_bank;
 
@@ -78,16 +76,6 @@ module host_tx (
 
   assign newer       = count_synced != held_count;
   assign newest_bank = ~^count_synced;
-
-  always_ff @(posedge bclk or negedge rst_n) begin
-    if (!rst_n) begin
-      seen_count  <= 3'd0;
-      seen_toggle <= 1'b0;
-    end else if (count_synced != seen_count) begin
-      seen_count  <= count_synced;
-      seen_toggle <= ~seen_toggle;
-    end
-  end
 
   // BANK STATE
   logic       current_bank;

@@ -183,13 +183,19 @@ reason = "soft resets enter each port domain through its reset synchronizer, and
 scheme = "synchroniser"
 from = ["u_core.u_codec_rx.toggle", "u_core.u_link_rx.toggle", "u_core.u_host_port.u_ref_rx.toggle",
         "u_core.u_host_port.ack_toggle", "u_core.u_host_port.u_tx.request_toggle", "u_core.u_host_port.u_tx.take_toggle",
-        "u_core.u_host_port.u_tx.seen_toggle", "u_core.u_host_port.u_tx.slip_toggle", "u_core.u_spi.req_toggle"]
+        "u_core.u_host_port.u_tx.slip_toggle", "u_core.u_spi.req_toggle"]
 reason = "each transfer between domains is announced by a toggle through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_host_port.publish_count"]
 reason = "the three-bit publish count changes one bit a publish, at most once a block, and each bit passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_port.u_tx.u_count_sync0.stage2", "u_core.u_host_port.u_tx.u_count_sync1.stage2",
+        "u_core.u_host_port.u_tx.u_count_sync2.stage2"]
+reason = "the transmitter's synchronized publish count returns to clk through a two-flop synchronizer a bit; it changes one bit at a time while host_bclk runs, and a mixed value read in the cycle of a jump after a restart only widens the next count's choice"
 
 [[crossing]]
 scheme = "qualified"
@@ -200,7 +206,7 @@ reason = "a frame's samples are held in the port domain and taken in clk one cyc
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_port.first_triple", "u_core.u_host_port.next_triple"]
-reason = "the output triple is held in clk and taken by the transmitter after the synchronized acknowledge toggle, and sample 0 of each count's block is written with the block's sample 0, before the count is published, and never while its count is the one published, taken or synchronized by the transmitter (a count from before a stopped clock included)"
+reason = "the output triple is held in clk and taken by the transmitter after the synchronized acknowledge toggle; the sample 0 register of a count is written only at a publish that changes the count to it, never while the count is the one the transmitter holds or the one in its synchronizer's last stage as returned to clk, which follows that stage within five core cycles, less than a host_bclk period"
 
 [[crossing]]
 scheme = "qualified"
@@ -209,8 +215,8 @@ reason = "the transmitter's read request is held in host_bclk and taken in clk a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_host_port.u_tx.held_count", "u_core.u_host_port.u_tx.seen_count"]
-reason = "the publish counts that the transmitter took and synchronized last are held in host_bclk and taken in clk after their synchronized take and seen toggles"
+from = ["u_core.u_host_port.u_tx.held_count"]
+reason = "the publish count of the bank that the transmitter took is held in host_bclk and taken in clk after the synchronized take toggle"
 
 [[crossing]]
 scheme = "qualified"
