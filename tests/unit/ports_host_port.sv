@@ -135,6 +135,7 @@ module ports_host_port;
   logic frame_good;
   logic regular;                  // no random short frames
   int   moved_frames;             // short frames still to send
+  int   moved_length;             // their length, random from 60 to 120 bits when 0
   logic silent;                   // frames go on without a frame sync
 
   initial begin
@@ -145,6 +146,7 @@ module ports_host_port;
     frame_number = -1;
     regular      = 1'b0;
     moved_frames = 0;
+    moved_length = 0;
     silent       = 1'b0;
     repeat (50) @(posedge host_bclk);
     forever begin
@@ -153,7 +155,7 @@ module ports_host_port;
       if (bit_index == -1 || bit_index == frame_length - 1) begin
         bit_index = 0;
         if (moved_frames > 0) begin
-          frame_length = 60 + ($urandom % 61);
+          frame_length = (moved_length > 0) ? moved_length : 60 + ($urandom % 61);
           moved_frames--;
         end else if (regular) begin
           frame_length = 128;
@@ -178,7 +180,7 @@ module ports_host_port;
     logic [15:0] beam  [16];
     logic [15:0] front [16];
     logic [15:0] rear  [16];
-    int          edges;           // host edges seen since the publish
+    int          edges;           // host edges seen since the publish, counted up to 3
     int          number;          // blocks published before it
     realtime     time_published;
   } bank_t;
@@ -314,17 +316,20 @@ module ports_host_port;
   int          placed_load_edge;
   int          placed_newest;       // newest block published three edges before the load
   realtime     placed_first_load;   // the first frame after the restart
+  int          placed_first_edge;
   int          placed_frames;       // data frames loaded after the restart
   string       placed_carried;      // what the first two of them carried
   string       placed_fault;
   int unsigned placed_sent [int];   // samples sent of each block number, one bit each
+
+  // The searches run from the newest block back, because the list grows to some 2,000 blocks.
 
   // The block and sample of a sent triple, found by its two microphone outputs
   function automatic string describe(input logic [15:0] front, input logic [15:0] rear);
     if (front === 16'd0 && rear === 16'd0) begin
       return "zeros";
     end
-    foreach (published[p]) begin
+    for (int p = published.size() - 1; p >= 0; p--) begin
       for (int index = 0; index < 16; index++) begin
         if (published[p].front[index] === front && published[p].rear[index] === rear) begin
           return $sformatf("block %0d sample %0d", published[p].number, index);
@@ -337,27 +342,27 @@ module ports_host_port;
   // Index into published of the block whose sample 0 is the given triple, -1 for none
   function automatic int started_block(input logic [15:0] beam, input logic [15:0] front,
                                        input logic [15:0] rear);
-    started_block = -1;
-    foreach (published[p]) begin
+    for (int p = published.size() - 1; p >= 0; p--) begin
       if (published[p].beam[0] === beam && published[p].front[0] === front &&
           published[p].rear[0] === rear) begin
-        started_block = p;
+        return p;
       end
     end
+    return -1;
   endfunction
 
   // 16 times the index into published plus the sample of a sent triple, -1 for none
   function automatic int find_triple(input logic [15:0] beam, input logic [15:0] front,
                                      input logic [15:0] rear);
-    find_triple = -1;
-    foreach (published[p]) begin
-      for (int index = 0; index < 16; index++) begin
+    for (int p = published.size() - 1; p >= 0; p--) begin
+      for (int index = 15; index >= 0; index--) begin
         if (published[p].beam[index] === beam && published[p].front[index] === front &&
             published[p].rear[index] === rear) begin
-          find_triple = 16 * p + index;
+          return 16 * p + index;
         end
       end
     end
+    return -1;
   endfunction
 
   // A data frame while the restarts are placed. Only the first fault of a restart is kept.
@@ -399,7 +404,8 @@ module ports_host_port;
                           placed_load_edge, carried, expected);
       end
     end else if (after_restart && placed_restart) begin
-      if (index != 0 || block != placed_newest) begin
+      // the newest block, from sample 0 unless a frame on edge 1 or 2 has started it
+      if (block != placed_newest || (index != 0 && !in_order)) begin
         fault = $sformatf("edge %0d carries %s, expected block %0d sample 0", placed_load_edge,
                           carried, published[placed_newest].number);
       end
@@ -419,6 +425,7 @@ module ports_host_port;
     if (after_restart) begin
       if (placed_frames == 0) begin
         placed_first_load = placed_load_time;
+        placed_first_edge = placed_load_edge;
       end
       if (placed_frames < 2) begin
         placed_carried = {placed_carried, (placed_frames == 0) ? "" : ", ",
@@ -552,8 +559,8 @@ module ports_host_port;
       open_frame  = 1'b0;
     end
 
-    // count host edges since each publish
-    foreach (published[p]) begin
+    // count host edges since each publish up to 3, newest first, where older blocks have more
+    for (int p = published.size() - 1; p >= 0 && published[p].edges < 3; p--) begin
       published[p].edges++;
     end
     restart_edges++;
@@ -562,7 +569,7 @@ module ports_host_port;
     if (bit_index == frame_length - 1 && rst_host_n) begin
       int newest;
       newest = -1;
-      foreach (published[p]) begin
+      for (int p = published.size() - 1; p >= 0 && newest < 0; p--) begin
         if (published[p].edges >= 3) begin
           newest = p;
         end
@@ -845,19 +852,19 @@ module ports_host_port;
     wait (bit_index == 0);
   endtask
 
-  // The frame start on the second edge after the restart is loaded offset core cycles after the
+  // The frame start on the given edge after the restart is loaded offset core cycles after the
   // publication of the block written here. The sweeps use offsets of a whole number of cycles
   // and a half, so that this edge never meets a rising edge of clk in one time step.
-  task automatic restart_on_write(input real offset);
+  task automatic restart_on_write(input real offset, input int load_edge);
     realtime publish_time;
     real     measured;
 
-    // write from 40 cycles on, publish 24.5 cycles later
+    // write from 80 cycles on, publish 24.5 cycles later
     @(negedge clk);
-    publish_time = $realtime + 64.5 * CLK_PERIOD;
+    publish_time = $realtime + 104.5 * CLK_PERIOD;
     fork
       begin
-        #(publish_time + offset * CLK_PERIOD - 1.5 * period - $realtime);
+        #(publish_time + offset * CLK_PERIOD - (load_edge - 0.5) * period - $realtime);
         placed_restart      = 1'b1;
         placed_restart_time = $realtime;
         placed_frames       = 0;
@@ -866,13 +873,18 @@ module ports_host_port;
         bclk_stopped        = 1'b0;
       end
       begin
-        #(39.5 * CLK_PERIOD);
+        #(79.5 * CLK_PERIOD);
         write_block();
       end
     join
 
     // the new block and one repeat
     wait (placed_frames == 18);
+    if (placed_first_edge != load_edge) begin
+      $error("%s: the first frame after the restart starts on edge %0d, not %0d", phase,
+             placed_first_edge, load_edge);
+      errors++;
+    end
 
     measured        = (placed_first_load - published[$].time_published) / CLK_PERIOD;
     placed_earliest = (measured < placed_earliest) ? measured : placed_earliest;
@@ -900,7 +912,7 @@ module ports_host_port;
     #(0.9 * 16.0 * 128.0 * period);
     write_block();
     #(0.9 * 16.0 * 128.0 * period);
-    restart_on_write(offset);
+    restart_on_write(offset, 2);
   endtask
 
   // Frame syncs move while blocks n + 1 and n + 2 are published, so the transmitter keeps block n.
@@ -929,7 +941,94 @@ module ports_host_port;
     #(0.3 * 16.0 * 128.0 * period);
     write_block();
     #(0.3 * 16.0 * 128.0 * period);
-    restart_on_write(offset);
+    restart_on_write(offset, 2);
+  endtask
+
+  // Block n is published and taken, and host_bclk stops after bit 124 of the frame that it starts
+  // in. With behind set, block n + 1 is published twenty bits into that frame, so the transmitter
+  // has seen it and not taken it. The clock runs one or two edges between two stops, with one or
+  // two publications in the first stop and one in the second, and the restart is placed against
+  // the next block. After two edges the frame start is on the first edge after the restart.
+  // Publications are one host frame apart, the closest for which the sent frames are defined.
+  task automatic restart_two_stops(input int edges_between, input bit behind, input real offset);
+    wait (bit_index == 11);
+    write_block();
+    wait (bit_index == 0);
+    if (behind) begin
+      wait (bit_index == 16);
+      write_block();
+    end
+
+    // first stop
+    wait (bit_index == 125);
+    bclk_stopped = 1'b1;
+    repeat (behind ? 1 : 2) begin
+      #(128.0 * period);
+      write_block();
+    end
+    #(128.0 * period);
+    bclk_stopped = 1'b0;
+    repeat (edges_between) begin
+      @(posedge host_bclk);
+    end
+    bclk_stopped = 1'b1;
+
+    // second stop
+    #(128.0 * period);
+    write_block();
+    #(128.0 * period);
+    restart_on_write(offset, 3 - edges_between);
+  endtask
+
+  // Block x - 1 is taken, and the frame syncs then come every 100 bits for six frames while block
+  // x is published, so the transmitter sees it and does not take it. Two frames of 128 bits
+  // relock the transmitter. Block y is published between the edges that sample bits 124 and 125
+  // of the second, and host_bclk stops after the next edge. Block y + 1 is published in the stop
+  // and the restart is placed against block y + 2, so the frame start on the second edge after
+  // the restart is the first that carries data.
+  task automatic restart_after_relock(input real offset);
+    wait (bit_index == 11);
+    write_block();
+    wait (bit_index == 0);
+    moved_length = 100;
+    moved_frames = 6;
+    wait (moved_frames == 3);
+    write_block();
+    wait (moved_frames == 0);
+    moved_length = 0;
+    repeat (2) begin
+      next_frame();
+    end
+
+    // publish half a bit period before the edge that samples bit 125
+    wait (bit_index == 121);
+    #(4.375 * period - 25.0 * CLK_PERIOD);
+    write_block();
+    @(posedge host_bclk);
+    bclk_stopped = 1'b1;
+    if (bit_index != 125) begin
+      $error("%s: host_bclk stopped after bit %0d", phase, bit_index);
+      errors++;
+    end
+
+    #(128.0 * period);
+    write_block();
+    #(128.0 * period);
+    restart_on_write(offset, 2);
+  endtask
+
+  // Counts and load range of one sweep
+  task automatic begin_sweep(input string name);
+    phase           = {"restart ", name};
+    placed_points   = 0;
+    placed_failing  = 0;
+    placed_earliest = 1.0e9;
+    placed_latest   = -1.0e9;
+  endtask
+
+  task automatic end_sweep(input string name);
+    $display("%0d restarts %s, loaded from %.1f to %.1f cycles after the next publication, %0d failing",
+             placed_points, name, placed_earliest, placed_latest, placed_failing);
   endtask
 
   int restarts;
@@ -1036,27 +1135,43 @@ module ports_host_port;
     unchecked     = 1'b1;
     placed_total  = 0;
 
-    phase           = "restart one publication behind";
-    placed_points   = 0;
-    placed_failing  = 0;
-    placed_earliest = 1.0e9;
-    placed_latest   = -1.0e9;
+    begin_sweep("one publication behind");
     for (real offset = -40.5; offset < 10.0; offset += 1.0) begin
       restart_one_behind(offset);
     end
-    $display("%0d restarts one publication behind, loaded from %.1f to %.1f cycles after the next publication, %0d failing",
-             placed_points, placed_earliest, placed_latest, placed_failing);
+    end_sweep("one publication behind");
 
-    phase           = "restart three publications behind";
-    placed_points   = 0;
-    placed_failing  = 0;
-    placed_earliest = 1.0e9;
-    placed_latest   = -1.0e9;
+    begin_sweep("three publications behind");
     for (real offset = -28.5; offset < 10.0; offset += 1.0) begin
       restart_three_behind(offset);
     end
-    $display("%0d restarts three publications behind, loaded from %.1f to %.1f cycles after the next publication, %0d failing",
-             placed_points, placed_earliest, placed_latest, placed_failing);
+    end_sweep("three publications behind");
+
+    // Two stops, and a relock with a stop, from 30 cycles before the sample-0 write of the next
+    // block to 10 cycles after its publication
+    begin_sweep("after two stops one edge apart");
+    for (real offset = -54.5; offset < 10.0; offset += 1.0) begin
+      restart_two_stops(1, 1'b0, offset);
+    end
+    end_sweep("after two stops one edge apart");
+
+    begin_sweep("after two stops two edges apart");
+    for (real offset = -54.5; offset < 10.0; offset += 1.0) begin
+      restart_two_stops(2, 1'b0, offset);
+    end
+    end_sweep("after two stops two edges apart");
+
+    begin_sweep("after two stops one edge apart, one publication behind");
+    for (real offset = -54.5; offset < 10.0; offset += 1.0) begin
+      restart_two_stops(1, 1'b1, offset);
+    end
+    end_sweep("after two stops one edge apart, one publication behind");
+
+    begin_sweep("after a relock, stopped one edge after a publication");
+    for (real offset = -54.5; offset < 10.0; offset += 1.0) begin
+      restart_after_relock(offset);
+    end
+    end_sweep("after a relock, stopped one edge after a publication");
 
     // The model takes over while the newest bank repeats its last triple, where the next frame
     // does not depend on the one in progress.
@@ -1071,7 +1186,7 @@ module ports_host_port;
              checked, published_total, switches, drops, repeats, restarts_checked, open_restarts_checked,
              locks_checked);
     if (errors == 0 && checked > 500 && drops > 2 && repeats > 2 && restarts_checked == 4 + restarts &&
-        open_restarts_checked == 8 && locks_checked == relocks + first_locks && placed_total == 90) begin
+        open_restarts_checked == 8 && locks_checked == relocks + first_locks && placed_total == 350) begin
       $display("PASS");
     end else begin
       $error("FAIL with %0d errors", errors);
