@@ -26,36 +26,39 @@ every cycle in which anything reads it.
 
 The table counts the flip-flops of each synthesized netlist whose clock pin reaches the
 ``clk`` pad through buffers, inverters and clock muxes with no gate in between ("free"). The
-last four columns come from ``make free-flops`` (``scripts/count_free_flops.py``) on the
+last five columns come from ``make free-flops`` (``scripts/count_free_flops.py``) on the
 synthesis of release 1.2, of the RTL of ``runs/rtl-fix-6.rst`` and ``runs/rtl-fix-7.rst``, and
-of release 1.6 (``runs/rtl-fix-9.rst``).
+of releases 1.6 and 1.7 (``runs/rtl-fix-9.rst``, ``runs/rtl-fix-10.rst``).
 The 1.0 and 1.1 columns were counted by an earlier script on those release builds, and the 1.2
 count agrees with the 1.1 column unit by unit.
 
-=======================  ===========  ===========  ===========  ===========  ===========  ===========
-Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6    rtl-fix-7    1.6
-=======================  ===========  ===========  ===========  ===========  ===========  ===========
-``u_seq``                460          70           70           47           30           29
-``u_inbuf``              361          47           47           47           13           13
-``u_host_port``          192          26           26           26           26           32
-``u_regs``               255          15           15           15           15           15
-``u_sub``                274          0            0            0            0            0
-``u_codec_rx``           38           6            6            6            6            6
-``u_link_rx``            38           6            6            6            6            6
-``u_reset_ctrl``         10           10           10           12           12           12
-SRAM wrappers (8)        424          8            8            8            8            8
-Total                    2,052        188          188          167          116          121
-=======================  ===========  ===========  ===========  ===========  ===========  ===========
+=======================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+Unit                     Free, 1.0    Free, 1.1    Free, 1.2    rtl-fix-6    rtl-fix-7    1.6          1.7
+=======================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+``u_seq``                460          70           70           47           30           29           29
+``u_inbuf``              361          47           47           47           13           13           13
+``u_host_port``          192          26           26           26           26           36           43
+``u_regs``               255          15           15           15           15           15           15
+``u_sub``                274          0            0            0            0            0            0
+``u_codec_rx``           38           6            6            6            6            6            6
+``u_link_rx``            38           6            6            6            6            6            6
+``u_reset_ctrl``         10           10           10           12           12           12           12
+SRAM wrappers (8)        424          8            8            8            8            8            8
+Total                    2,052        188          188          167          116          125          132
+=======================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
 In the rtl-fix-7 column the two frame pointers of ``u_inbuf`` (34 flip-flops) and the
-window-load registers of ``u_seq`` (17) are behind gates of their own. Release 1.6 adds six
-free flip-flops in ``u_host_port`` for the publish count and the crossing that returns the
-transmitter's taken count.
+window-load registers of ``u_seq`` (17) are behind gates of their own. Release 1.6 adds ten
+free flip-flops in ``u_host_port`` for the two-bit publish and taken counts, the bank counts
+and the crossing that returns the transmitter's taken count. In release 1.7 the bank counts
+are gone and synthesis gates the three-bit taken count. The publish count has three bits,
+and the transmitter's synchronized count returns through a synchronizer and two more flops a
+bit, which adds 12 free flip-flops.
 
-A further 334 flip-flops reach ``clk`` only through a clock mux, so they take it in shift
-alone. They are the bit-clock sides of the receivers and the transmitter (265), the port ends
-of the reset synchronizers (12) and the SPI target (57). A count that includes them gives 522
-on release 1.2, which is the figure of ``runs/fault-coverage-1.rst``.
+A further 339 flip-flops reach ``clk`` only through a clock mux, so they take it in shift
+alone (release 1.7). They are the bit-clock sides of the receivers and the transmitter (270),
+the port ends of the reset synchronizers (12) and the SPI target (57). A count that includes
+them gives 522 on release 1.2, which is the figure of ``runs/fault-coverage-1.rst``.
 
 The 1.0 column counts the release 1.0 netlist, whose seven unit gates already stopped the
 lanes, ``u_step``, ``u_xform``, ``u_pem`` and ``u_bf`` (4,342 flip-flops on ``clk``). Synthesis
@@ -258,14 +261,18 @@ Host port, core side
 =================================  =====  ===============================  ==========================
 Registers                          Bits   Loads in                         Gate
 =================================  =====  ===============================  ==========================
-``first_triple``                   96     sample 0 of each bank's output   bank
+``first_triple``                   384    a publish, sample 0 of the       bank
+                                          block of each count
+``block_first``                    48     sample 0 of each block           bank
 ``write_triple``,                  53     every output triple              bank
 ``write_index``, ``write_bank``
 ``next_triple``                    48     a transmitter read               bank
 ``u_ref_rx/slot0``                 16     a reference frame                bank
-request, take, slip and reference  33     every cycle                      none
-crossings, the publish count and
-their state
+``taken_count``                    3      a returned take toggle           bank
+the publish count, the request,    43     every cycle                      none
+take, slip and reference
+crossings, the returned count
+and their state
 =================================  =====  ===============================  ==========================
 
 The held triple loaded under the memory grant, which is too late for a gate. It now loads with

@@ -283,10 +283,12 @@ exceed the latency bound.
   synchronizer, so a frame loaded on the fourth rising edge of ``host_bclk`` after the
   publication or later carries the new bank, and one loaded on the third edge may.
 * This also holds when several banks were published while ``host_bclk`` was stopped or the
-  frame syncs were moved. The first frame that starts three or more host bit clock edges
-  after the restart, or the first that can carry data again, carries sample 0 of the newest
-  bank, and the rest of that bank follows in order. A frame that starts on the first or
-  second edge after a restart can carry sample 0 of an older bank.
+  frame syncs were moved. The newest bank starts at its sample 0 no later than the first
+  frame that starts three or more host bit clock edges after the restart, or the first that
+  can carry data again, and the rest of that bank follows in order. A frame that starts on
+  the first or second edge after a restart is the exception. It can instead carry sample 0 of
+  an older bank that was published before the clock last stopped and not yet sent, or the
+  next triple of the bank being sent, and the next frame then starts the newest bank.
 * A switch that drops unsent triples of the old bank counts one slip.
 * When all 16 triples have been sent and no newer bank is there, the last triple is sent
   again. Every repeated frame counts one slip.

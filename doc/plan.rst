@@ -277,17 +277,29 @@ publication to transmit register    85.4       22.1         85.4            22.1
 total                               970.4      907.1        840.4 to 845.4  777.1 to 782.1
 ==================================  =========  ===========  ==============  ==============  ==========================
 
-The host crossing is the largest step after the processing. The publish pulse steps a
-two-bit Gray count one core cycle later, and the count's parity names the bank that the core
-fills next. The count passes two synchronizer flops in ``host_bclk``, and the transmitter
-switches to the newest bank on the next edge that starts a frame while the count differs
-from the one it took with its bank. A count that steps just after a bit clock edge therefore
-waits at most 3 bit periods, 84.4 core cycles at the nominal rate. The transmitter returns
-its taken count through a toggle, and a publish steps the count back instead of forward
-where forward would reach that count. So a transmitter whose clock stood still through any
-number of publishes still sees a newer bank when it restarts. Sample 0 of each bank is held
-in a register of its own, so that a late switch loads the sample 0 of the bank it switches
-to.
+The host crossing is the largest step after the processing. The publish pulse changes one
+bit of a three-bit publish count one core cycle later, and the count's parity names the bank
+that the core fills next. The count passes two synchronizer flops in ``host_bclk``, and the
+transmitter switches to the newest bank on the next edge that starts a frame while the count
+differs from the one it took with its bank. A count that changes just after a bit clock edge
+therefore waits at most 3 bit periods, 84.4 core cycles at the nominal rate.
+
+The core holds a block's sample 0 while the block is written, and at the publish copies it
+into a register of the block's new count. The new count is one bit away from the present
+one and is never the count that the transmitter took, which returns through a toggle, nor the
+count in the last stage of the transmitter's synchronizer, which returns through a
+synchronizer of its own and two more flops. At most two of the three counts one bit away are
+excluded, so there is always a choice. This gives three properties:
+
+* A transmitter whose clock stood still through any number of publications still finds a
+  count other than its own when it restarts.
+* In the first two edges after a restart the synchronized count can still be one from before
+  the stop. A switch on it sends the sample 0 of that older, published block, and the next
+  frame starts the newest block.
+* A sample 0 register holds only published blocks, and is never written close to a switch
+  that loads it. A count reaches the core within five core cycles of entering the
+  synchronizer's last stage, and a switch loads it at the next edge or later, at least 7 core
+  cycles on with the serial clocks four times fast.
 
 The target of 880 for ``LATENCY`` leaves 53 core cycles of the bound at the nominal rate,
 and the largest simulated figure of 755 leaves 178.
@@ -737,8 +749,8 @@ clock           source       ``func``      ``shift``                  tree
 ==============  ===========  ============  =========================  ========================
 
 The five clocks are asynchronous to each other. Every crossing is a two-flop synchronizer
-on a toggle, a two-bit Gray count or a reset, or held data taken one cycle after its
-synchronized toggle or count. The
+on a toggle, a reset or a count that changes one bit at a time, or held data taken one cycle
+after its synchronized toggle or count. The
 crossings are bounded with ``set_max_delay -ignore_clock_latency`` of one core period and
 have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2_2`` whose
 select is ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
