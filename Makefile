@@ -304,7 +304,7 @@ signoff-early: $(BUILD)/spares/spares.odb
 # the inputs held at 0 and the kit models that it needs. scan_en is held as in the equivalence
 # of the flow, which covers operation and capture. The controls are mutants that the bench
 # catches, and every proof must find their difference.
-MUTANT_PROOFS := pem_468 sram_512x64_30 tdm_rx_22 pem_995 tdm_rx_84
+MUTANT_PROOFS := pem_468 sram_512x64_30 tdm_rx_22 pem_995 tdm_rx_84 sync_bit_12
 MUTANT_CONTROLS := pem_616 tdm_rx_30 sram_512x64_30_inverted
 MUTANT_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
@@ -337,6 +337,10 @@ MUTANT_CLOCKS_tdm_rx_84 := clk bclk
 MUTANT_RESET_tdm_rx_84 := rst_port_n rst_xing_n
 MUTANT_WRAPPER_tdm_rx_84 := tests/mutants/slow_bit_clock.sv
 
+MUTANT_TOP_sync_bit_12 := host_port
+MUTANT_CLOCKS_sync_bit_12 := clk host_bclk
+MUTANT_RESET_sync_bit_12 := rst_host_n rst_xing_n
+
 MUTANT_TOP_pem_616 := pem
 MUTANT_CLOCKS_pem_616 := clk
 MUTANT_RESET_pem_616 := rst_n
@@ -358,7 +362,7 @@ mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 # the registers of the two sides. An invariant of the design, where one is given, is proved
 # first and then assumed. The prediction-error unit's reset mutant needs the sequencer beside
 # it and has no miter.
-MUTANT_MITERS := pem_468 sram_512x64_30 tdm_rx_22 tdm_rx_84
+MUTANT_MITERS := pem_468 sram_512x64_30 tdm_rx_22 tdm_rx_84 sync_bit_12
 MUTANT_MITER_DIR := build/mutants/miter
 MUTANT_MITER_S ?= 600
 

@@ -53,6 +53,15 @@ MUTANTS = {
                   ("rtl/comber_core.sv", "  tdm_rx #(.DATA_SLOT(1)) u_link_rx (\n",
                    "  tdm_rx_link #(.DATA_SLOT(1)) u_link_rx (\n")],
     },
+    # u_host_port.u_tx.u_count_sync2.stage1 without its reset
+    "sync_bit_12": {
+        "clone": ("rtl/sync_bit.sv", "rtl/sync_bit_mutant.sv", "sync_bit", "sync_bit_mutant"),
+        "edits": [("rtl/sync_bit_mutant.sv",
+                   "      stage1 <= 1'b0;\n      stage2 <= 1'b0;\n    end else begin\n      stage1 <= d;\n      stage2 <= stage1;\n    end\n  end\n",
+                   "      stage2 <= 1'b0;\n    end else begin\n      stage2 <= stage1;\n    end\n  end\n\n"
+                   "  always_ff @(posedge clk) begin\n    stage1 <= d;\n  end\n"),
+                  ("rtl/host_tx.sv", "  sync_bit u_count_sync2 (\n", "  sync_bit_mutant u_count_sync2 (\n")],
+    },
     # Mutants that the bench catches, for the proofs to fail on
     # u_host_port.u_ref_rx.locked stuck at 1 in 'locked | fsync' (sign-off mutant 91)
     "tdm_rx_30": {
