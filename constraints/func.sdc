@@ -47,6 +47,17 @@ foreach {launch capture} $crossings {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
+# The host port's core end must hold the count that the transmitter took before that count
+# leaves the returned synchronized count, which passes two flops more than the take toggle. The
+# take would come later only if its path were slower by nearly a core period and its
+# synchronizer resolved late, so both paths are held to half a core period. The flops get their
+# names in synthesis, so the bound applies from placement on.
+set host_returns [get_pins -quiet {u_core/u_host_port/u_take_sync/stage1*/D u_core/u_host_port/u_count_return*/stage1*/D}]
+if {[llength $host_returns] > 0} {
+    # Half a core period on the two returns of the host transmitter, for the reason above.
+    set_max_delay -ignore_clock_latency 4.34 -to $host_returns
+}
+
 # CODEC AND LINK TDM
 # Every port is a pad, so each budget counts from its clock's edge at the clock pad.
 # Frame syncs and data change after a rising edge of their bit clock and are sampled on the next

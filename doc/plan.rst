@@ -301,6 +301,12 @@ excluded, so there is always a choice. This gives three properties:
   synchronizer's last stage, and a switch loads it at the next edge or later, at least 7 core
   cycles on with the serial clocks four times fast.
 
+A count that the transmitter takes at a switch must reach ``taken_count`` no later than it
+leaves the returned count, or a publish in between could reuse it. The returned count passes
+two flops more than the take toggle, so the take arrives first unless its path is slower by
+nearly a whole core cycle and its synchronizer also resolves late. The constraints hold both
+paths to half a core period, which rules that out.
+
 The target of 880 for ``LATENCY`` leaves 53 core cycles of the bound at the nominal rate,
 and the largest simulated figure of 755 leaves 178.
 
@@ -751,8 +757,8 @@ clock           source       ``func``      ``shift``                  tree
 The five clocks are asynchronous to each other. Every crossing is a two-flop synchronizer
 on a toggle, a reset or a count that changes one bit at a time, or held data taken one cycle
 after its synchronized toggle or count. The
-crossings are bounded with ``set_max_delay -ignore_clock_latency`` of one core period and
-have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2_2`` whose
+crossings are bounded with ``set_max_delay -ignore_clock_latency`` of one core period, the
+two returns of the host transmitter with half of one, and have no hold check. There are no clock groups. Each clock mux is a ``sg13g2_mux2_2`` whose
 select is ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each lane, ``u_step``, ``u_xform``, ``u_pem``, ``u_bf`` and ``u_sub`` has its own
 gate and is stopped while idle. So are the window-load registers of ``u_seq`` outside the load
