@@ -757,3 +757,89 @@ pointer's gaps and releases, and the held step settings sound.
        value for the whole block.
      - ``make unit-datapath`` accepts either outcome
      - passed
+
+Review of release 1.7
+---------------------
+
+Release 1.7 mends one fault of the host transmitter that RTL simulation of release 1.6
+showed with legal input (``runs/rtl-fix-10.rst``): a switch on the first or second
+``host_bclk`` edge after a restart, on a synchronized count from before the stop. A reviewer
+who had no part in the first mend read it with the requirements and the interface, ran its
+own stops of ``host_bclk`` against the host port and an event model of the count, and showed
+T9 and T10. The second mend then went to a second reviewer with no part in either, who ran
+the first reviewer's bench on it with each synchronizer forced to resolve late, swept restarts
+in 0.5 ns steps at two bit rates, checked a cycle model with either resolution at every first
+stage, and showed T11 to T13. It found the register writes against the loads, the returned
+counts, the resets of both ends, overrun, moved frame syncs and the latency sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 13 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - T8
+     - ``host_bclk`` stopped after bit 125 of a frame, with block n seen and not taken, and
+       block n + 1 published during the stop. A frame start on the second edge after the
+       restart, between block n + 2's sample-0 write and its publication, sent that sample 0
+       before the publication and again in the next frame. Also with the transmitter three
+       publications behind after moved frame syncs.
+     - medium
+     - A three-bit count that changes one bit a publish, a sample 0 register per count,
+       written at the publish, and a new count that is never the transmitter's held count or
+       the count in its synchronizer's last stage.
+     - ``make unit-ports-host_port``, sweeps one and three publications behind (24 of 51 and
+       24 of 39 points fail on release 1.6)
+     - passed, seeds 1 to 5
+   * - T9
+     - On the first mend, a count brought into the transmitter's synchronizer by one or two
+       edges between two stops, or by the edge after a publication before a stop, was not yet
+       reported to the core, which gave it to a newer block during the stop. The restart
+       frame sent that block's sample 0 before its publication, or an older sample 0 followed
+       by the newest block's sample 1.
+     - medium
+     - The synchronizer's last stage returns to ``clk`` through a synchronizer of its own,
+       and the count and the sample 0 register are chosen and written at the publish.
+     - ``make unit-ports-host_port``, sweeps after two stops one and two edges apart, one
+       publication behind, and after a relock (27 of 65 points each fail on the first mend)
+     - passed, seeds 1 to 5
+   * - T10
+     - The interface allowed only an older bank's sample 0 on the first two edges after a
+       restart, while the transmitter also sends the next triple of the bank being sent there,
+       and read literally it forbade starting the newest bank on those edges.
+     - low
+     - The interface states both, and that the newest bank starts no later than the first
+       frame three or more edges after the restart.
+     - ``make unit-ports-host_port`` accepts exactly those frames
+     - passed
+   * - T11
+     - The order that the returned count relies on, a taken count in ``taken_count`` no later
+       than it leaves ``synced_count``, had one core cycle of slack under the one-period bound
+       of the crossings. In the reviewer's bench a take toggle delayed by 13 ns let a publish
+       reuse the held count after a restart, and the newest block was never sent from sample 0.
+     - low
+     - The take toggle and the returned count are held to half a core period in the
+       functional constraints.
+     - sign-off slack (``max_delay`` on both paths), release-17
+     - passed
+   * - T12
+     - Present since before 1.6. The core end of the host crossing in reset while a block is
+       written, and a register weight access refusing one of its triples: the refused triple is
+       lost, and the block carries an older block's triple in that slot.
+     - low
+     - No RTL change for a host reset in the last 30 cycles before a publication. The
+       interface lists this outcome beside sample 0 sent as 0, as not specified.
+     - reviewer's bench (``+hostreset +refuse``)
+     - as stated
+   * - T13
+     - A frame on the second edge after a restart can carry sample 0 of a block published
+       during the stop, which the first wording of the interface, published before the clock
+       last stopped, did not allow.
+     - low
+     - The interface says published before the restart and not yet sent.
+     - ``make unit-ports-host_port`` accepts exactly those frames
+     - passed

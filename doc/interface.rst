@@ -287,8 +287,8 @@ exceed the latency bound.
   frame that starts three or more host bit clock edges after the restart, or the first that
   can carry data again, and the rest of that bank follows in order. A frame that starts on
   the first or second edge after a restart is the exception. It can instead carry sample 0 of
-  an older bank that was published before the clock last stopped and not yet sent, or the
-  next triple of the bank being sent, and the next frame then starts the newest bank.
+  an older bank that was published before the restart and not yet sent, or the next triple of
+  the bank being sent, and the next frame then starts the newest bank.
 * A switch that drops unsent triples of the old bank counts one slip.
 * When all 16 triples have been sent and no newer bank is there, the last triple is sent
   again. Every repeated frame counts one slip.
@@ -748,4 +748,5 @@ reset          first access after release
 
 One outcome of a host reset is not specified. When the core end of the host crossing leaves
 reset while a block is being written to the host port (the last 30 core cycles before its
-publication), sample 0 of that block may be sent as 0.
+publication), sample 0 of that block may be sent as 0, and a triple of that block that the
+memory refused while the core end was in reset keeps the value of an older block.
