@@ -206,7 +206,7 @@ reason = "a frame's samples are held in the port domain and taken in clk one cyc
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_port.first_triple", "u_core.u_host_port.next_triple"]
-reason = "the output triple is held in clk and taken by the transmitter after the synchronized acknowledge toggle; the sample 0 register of a count is written only at a publish that changes the count to it, never while the count is the one the transmitter holds or the one in its synchronizer's last stage as returned to clk, which follows that stage within five core cycles, so the register settles at least two core cycles before a switch that loads it with the serial clocks four times fast"
+reason = "the output triple is held in clk and taken by the transmitter after the synchronized acknowledge toggle; the sample 0 register of a count is written only at a publish that changes the count to it, never while the count is the one the transmitter holds or the one in its synchronizer's last stage as returned to clk, which follows that stage within five core cycles; with the serial clocks four times fast a register written before the core sees the count still settles a few ns before the next host_bclk edge at the half-period and one-period bounds of its paths"
 
 [[crossing]]
 scheme = "qualified"
