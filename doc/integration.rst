@@ -8,8 +8,8 @@ gets its core clock, reset and scan on the south side. Ports and registers are s
 ``interface.rst``. These notes give what the teams that bond, supply, clock and test the die
 need from the design as built.
 
-Every figure here comes from release-16, the build of release 1.6 made by ``make signoff``
-from a clean checkout (``runs/release-1.6.rst``), unless another run is named. The die and the
+Every figure here comes from release-17, the build of release 1.7 made by ``make signoff``
+from a clean checkout (``runs/release-1.7.rst``), unless another run is named. The die and the
 bond pads are the same as in release 1.5. Figures marked as not measured were not measured on
 any run.
 
@@ -18,7 +18,7 @@ Die
 ---
 
 =============================  =================================================================
-item                           release-16
+item                           release-17
 =============================  =================================================================
 die, seal ring included        2,776.32 x 2,302.02 um (6.391 mm2)
 seal ring                      the kit's ring, in the outer 70 um of the die
@@ -74,22 +74,22 @@ The core voltages are those of the corners the design is signed off at, and the 
 those of the kit's pad library at the same corners.
 
 ==========================================  =================================================
-figure                                      release-16 sign-off
+figure                                      release-17 sign-off
 ==========================================  =================================================
-static IR drop, worst rail                  0.065% (0.781 mV), limit 3% (36 mV)
-power, testbench workload, typical corner   3.20 mW, of which 1.86 mW in the clock network
+static IR drop, worst rail                  0.055% (0.665 mV), limit 3% (36 mV)
+power, testbench workload, typical corner   3.07 mW, of which 1.70 mW in the clock network
 ==========================================  =================================================
 
 Sign-off feeds the grid at the supply pads for the IR-drop check. The power figure is the whole
-die at 1.2 V and 25 C with the activity of the bench's workload run, about 2.7 mA from VDD. It
+die at 1.2 V and 25 C with the activity of the bench's workload run, about 2.6 mA from VDD. It
 was not split by supply, and the current drawn from IOVDD into the 10 pF board loads was not
 measured. The plan estimates 49 mA from VDD for the SRAMs alone during the memory clear, when
 all eight write every cycle for 512 core cycles. Clock gates stop every unit and register group
 while it holds (``clock_gating.rst``), so the current follows the block's work: the core works
 6,859 of every 57,600 cycles. The SRAMs, the unit gates and the bank gates of ``u_regs`` and
-``u_inbuf`` take no clock while the core is held in reset. A core held by ``rst_n`` with the serial ports running draws 1.99 mW at
-the typical corner (``make held-reset-power``), about 1.7 mA from VDD, most of it in the clock
-tree ahead of the gates.
+``u_inbuf`` take no clock while the core is held in reset. A core held by ``rst_n`` with the
+serial ports running draws 1.84 mW at the typical corner (``make held-reset-power``), about
+1.5 mA from VDD, most of it in the clock tree ahead of the gates.
 
 
 Power-up and reset
@@ -154,11 +154,11 @@ that gives a 0.40 ns transition at the slow corner in sign-off's path report.
 
 The bit clocks are timed at 4.096 MHz only. The testbench also runs them four times as fast,
 where the port budgets below no longer fit a bit period and only the function is checked. The
-``clk`` tree has 3.058 ns of insertion delay from the pad and 0.424 ns of skew at the slow
+``clk`` tree has 2.846 ns of insertion delay from the pad and 0.260 ns of skew at the slow
 corner, over every flip-flop and SRAM clock pin behind its gate, counting the SRAMs' internal
 clock delay, which is an estimate (``make check-layout``). The tree reaches the SRAMs through
 their clock gates about 0.85 ns ahead of the flip-flops. Sign-off's ``clock_skew_ns`` of
-1.189 ns is the spread in scan shift, where ``clk`` also reaches the bit-clock flip-flops and
+1.028 ns is the spread in scan shift, where ``clk`` also reaches the bit-clock flip-flops and
 the lockup latches (``make clock-skew-trace``).
 
 
@@ -173,19 +173,19 @@ three corners, and over the ports of the row.
 ports                               clock edge           budget  setup slack  hold slack
                                                          (ns)    (ns)         (ns)
 ==================================  ===================  ======  ===========  ==========
-``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  128.375      0.307
-``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  116.683      0.313
-``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   139.851      0.342
-``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  138.315      2.434
-``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   3.717        24.685
-``spi_miso``                        ``spi_sck`` rise     25 out  17.608       2.154
-``scan_in[3:0]``, shift             ``clk`` rise         16 in   21.152       0.053
-``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.646       2.799
+``codec_fsync``, ``codec_sdin``     ``codec_bclk`` rise  110 in  128.703      0.256
+``link_fsync``, ``link_sdin``       ``link_bclk`` rise   122 in  115.955      0.307
+``host_fsync``, ``host_sdin``       ``host_bclk`` rise   98 in   140.080      0.404
+``host_sdout``, ``host_mic_sdout``  ``host_bclk`` rise   98 out  137.985      2.487
+``spi_cs_n``, ``spi_mosi``          ``spi_sck`` fall     20 in   3.844        24.711
+``spi_miso``                        ``spi_sck`` rise     25 out  17.867       2.133
+``scan_in[3:0]``, shift             ``clk`` rise         16 in   21.188       0.227
+``scan_out[3:0]``, shift            ``clk`` rise         16 out  14.475       2.866
 ==================================  ===================  ======  ===========  ==========
 
 Sign-off's endpoint table holds no hold path from ``spi_mosi``, for which the timing models
-read at least 24.479 ns. An input may change from 0 ns up to its budget after the edge, and an output is valid the
-budget before the far end's sampling edge and holds until after it. ``rst_n``, ``scan_en``,
+read at least 24.687 ns. An input may change from 0 ns up to its budget after the edge, and an
+output is valid the budget before the far end's sampling edge and holds until after it. ``rst_n``, ``scan_en``,
 ``scan_in`` in the functional mode and ``irq`` have no board budget. Each is bounded to one core
 period inside the die, and ``irq`` is a level. The functional inputs are held still in shift and
 bounded in the same way.
@@ -195,16 +195,16 @@ Test
 ----
 
 ==========================  ===================================================================
-item                        release-16
+item                        release-17
 ==========================  ===================================================================
 scan shift                  ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` held high, 25 MHz on
                             ``clk``
 capture                     ``test_mode`` = 1, ``scan_en`` = 0, on ``clk``
-chains                      four, ``scan_in[i]`` to ``scan_out[i]``, of 1,717, 1,718, 1,717 and
-                            1,717 flip-flops
+chains                      four, ``scan_in[i]`` to ``scan_out[i]``, of 1,805, 1,804, 1,805 and
+                            1,804 flip-flops
 lockup latches              one a chain, where it passes from a bit-clock or ``spi_sck``
                             domain to the ``clk`` flip-flops
-one load                    1,718 shift cycles, 68.7 us at 25 MHz
+one load                    1,805 shift cycles, 72.2 us at 25 MHz
 ==========================  ===================================================================
 
 In test mode the bit clocks and ``spi_sck`` are replaced by ``clk``, the soft resets are
@@ -212,7 +212,7 @@ masked and every reset follows ``rst_n``. While the chains shift, the tester mus
 high and every functional input still. Every output but ``scan_out`` can toggle with the scan
 data. The SPI target cannot be used in test mode.
 
-``make scan-shift`` shifted 8,606 cycles through each chain of the routed netlist with no wrong
+``make scan-shift`` shifted 9,041 cycles through each chain of the routed netlist with no wrong
 bit.
 
 A capture pattern loads the chains, then drops ``scan_en`` and applies the functional inputs
@@ -225,10 +225,10 @@ read data is unknown in a capture, and the read data flip-flops of an SRAM whose
 enabled must be masked on the tester.
 
 ``make scan-capture`` loads 64 random patterns (seed 1) into the routed netlist, captures once
-at 25 MHz and unloads. On release-16 it compared 426,080 unloaded bits and 512 outputs with our
+at 25 MHz and unloads. On release-17 it compared 448,256 unloaded bits and 512 outputs with our
 netlist simulator, and none was wrong (the method is in ``runs/scan-capture-1.rst``). The
 read data flip-flops of an SRAM are masked whenever its ``read_pending`` flip-flop is loaded
-with 1 (13,536 bits in 416 flip-flops). During shift the SRAMs are clocked on every edge and
+with 1 (13,696 bits in 416 flip-flops). During shift the SRAMs are clocked on every edge and
 access at random, so their contents are not kept through scan test. The lockup latches pass the
 captured bit in the low phase after the capture edge. Sign-off's shift mode also times the
 capture cycle's data paths, because the scan flops check D with no condition on ``scan_en``.
@@ -239,10 +239,10 @@ outputs of a pattern file. ``make fault-coverage`` simulates single stuck-at fau
 standard-cell pin under the same protocol, with random chain and input fill.
 
 ================================================  ===============================================
-stuck-at coverage, 4,096 random patterns          release-16, 270,799 faults after collapsing
+stuck-at coverage, 4,096 random patterns          release-17, 276,259 faults after collapsing
 ================================================  ===============================================
-capture patterns                                  79.41%
-with one shift cycle                              88.33%
+capture patterns                                  79.13%
+with one shift cycle                              88.36%
 ================================================  ===============================================
 
 A third figure, with one shift cycle and captures in reset, was computed on release-12 only
@@ -275,9 +275,10 @@ cell                 each  in the core  use
 ``sg13g2_tiehi``     1     56           holds the flop's ``RESET_B`` inactive
 ===================  ====  ===========  =================================================
 
-The 616 logic cells and flops are 1.1% of the 54,798 placed cells. The gates are the size-2
-versions, which can take a moderate fanout or a longer net than size 1 at little more area. The flop has the reset and the scan mux of the
-function's own flops, so a register added by an ECO behaves like its neighbours.
+The 616 logic cells and flops are 0.9% of the 65,923 placed cells of release-17. The gates are
+the size-2 versions, which can take a moderate fanout or a longer net than size 1 at little
+more area. The flop has the reset and the scan mux of the function's own flops, so a register
+added by an ECO behaves like its neighbours.
 
 A cluster takes two rows and 30.72 um. The lower row holds the flop, the tie cells and the two
 inverters, and the upper row holds the other gates. The clusters stand on a grid of 199.68 um
@@ -373,8 +374,8 @@ antenna diodes.
   seal ring on the outline, the fill layers and no empty cell,
 * the netlist against the RTL in the equivalence check.
 
-On release-16 the models agree with that flat timing within 0.162 ns at every budgeted port
-and corner, against slacks of 0.29 to 145 ns (``runs/release-1.6.rst``). Sign-off's own endpoint
+On release-17 the models agree with that flat timing within 0.247 ns at every budgeted port
+and corner, against slacks of 0.25 to 145 ns (``runs/release-1.7.rst``). Sign-off's own endpoint
 table keeps one path for each endpoint, so it does not show the worst paths of ``codec_sdin``,
 ``host_sdin`` and ``link_fsync``, whose end registers have worse paths from elsewhere. Read
 against that table, seven figures of release 1.1 seemed up to 1.167 ns too low. Ports bounded
@@ -386,10 +387,10 @@ because a model folds the die's own clock tree into its arcs, and are reported b
 Open and estimated
 ------------------
 
-* The design is signed off on release-16 (SIGNOFF PASS at the release run), as it was on
-  release-15 and release-12. The kit's extra DRC rules on the 1.6 GDS report 144 Pad.kR markers
-  (TopVia2 under the pad opening) inside each kit bond pad, and no other marker
-  (``runs/release-1.6.rst``). Sign-off does not look inside the kit's SRAMs and pads.
+* The design is signed off on release-17 (SIGNOFF PASS at the release run), as it was on
+  release-16, release-15 and release-12. The kit's extra DRC rules on the 1.7 GDS report 144
+  Pad.kR markers (TopVia2 under the pad opening) inside each kit bond pad, and no other marker
+  (``runs/release-1.7.rst``). Sign-off does not look inside the kit's SRAMs and pads.
 * There are no deterministic capture patterns. The stuck-at figure comes from random patterns
   in our own simulator, and the SRAMs' surroundings are not observable in capture.
 * The power figures are for the testbench's workload and for a core held by ``rst_n``, at the

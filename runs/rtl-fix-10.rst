@@ -54,10 +54,11 @@ Changes
   blocks. The transmitter's synchronized count returns to ``clk`` through a two-flop
   synchronizer a bit and two more flops, so the core excludes it within five core cycles of it
   entering the synchronizer's last stage. A switch loads that stage at the next edge or
-  later, so a register is settled at least two core cycles before the load with the serial
-  clocks four times fast. The two extra flops make sure that a count taken at a switch reaches
-  ``taken_count`` no later than it leaves ``synced_count``. The seen toggle is gone, and the
-  switch latency is unchanged.
+  later. With the serial clocks four times fast, a register written before the core has seen
+  the count still settles a few nanoseconds before that edge at the bounds of the two paths
+  (the return at half a core period and the data at one). The two extra flops make sure that
+  a count taken at a switch reaches ``taken_count`` no later than it leaves ``synced_count``.
+  The seen toggle is gone, and the switch latency is unchanged.
 
 - Bound on the two returns (a19b855). A second review, of 926b8e2, found no fault in the mend
   and three low findings (T11 to T13). The order above has one core cycle of slack, and under
@@ -103,3 +104,32 @@ The first two sweeps' checker first required the newest block's sample 0 in the 
 three or more edges after the restart, which also failed release 1.6's 10 points per sweep
 where the frame on edge 2 started the newest block and the next frame sent its sample 1
 (34 failing each). The interface allows that start, and the checker now does.
+
+Checks
+------
+
+=======================================  ==================  ==================================
+run                                      release 1.6         mended RTL
+=======================================  ==================  ==================================
+``make unit-ports-host_port``            FAIL, 144 errors    PASS, seeds 1 to 5
+other unit harnesses (``make             pass                pass
+unit-tests``)
+locked testbench (``signoff run --only   pass                19 of 19, latency 828 cycles,
+lock,design,bench``)                                         ``BLOCK_CYCLES`` 6,859
+sign-off crossings on release-17         13 of 13            14 of 14 (the returned count's
+                                         (release-16)        synchronizers added)
+sign-off coverage and mutants on         99.13%, 97.91%;     99.13%, 97.91%; 26 of 30,
+release-17                               27 of 30, 18 of 20  18 of 20
+=======================================  ==================  ==================================
+
+The harness takes every choice of the next count: in its seed 1 run the publish flips bit 0
+1,192 times, bit 1 630 times and bit 2 44 times. The locked testbench does not reach the third
+choice (``rtl/host_port.sv`` line 79), which sign-off's coverage lists.
+
+Sign-off's mutant draw holds one new survivor, a lost reset of the first stage of the
+transmitter's count synchronizer for bit 2, which no port sequence shows
+(``runs/release-1.7.rst``).
+
+Not covered by a test: the first lock after a CORE reset. The settling margin of a sample 0
+register before the switch that loads it rests on the host bit clock at most four times its
+nominal rate.

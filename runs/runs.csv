@@ -107,3 +107,11 @@ release-16,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of 6518a
 drc-extra-16,signoff drc with the kit's extra rules on the release-16 GDS (6912 Pad.kR markers inside the kit's bond pads; no Pad.fR; 35 min),drc,,,,,6912,,
 release-1.6,signoff run --release on release-16 (SIGNOFF PASS; 30 passed with the record; 33 min),release run,0.864,0.00,0.053,0,0,1017240,65138
 ci-v1.6,.ci/run on a clean clone of the release commit (v1.6) with an empty HOME and THREADS=4 SIGNOFF_CORES=4 (7 passed; 0 failed; 9 min),ci,,,,,,,
+mend-1,first layout of the three-bit publish count with a sample 0 register per count at fc5fe94 (make gds THREADS=8; sign-off structure crossings equiv slack clocks electrical passed; a review then found T9),GDS,0.999,0.00,0.115,,,,
+mend-2,layout of the sample 0 registers written at the publish and the returned synchronized count at 926b8e2 (make gds THREADS=8; sign-off lock design bench structure crossings equiv slack clocks electrical rtl passed),GDS,0.853,0.00,0.127,,,,
+release-17a,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of 72d1579 (SIGNOFF PASS; every closing step passed; held reset 1.931 mW; 60 min; release and extra-rules runs stopped for the half-period bound of a19b855),signoff,0.853,0.00,0.127,0,0,1055596,67831
+release-17,clean-checkout make signoff THREADS=8 SIGNOFF_FLAGS=--record of a19b855 (SIGNOFF PASS; every closing step passed; held reset 1.839 mW; 47 min),signoff,0.990,0.00,0.125,0,0,1043411,65923
+drc-extra-17,signoff drc with the kit's extra rules on the release-17 GDS with the commands of make drc-extra (6912 Pad.kR markers inside the kit's bond pads; no Pad.fR; 34 min),drc,,,,,6912,,
+miter-sync-1,make mutant-miter-sync_bit_12 on release 1.7 RTL (lost reset of u_tx.u_count_sync2.stage1; no answer within 600 s),mutant miter,,,,,,,
+release-1.7,signoff run --release on release-17 (SIGNOFF PASS; 30 passed with the record; 26 min),release run,0.990,0.00,0.125,0,0,1043411,65923
+crossings-17,signoff run --only crossings on release-17 with the reworded reason of the sample 0 registers' crossing entry (14 of 14),crossings,,,,,,,
