@@ -115,3 +115,4 @@ drc-extra-17,signoff drc with the kit's extra rules on the release-17 GDS with t
 miter-sync-1,make mutant-miter-sync_bit_12 on release 1.7 RTL (lost reset of u_tx.u_count_sync2.stage1; no answer within 600 s),mutant miter,,,,,,,
 release-1.7,signoff run --release on release-17 (SIGNOFF PASS; 30 passed with the record; 26 min),release run,0.990,0.00,0.125,0,0,1043411,65923
 crossings-17,signoff run --only crossings on release-17 with the reworded reason of the sample 0 registers' crossing entry (14 of 14),crossings,,,,,,,
+ci-v1.7,.ci/run on a clean clone of the release commit (v1.7) with an empty HOME and THREADS=4 SIGNOFF_CORES=4 (7 passed; 0 failed; 9 min),ci,,,,,,,
