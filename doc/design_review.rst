@@ -833,8 +833,8 @@ counts, the resets of both ends, overrun, moved frame syncs and the latency soun
      - low
      - No RTL change for a host reset in the last 30 cycles before a publication. The
        interface lists this outcome beside sample 0 sent as 0, as not specified.
-     - reviewer's bench (``+hostreset +refuse``)
-     - as stated
+     - no committed test; seen in a review bench that refused the write during the reset
+     - not tested
    * - T13
      - A frame on the second edge after a restart can carry sample 0 of a block published
        during the stop, which the first wording of the interface, published before the clock
